@@ -1,0 +1,345 @@
+Interface of the hearing-aid audio processor
+============================================
+
+The block has three streams on ``clk_core`` (two microphones in, the receiver
+out), a byte-wide register ring on its own clock, and the scan ports. Every
+input is captured by a register next to its pin, and every output is driven by
+a register.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Reset value
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south
+     -
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async, active low
+     - south
+     -
+   * - ``mic0_data``, ``mic1_data``
+     - in
+     - 16
+     - ``clk_core``
+     - west
+     -
+   * - ``mic0_valid``, ``mic1_valid``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     -
+   * - ``mic0_ready``, ``mic1_ready``
+     - out
+     - 1
+     - ``clk_core``
+     - west
+     - 0
+   * - ``rcv_data``
+     - out
+     - 16
+     - ``clk_core``
+     - east
+     - 0
+   * - ``rcv_valid``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - 0
+   * - ``rcv_ready``
+     - in
+     - 1
+     - ``clk_core``
+     - east
+     -
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     -
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async, active low
+     - north
+     -
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - north
+     -
+   * - ``ring_in_sof``
+     - in
+     - 1
+     - ``ring_clk``
+     - north
+     -
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - north
+     - 0
+   * - ``ring_out_sof``
+     - out
+     - 1
+     - ``ring_clk``
+     - north
+     - 0
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     -
+   * - ``scan_in``
+     - in
+     - 8
+     - scan
+     - south
+     -
+   * - ``scan_out``
+     - out
+     - 8
+     - scan
+     - south
+     - 0
+
+Microphone streams
+------------------
+
+A sample is accepted at a rising edge of ``clk_core`` where ``micN_valid`` and
+``micN_ready`` are both high. The two streams are independent. Each microphone
+has 16 entries in two halves of eight. ``micN_ready`` is high only while that
+microphone has at least two free entries, counting the sample that is still in
+the capture register. A half is taken by a frame when both microphones have
+filled it, and it is free again once the analysis has copied it.
+
+When both halves of a microphone are full, its ``ready`` stays low until a
+frame copies one of them. The other microphone's stream is not held back until
+its own buffer is full. A source that runs ahead by more than eight samples is
+therefore held back by ``ready``, and no sample is lost or repeated.
+
+The microphone sources must restart with every core reset, so that the first
+samples offered on both streams after the reset are from the same instant.
+
+Receiver stream
+---------------
+
+``rcv_valid`` and ``rcv_data`` come from the output register. A sample is
+transferred at an edge where ``rcv_valid`` and ``rcv_ready`` are both high,
+and ``rcv_ready`` loads the next sample into the output register in the same
+cycle, so with ``rcv_ready`` held high a frame's eight samples leave in eight
+consecutive cycles. ``rcv_valid`` never falls without a transfer, except by a
+core reset. A frame starts only when it can reserve a free half of the output
+buffer, so a receiver that stops for longer than a frame holds back the
+frames, and then the microphones, and never loses a sample. Ring accesses go on
+meanwhile.
+
+Register ring
+-------------
+
+The ring carries frames of eight bytes on ``ring_in_data``, with
+``ring_in_sof`` high on the first byte. The node delays every byte by one
+``ring_clk`` cycle. A frame that is not addressed to the node, or that is cut
+short by a new ``ring_in_sof``, passes through unchanged and causes no access.
+
+.. list-table:: Ring frame
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Meaning
+   * - 0
+     - 7:4
+     - node address; this node answers to 1
+   * - 0
+     - 3
+     - 1 = write, 0 = read
+   * - 0
+     - 2
+     - 1 = memory window, 0 = register
+   * - 0
+     - 1:0
+     - zero
+   * - 1
+     - 2:0
+     - memory select (memory window), otherwise zero
+   * - 2
+     - 7:0
+     - word address in the memory, or register address
+   * - 3 to 6
+     -
+     - data, most significant byte first
+   * - 7
+     -
+     - status, sent as zero by the master
+
+The node writes the status byte of every frame addressed to it:
+
+.. list-table:: Status byte
+   :header-rows: 1
+
+   * - Value
+     - Name
+     - Meaning
+   * - 0x01
+     - done
+     - this access is complete; a read carries its data in bytes 3 to 6
+   * - 0x02
+     - busy
+     - the access is under way, was just accepted, or another access is outstanding
+   * - 0x04
+     - core in reset
+     - the core is in reset; nothing was accepted and any outstanding access is dropped
+
+Bytes 3 to 6 of a read are replaced by the read data only when the status is
+done, and are otherwise passed through. A write is never changed except for its
+status byte.
+
+The master sends an access and repeats the same frame until it is answered
+done. A frame is the same when bytes 0 to 2 are equal and, for a write, bytes 3
+to 6 too. The node holds one access at a time:
+
+* A frame equal to the outstanding access, once it has completed, is answered
+  done and frees the node.
+* Any frame while an access is outstanding is answered busy, the repeat of the
+  outstanding access itself while it is under way included.
+* A frame with the node free is accepted and answered busy. It is not accepted
+  while the core's side of the handshake is still engaged, for example after a
+  ring reset.
+* Every frame while the core is in reset is answered core in reset.
+
+Register accesses complete within a few ``clk_core`` cycles after the request
+reaches the core, so the first repeat is normally answered done. Memory
+accesses wait until the sequencer is idle, which can take up to a frame's
+processing time (about 1,420 cycles, 18 us). During the memory clear after a
+core reset every access is answered busy.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide. A write takes effect in the register at once, and
+the datapath uses a shadow copy taken at the start of each frame, so a frame
+never mixes old and new settings. A read returns the register, not its shadow.
+Reads of unused addresses return zero and writes to them are ignored; both are
+answered done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x48415031
+     - 0x48415031
+   * - 0x01
+     - ``CTRL``
+     - read/write
+     - 0 ``bf_adapt``, 1 ``fbc_adapt``
+     - 0x00000003
+   * - 0x02
+     - ``BF``
+     - read/write
+     - 3:0 ``mu_b``, 11:8 ``ap``
+     - 0x00000304
+   * - 0x03
+     - ``FBC``
+     - read/write
+     - 3:0 ``mu_f``
+     - 0x00000004
+   * - 0x04
+     - ``NR``
+     - read/write
+     - 3:0 ``as``, 7:4 ``anu``, 11:8 ``and``, 30:16 ``gfloor``
+     - 0x10000162
+   * - 0x05
+     - ``CMP``
+     - read/write
+     - 3:0 ``aatt``, 7:4 ``arel``
+     - 0x00000041
+   * - 0x06
+     - ``STATUS``
+     - read
+     - 0 clear done, 1 frame in progress, 15:8 frames processed (low 8 bits)
+     -
+   * - 0x07
+     - ``FRAMES``
+     - read
+     - frames processed since the core reset
+     - 0
+
+Unused bits read as zero.
+
+Memory window
+~~~~~~~~~~~~~
+
+A memory access reads or writes one 32-bit word of the memory given by the
+select (0 FBST, 1 COEF, 2 CURVE, 3 BAND, 4 TAPS_A, 5 TAPS_B, 6 DLY_A,
+7 DLY_B). It waits until the sequencer is idle, so it never meets a datapath
+access. A write to a state memory changes the state that the next frame uses.
+COEF and CURVE must be loaded before the first frame for the output to mean
+anything.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Ring memory access while a frame runs
+     - Busy until the frame ends, then performed before the next frame starts.
+   * - Ring memory access and a frame ready in the same cycle
+     - The access goes first; the frame starts after it.
+   * - Register write in mid-frame
+     - Takes effect in the register at once and in the datapath from the next frame.
+   * - Second ring access while one is outstanding
+     - Answered busy; nothing is accepted.
+   * - Ring access during the receiver's stall
+     - Performed; waiting for an output half counts as idle.
+   * - Core reset during a ring access
+     - The ring node answers core in reset, drops the access and lowers its
+       request. After the core's reset and clear, a repeat of the access is
+       accepted as new. A write may or may not have been performed.
+   * - Ring reset during a ring access
+     - The core completes the access with the values loaded before the reset,
+       and the result is dropped. The node accepts the next access only after
+       the core's side is idle.
+   * - Both microphones against back-pressure
+     - Each stream stops on its own ``ready``; samples are neither lost nor repeated.
+   * - Receiver stalled for longer than two frames
+     - Frames wait for a free output half; then the input buffers fill and
+       ``ready`` falls. No sample is lost.
+
+Resets and their minimum length
+-------------------------------
+
+Both resets are asserted asynchronously and must last at least 320 ns. The
+first cycle after a reset ends is a valid cycle for an access: a ring frame
+may start at the first ``ring_clk`` edge after ``rst_ring_n`` rises, and is
+answered (busy or core in reset) according to the core's state. After
+``rst_core_n`` rises, the microphones and the ring are held off for the 256
+cycles of the memory clear plus the synchronizer, about 260 cycles.

@@ -1,0 +1,506 @@
+Hearing-aid audio processor: specification
+==========================================
+
+The hearing-aid audio processor (``hap``) takes two 16-bit microphone streams
+at 24 kHz, splits each into 32 complex subbands, forms one beam from the two
+microphones, removes the acoustic feedback from the receiver, applies a
+noise-reduction gain and a multiband compressor, and resynthesizes one 16-bit
+receiver stream. Audio is processed in frames of eight samples per microphone.
+A frame lasts 333.3 us, which is 26,000 cycles of ``clk_core`` at 78 MHz, and
+the block is busy for about 1,420 of them.
+
+The same RTL is built for two kits. The sky130 build (``sky130_fd_sc_hd``,
+eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros) is closed flat to GDS. The
+IHP SG13G2 build (eight ``RM_IHPSG13_1P_256x32_c2_bm_bist`` macros) is
+synthesized only, as the reference. Only the memory wrapper and the clock-gate
+wrapper differ between the kits.
+
+The bit-exact reference model in ``model/`` follows this document. Where the
+two disagree, this document is right and the model is corrected.
+
+Data flow
+---------
+
+We process a frame in four phases, one after the other:
+
+1. Analysis. The eight new samples of each microphone are written into the
+   sample history, the 128-sample block of each microphone is windowed and
+   folded to 32 points, and each is transformed by a forward 32-point DFT.
+   Both spectra are held in a register file.
+2. Band chain. For each of the 32 bands in turn, the beamformer, the feedback
+   canceller, the noise reduction and the compressor produce one output
+   subband. Bands run two at a time, one in each canceller lane.
+3. Synthesis. An inverse 32-point DFT of the 32 output subbands, the synthesis
+   window and overlap-add give eight output samples.
+4. Idle. The datapath clocks are stopped until the next frame. Ring accesses
+   to the memories are served only in this phase.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock branch
+     - Memories
+   * - Input buffer
+     - ``hap_in_buf``
+     - free
+     -
+   * - Analysis and synthesis filterbank
+     - ``hap_fbank``, ``hap_butterfly``, ``hap_fft_rf``
+     - gated, filterbank
+     - FBST, COEF
+   * - Band chain control
+     - ``hap_chain``
+     - gated, band chain
+     - BAND, CURVE
+   * - Beamformer
+     - ``hap_bf``
+     - gated, band chain
+     - BAND
+   * - Feedback canceller
+     - ``hap_fbc``, ``hap_fbc_lane``
+     - gated, band chain
+     - TAPS_A, TAPS_B, DLY_A, DLY_B
+   * - Noise reduction
+     - ``hap_nr``
+     - gated, band chain
+     - BAND
+   * - Compressor
+     - ``hap_cmp``
+     - gated, band chain
+     - CURVE, BAND
+   * - Reciprocal
+     - ``hap_recip``
+     - gated, band chain
+     -
+   * - Output buffer
+     - ``hap_out_buf``
+     - free
+     -
+   * - Sequencer
+     - ``hap_seq``
+     - free
+     -
+   * - Register ring
+     - ``hap_ring_node`` (``ring_clk``), ``hap_regs``
+     - free
+     - any, through the sequencer
+   * - Wrappers
+     - ``hap_sram``, ``hap_clock_gate``, ``hap_sync``, ``hap_reset_sync``
+     -
+     -
+
+Number formats
+--------------
+
+All arithmetic is on two's-complement integers. We use these operators:
+
+* ``asr(x, s)`` is ``floor(x / 2^s)``, an arithmetic shift right.
+* ``rnd(x, s)`` is ``asr(x + 2^(s-1), s)`` for ``s >= 1``, rounding half up.
+* ``sat(x, w)`` clamps ``x`` to ``[-2^(w-1), 2^(w-1) - 1]``.
+* ``|z|^2`` of a complex word is ``re*re + im*im``, exact. For 16-bit parts it
+  is at most ``2^31`` and is held in 32 unsigned bits.
+
+Every intermediate result is exact unless ``rnd``, ``asr`` or ``sat`` says
+otherwise. A complex word packs the imaginary part in bits 31:16 and the real
+part in bits 15:0. Subband values, samples and window coefficients are 16-bit
+(Q1.15 where a fraction is meant). Beamformer weights and canceller taps are
+Q2.14.
+
+Reciprocal
+~~~~~~~~~~
+
+``recip(P)`` normalizes a 32-bit unsigned power. Every caller passes
+``P = min(P0 + 2^16, 2^32 - 1)``, so ``P >= 2^16``.
+
+* ``e`` is the number of leading zeros of ``P`` in 32 bits (0 to 15).
+* ``m = floor(P * 2^e / 2^17)``, the top 15 bits, in ``[2^14, 2^15)``.
+* ``r = floor(2^29 / m)``, in ``(2^14, 2^15]``.
+
+``1/P`` is then about ``r * 2^(e - 46)``. ``hap_recip`` is one shared,
+pipelined divider.
+
+Normalized step
+~~~~~~~~~~~~~~~
+
+The beamformer and the canceller adapt by the same normalized step. For a
+complex correlation ``G`` (components of 33 bits), a reciprocal ``(r, e)`` and
+a step shift ``mu`` (0 to 15)::
+
+    step(G, r, e, mu) = asr(asr(G, 16) * r, 16 + mu - e)   for each component
+
+and the coefficient ``c`` becomes ``sat(c + step, 16)`` in each component.
+``16 + mu - e`` is at least 1.
+
+Log and exponent
+~~~~~~~~~~~~~~~~
+
+``log2q(q)`` of a 32-bit unsigned ``q`` is 0 for ``q = 0``, otherwise
+``k * 256 + f``, where ``k`` is the position of the leading one (0 to 31) and
+``f`` is the eight bits just below it (zeros below bit 0). It is Q5.8 and lies
+in 0 to 8191.
+
+``exp2g(g)`` of a Q8 gain ``g`` in ``[-2048, 1023]`` gives a Q4.12 unsigned
+linear gain. With ``i = asr(g, 8)`` and ``mant = 256 + (g mod 256)``, it is
+``mant * 2^(4+i)`` for ``i >= 0`` and ``floor(mant * 16 / 2^(-i))`` otherwise.
+The largest value is 65,408.
+
+Analysis
+--------
+
+The frame index ``f`` counts frames since the end of the last core reset,
+modulo 16. It advances when synthesis ends.
+
+Sample history
+~~~~~~~~~~~~~~
+
+FBST words 0 to 127 hold the sample history as ``{mic1, mic0}``. The eight new
+samples ``i = 0..7`` of frame ``f`` are written to word ``(8f + i) mod 128``.
+Block sample ``n = 0..127`` of the 128-sample block ending with the newest
+sample is at word ``(8f + 8 + n) mod 128``, ``n = 127`` being the newest.
+
+Window and fold
+~~~~~~~~~~~~~~~
+
+COEF word ``n`` (0 to 127) holds ``{g[n], h[n]}``, the synthesis window in bits
+31:16 and the analysis window in bits 15:0. For each microphone ``m`` and point
+``p = 0..31``::
+
+    acc    = sum over j = 0..3 of h[p + 32j] * x_m[block sample p + 32j]
+    z_m[p] = sat(rnd(acc, 15), 16)
+
+Transform
+~~~~~~~~~
+
+COEF words 128 to 143 hold the twiddles ``T[i]`` for ``i = 0..15``, nominally
+``exp(-j 2 pi i / 32)`` in Q1.15. The 32-point transform works in place on
+``A[0..31]``, loaded in bit-reversed order (``A[k] = in[bitrev5(k)]``), in five
+stages ``s = 0..4``. Stage ``s`` has span ``h = 2^s``. For each group start
+``base = 0, 2h, 4h, ...`` and each ``j = 0..h-1``, with ``w = T[j * (16 >> s)]``
+(its conjugate in the inverse transform, negated exactly in 17 bits)::
+
+    a = A[base + j]
+    b = A[base + j + h]
+    t.re = rnd(w.re * b.re - w.im * b.im, 15)
+    t.im = rnd(w.re * b.im + w.im * b.re, 15)
+
+and in each component:
+
+* forward: ``A[base + j] = sat(asr(a + t, 1), 16)`` and
+  ``A[base + j + h] = sat(asr(a - t, 1), 16)``;
+* inverse: ``A[base + j] = sat(a + t, 16)`` and ``A[base + j + h] = sat(a - t, 16)``.
+
+The result is ``A[k]`` in natural order. The forward transform of
+``z_m`` (imaginary parts zero) gives the spectrum ``X_m[b]``, ``b = 0..31``.
+The forward transform scales by 1/32, and the inverse does not scale. The 80
+butterflies of a transform run on one pipelined complex butterfly,
+``hap_butterfly``, with the stages separated by enough idle cycles that a
+stage never reads an element that the previous stage has not written.
+
+Band chain
+----------
+
+Every band ``b = 0..31`` is processed with the parameters of the frame (see
+the interface). BAND word ``8b + i`` holds the band's state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+     - Format
+   * - 0
+     - beamformer weight ``w``
+     - complex Q2.14
+   * - 1
+     - reference microphone power ``P1``
+     - 32-bit unsigned
+   * - 2
+     - speech power ``S``
+     - 32-bit unsigned
+   * - 3
+     - noise power ``N``
+     - 32-bit unsigned
+   * - 4
+     - compressor level ``L``
+     - Q5.8 in bits 15:0, bits 31:16 zero
+   * - 5
+     - previous output ``O``
+     - complex
+   * - 6
+     - canceller reference power ``Pu``
+     - 32-bit unsigned
+   * - 7
+     - spare, never read or written by the datapath
+     -
+
+Beamformer
+~~~~~~~~~~
+
+With ``X0 = X_0[b]`` and ``X1 = X_1[b]``::
+
+    P1' = P1 + asr(|X1|^2 - P1, ap)
+    Y   = sat(X0 - rnd(w * X1, 14), 16)              (complex product, exact)
+    G   = Y * conj(X1)
+    (r, e) = recip(P1' + 2^16)
+    w'  = sat(w + step(G, r, e, mu_b), 16)           if bf_adapt, else w
+
+``w'`` and ``P1'`` are written back.
+
+Feedback canceller
+~~~~~~~~~~~~~~~~~~
+
+The reference of band ``b`` is its own output ``O`` of the previous 16 frames.
+``u_1`` is the previous frame's output, taken from BAND word 5 before it is
+overwritten. The delay line of band ``b`` is in bank ``b mod 2`` (DLY_A or
+DLY_B) at words ``16 * (b div 2) + slot``, where a frame's output is kept in
+slot ``(frame index) mod 16``. In frame ``f``:
+
+1. ``u_old``, the output of frame ``f - 17``, is read from slot ``(f + 15) mod 16``.
+2. ``u_1`` is written over it.
+3. ``u_k`` for ``k = 2..16`` is read from slot ``(f - k) mod 16``.
+
+Then::
+
+    Pu'  = Pu + pw(u_1) - pw(u_old)          pw(u) = asr(|u|^2, 4)
+    acc  = sum over k = 1..16 of w_k * u_k   (complex, each part in a 40-bit accumulator)
+    E    = sat(Y - rnd(acc, 14), 16)
+    (r, e) = recip(Pu' + 2^16)
+    w_k' = sat(w_k + step(E * conj(u_k), r, e, mu_f), 16)   if fbc_adapt, else w_k
+
+Tap ``w_k`` of band ``b`` is word ``16 * (b div 2) + k - 1`` of bank ``b mod 2``
+(TAPS_A or TAPS_B). ``Pu'`` is written to BAND word 6. The accumulator cannot
+overflow 40 bits. ``Pu`` stays below ``2^31``, since it is exactly the sum of
+the 16 ``pw`` terms.
+
+Noise reduction
+~~~~~~~~~~~~~~~
+
+::
+
+    pe  = |E|^2
+    S'  = S + asr(pe - S, as)
+    N'  = N + asr(pe - N, and)   if pe < N
+    N'  = N + asr(pe - N, anu)   otherwise
+    (r, e) = recip(S' + 2^16)
+    ratio = min(32767, asr(asr(N', 16) * r, 15 - e))
+    G   = max(gfloor, 32767 - ratio)                  Q1.15 unsigned
+    Z   = sat(rnd(G * E, 15), 16)
+
+``S'`` and ``N'`` are written back.
+
+Compressor
+~~~~~~~~~~
+
+CURVE word ``8b + seg`` holds segment ``seg`` of band ``b``'s gain curve as
+``{slope, gain}``, both signed 16-bit, gain in Q8 of log2 amplitude::
+
+    lg  = log2q(|Z|^2)
+    L'  = L + asr(lg - L, aatt)   if lg > L
+    L'  = L + asr(lg - L, arel)   otherwise
+    seg = L' div 1024
+    gl  = clamp(gain + asr(slope * (L' mod 1024), 10), -2048, 1023)
+    O   = sat(rnd(exp2g(gl) * Z, 12), 16)
+
+``L'`` is written to BAND word 4 and ``O`` to BAND word 5. ``O`` is the band's
+input to synthesis.
+
+Synthesis
+---------
+
+The inverse transform of the 32 band outputs gives ``v``, and ``r[p]`` is the
+real part of ``v[p]``. FBST words 128 to 255 hold the overlap-add state as
+signed 32-bit words. For ``n = 0..127``, with ``a = 128 + (8f + n) mod 128``::
+
+    c   = rnd(g[n] * r[n mod 32], 15)
+    acc = sat(ola[a] + c, 32)
+    n < 8:  output sample n = sat(acc, 16), and ola[a] = 0
+    n >= 8: ola[a] = acc
+
+The eight output samples of frame ``f`` go to the receiver in order.
+
+Frame sequence and cycle budget
+-------------------------------
+
+A frame starts when all of these hold:
+
+* the sequencer is idle and the memory clear after reset is done;
+* both microphones have eight samples in the same half of the input buffer;
+* a half of the output buffer is free, and the frame reserves it;
+* no ring memory access is granted or waiting. When a ring memory access and a
+  frame become ready in the same cycle, the access goes first.
+
+Waiting for an output half counts as idle, so ring accesses go on while the
+receiver holds ``rcv_ready`` low. At frame start the parameter registers are
+copied into their shadow copies. The frame ends when synthesis has written its
+eight samples into the output buffer. The frame latency is counted from the
+cycle in which the later microphone's eighth sample is accepted to the cycle in
+which the frame's first output sample is valid on ``rcv_data``, with
+``rcv_ready`` high. The limit is 4,000 cycles.
+
+.. list-table:: Cycle budget with two lanes
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+   * - copy 8 samples, window and fold both microphones
+     - about 140
+   * - two forward transforms
+     - about 200
+   * - band chain, 16 slots of 40 cycles and the pipeline fill
+     - about 700
+   * - inverse transform, window and overlap-add, bound by the FBST port
+     - about 370
+   * - total
+     - about 1,420 (2,060 with one lane)
+
+When a second frame's samples complete while a frame is running (a burst from
+the source), that frame waits and its latency is about 2,840 cycles with two
+lanes. With one lane it is about 4,120, over the limit, so one lane is only
+accepted for sources that never burst.
+
+Canceller lanes and the tap schedule
+------------------------------------
+
+``LANES`` sets the number of canceller lanes (1 or 2). Each lane spends 40
+cycles on a band (a slot). Lane ``l`` takes bands ``2s + l`` in slot ``s`` when
+``LANES = 2``, and the single lane takes every band in turn when ``LANES = 1``.
+Three lanes would need 440 cycles per frame, but two tap banks of 512 accesses
+each cannot serve that, so three are excluded.
+
+A band reads its 16 taps and 16 references in the first half of its slot and
+writes its 16 updated taps back afterwards. With ``LANES = 2`` a lane's
+consecutive bands share one tap bank, so reads and write-backs alternate: band
+``b + 2`` reads its taps on even cycles 0 to 30 of its slot, while band ``b``
+writes its taps on odd cycles from cycle 3 of that slot (cycle 43 of its own).
+Band ``b``'s last tap product is at cycle 34 of its slot, so its first
+write-back follows its last product by 9 cycles. Two rules are asserted in the
+RTL:
+
+* the accumulate loop, a 40-bit add with its clear mux, closes in one cycle;
+* a band's first tap write-back comes at most 10 cycles after its last tap
+  product.
+
+Memories
+--------
+
+All eight memories are 256 words of 32 bits, single-port in use. A memory
+request presented to ``hap_sram`` in cycle ``c`` is registered at the macro
+(edge ``c + 1``), taken by the macro at edge ``c + 2`` and, for a read, held in
+the read register from edge ``c + 3``. The read register sits next to the
+macro, because sky130 read data arrives after the falling edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Select
+     - Contents
+     - Cleared after core reset
+   * - ``u_mem_fbst``
+     - 0
+     - sample history (0-127), overlap-add state (128-255)
+     - yes
+   * - ``u_mem_coef``
+     - 1
+     - windows (0-127), twiddles (128-143)
+     - no
+   * - ``u_mem_curve``
+     - 2
+     - compressor curves, band x 8 segments
+     - no
+   * - ``u_mem_band``
+     - 3
+     - band state, band x 8 words
+     - yes
+   * - ``u_mem_taps_a``, ``u_mem_taps_b``
+     - 4, 5
+     - canceller taps, bands b mod 2 = 0 and 1
+     - yes
+   * - ``u_mem_dly_a``, ``u_mem_dly_b``
+     - 6, 7
+     - canceller delay lines, same banks
+     - yes
+
+COEF words 144 to 255 are not used by the datapath. The sequencer clears the
+four state memories in 256 cycles after the core reset ends, all in parallel.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` (78 MHz, 12.82 ns) clocks everything but the ring node.
+``ring_clk`` (12.5 MHz, 80 ns) is asynchronous to it. In shift mode both are
+20 MHz scan clocks.
+
+Clock gating
+~~~~~~~~~~~~
+
+The filterbank and the band chain each have a unit clock gate, which the
+sequencer opens one cycle before the unit starts and closes after it is done.
+Each SRAM has a gate of its own, shared with its port and read registers,
+which is open from a request until its read register has been loaded. It opens
+for any client: a unit, the clear, or a ring access. The sequencer, the port
+registers of the block, the sample buffers, the register file of the ring
+window, the reset synchronizers and the handshake stay on the free branch.
+Synthesis adds register-level gates below the unit gates. Every gate is the
+kit's test-enabled cell (``sky130_fd_sc_hd__sdlclkp``, ``sg13g2_slgcp_1``) with
+its test enable from ``scan_en``, so every gate is open in shift.
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_ring_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. Each must be
+held low for at least 320 ns (four ``ring_clk`` cycles), which also covers
+every ``clk_core`` synchronizer and pipeline.
+
+A core reset alone:
+
+* clears the datapath, the sequencer, both sample buffers and the registers
+  (back to their defaults), and then clears the four state memories. COEF and
+  CURVE keep their contents;
+* holds ``mic0_ready``, ``mic1_ready`` and ``rcv_valid`` low until the clear is
+  done. Samples held in the buffers are lost;
+* is seen by the ring node, which answers every frame addressed to it with
+  "core in reset" until the core reset ends, and "busy" during the clear. An
+  access that was outstanding is dropped, and its request is withdrawn.
+
+A ring reset alone clears the ring node and its side of the handshake and
+stops the ring output (``ring_out_sof`` and ``ring_out_data`` are low). The
+core is not affected. A core access that was under way completes with the
+values that the ring side had loaded, and its result is dropped. After its
+reset the ring node accepts no access until the core's side of the handshake
+reads idle.
+
+The core's microphone sources must restart together with every core reset: the
+first samples offered on the two streams after the clear are from the same
+sampling instant. The block cannot detect a source that kept running.
+
+Crossings
+~~~~~~~~~
+
+Registers cross between ``ring_clk`` and ``clk_core`` only through the 4-phase
+handshake of the ring window. ``req`` and ``ack`` pass through two-stage
+synchronizers. The held command, address, write data and read-return
+registers are not reset, so an access whose request has reached the far side
+completes with the values that it carried. The core also returns two levels
+through synchronizers: ``core_up``, low while the core is in reset, and
+``engaged``, high from the core's first sight of ``req`` until its ``ack`` has
+fallen. The synchronizer of ``engaged`` is not cleared by the ring reset.
+
+Test
+~~~~
+
+Full scan uses eight chains. Chains 0 to 6 are balanced over the ``clk_core``
+registers and chain 7 holds the ``ring_clk`` registers. No chain mixes clocks
+or ends on a synchronizer's first stage. Chains are stitched by placement after
+synthesis. The RTL declares ``scan_en``, ``test_mode``, ``scan_in`` and
+``scan_out`` and drives ``scan_out`` low. In ``test_mode`` the reset
+synchronizers are bypassed, so the reset ports act directly.
+
+Modes: ``func`` (``scan_en = 0``, ``test_mode = 0``) and ``shift``
+(``scan_en = 1``, ``test_mode = 1``).
