@@ -1,0 +1,14 @@
+rtl/sky130/hap_clock_gate.sv
+rtl/sky130/hap_sram.sv
+rtl/hap_sync.sv
+rtl/hap_reset_sync.sv
+rtl/hap_fbank_mult.sv
+rtl/hap_butterfly.sv
+rtl/hap_fft_rf.sv
+rtl/hap_fbank.sv
+rtl/hap_in_buf.sv
+rtl/hap_out_buf.sv
+rtl/hap_seq.sv
+rtl/hap_regs.sv
+rtl/hap_ring_node.sv
+rtl/hap.sv

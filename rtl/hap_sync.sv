@@ -1,0 +1,35 @@
+// Two-flop synchronizer for a single-bit level.
+module hap_sync #(
+  parameter bit RESET = 1'b1
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  generate
+    if (RESET) begin : g_reset
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stage1_q <= 1'b0;
+          stage2_q <= 1'b0;
+        end else begin
+          stage1_q <= d;
+          stage2_q <= stage1_q;
+        end
+      end
+    end else begin : g_plain
+      always_ff @(posedge clk) begin
+        stage1_q <= d;
+        stage2_q <= stage1_q;
+      end
+    end
+  endgenerate
+
+  assign q = stage2_q;
+
+endmodule
