@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written,
+and a second set of cases was worked through later against the plan. Each
+finding below was shown with a failing case. The fix is in the specification
+(the plan and the interface), and the last column names the test or run that
+covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A ring write reaches the core's first ``req`` stage, then the ring
+       reset clears the held address and data, and the core writes 0 to
+       address 0. A core reset clears the read-return register while ``ack``
+       is still in the ring's synchronizer.
+     - high
+     - Held command, address, data and read-return registers are not reset;
+       only ``req``, ``ack`` and the state machines are. A side leaves idle
+       after its reset only once the far signal reads low. Both resets last at
+       least 320 ns.
+     - bench ``test=ring_reset`` (reset in each cycle of a ring write and a
+       ring read)
+   * - DR-2
+     - With two lanes, a band's tap reads at cycles 0-15 and write-backs to
+       cycle 42 collide with the next band's reads; reads first break the
+       10-cycle rule.
+     - high
+     - Reads and write-backs alternate on the bank: reads on even cycles 0-30,
+       write-backs on odd cycles from 3. Last product at 34, first write-back
+       at 43.
+     - RTL assertions in ``hap_fbc_lane``; bench ``test=workload`` against the
+       model
+   * - DR-3
+     - An SRAM on a unit's gated branch misses a ring write between frames and
+       the clear after reset, because no unit clock runs then.
+     - high
+     - Every SRAM has its own clock gate, opened by any client.
+     - bench ``test=ring`` (COEF and CURVE loaded and read back between
+       frames); every run depends on the clear
+   * - DR-4
+     - Synthesis-inferred gates without a test enable clock scan registers
+       only by chance in shift.
+     - high
+     - Every gate, inferred ones included, is the test-enabled cell with its
+       test enable from ``scan_en``.
+     - scan shift simulation through every chain (after scan stitching)
+   * - DR-5
+     - With one entry free and ``valid`` held high, ``ready`` stays high one
+       cycle too long and a sample is accepted with no room.
+     - medium
+     - ``ready`` is high only while two entries are free.
+     - bench ``test=stalls``
+   * - DR-6
+     - The ring has no ready, so accesses during the clear, during a frame or
+       during core reset have no defined outcome.
+     - medium
+     - Every returning frame carries a status (done, busy, core in reset);
+       one access is outstanding and the master repeats on busy.
+     - bench ``test=ring``
+   * - DR-7
+     - The IHP SRAM inputs need 0.85-0.91 ns of hold at the slow corner,
+       which a register beside it does not give.
+     - medium
+     - The reference is judged on setup at slow 1.08 V 125 C with ideal
+       clocks; hold is reported and left to a layout.
+     - IHP timing report at slow 1.08 V 125 C
+   * - DR-8
+     - The macro's port-1 pins ``clk1`` and ``addr1[0]`` sit on its outer edge
+       and cannot be tied with the rows flush against the core edge.
+     - medium
+     - Macro rows 15 um inside the core edge, the strip blocked for
+       placement.
+     - floorplan check in CI; routing check at the first full pass
+   * - DR-9
+     - A parameter written in mid-frame applies to part of the bands only.
+     - low
+     - Parameters are copied into shadow registers at frame start.
+     - bench ``test=ring`` with the ``params_late`` case
+   * - DR-10
+     - Synthesis was budgeted at 300 cycles but is bound by about 250 FBST
+       accesses; a queued frame with one lane reaches about 4,120 cycles.
+     - low
+     - Budget restated (about 1,420 cycles with two lanes); the queued-frame
+       case is stated in the specification.
+     - bench ``test=workload`` (frame latency) and ``test=burst`` (queued
+       frame latency)
+   * - DR-11
+     - Writing the newest reference first overwrites the oldest entry, which
+       the sliding reference power needs.
+     - low
+     - Read the oldest first, write the newest over it, read the other 15.
+     - bench ``test=workload`` (more than 16 frames, the delay lines wrap)
+   * - DR-12
+     - A core reset during a ring access that waits for a frame leaves the
+       ring side waiting for ``ack`` and the core waiting for ``req`` to fall,
+       so every later ring frame is answered busy.
+     - high
+     - The ring node watches ``core_up``; when the core is in reset it lowers
+       ``req``, drops the access and answers core in reset. It accepts again
+       once the core is up and its side of the handshake is idle.
+     - bench ``test=core_reset``
+   * - DR-13
+     - After a ring reset alone, the ring side finds ``ack`` low and accepts a
+       new write while the core still holds the old one, so one of the two
+       writes is lost or a mixed word is written.
+     - high
+     - The core returns ``engaged`` through a synchronizer that the ring reset
+       does not clear; the ring node accepts nothing until it reads low.
+     - bench ``test=ring_reset``
+   * - DR-14
+     - With the receiver stopped for more than two frames, a third frame has
+       no room for its output, so samples are overwritten or the sequencer
+       stalls and blocks the ring.
+     - medium
+     - A frame starts only when it can reserve a free output half; waiting for
+       it counts as idle.
+     - bench ``test=stalls`` (receiver stall longer than two frames, with ring
+       accesses)
+   * - DR-15
+     - A core reset between the two microphones' samples of one instant
+       leaves the streams one sample apart until the next reset, with nothing
+       in the streams to show it.
+     - medium
+     - The interface requires the microphone sources to restart with every
+       core reset. The block cannot detect a source that kept running.
+     - stated in the interface; not testable at the ports
