@@ -65,13 +65,19 @@ module hap_butterfly (
 
   assign w_im_in = inverse ? -17'(signed'(twiddle[31:16])) : 17'(signed'(twiddle[31:16]));
 
+  // Operands load only with a butterfly, so the datapath stays still between them.
   always_ff @(posedge clk) begin
-    a_re[0] <= in_a[15:0];
-    a_im[0] <= in_a[31:16];
-    b_re <= in_b[15:0];
-    b_im <= in_b[31:16];
-    w_re <= 17'(signed'(twiddle[15:0]));
-    w_im <= w_im_in;
+    if (in_valid) begin
+      a_re[0] <= in_a[15:0];
+      a_im[0] <= in_a[31:16];
+      b_re <= in_b[15:0];
+      b_im <= in_b[31:16];
+      w_re <= 17'(signed'(twiddle[15:0]));
+      w_im <= w_im_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int i = 1; i < 4; i++) begin
       a_re[i] <= a_re[i-1];
       a_im[i] <= a_im[i-1];

@@ -56,6 +56,13 @@ module hap_fbank (
     logic [5:0] write_b;
   } tag_t;
 
+  typedef struct packed {
+    logic [1:0] kind;
+    logic       first;
+    logic       last;
+    logic [6:0] n;
+  } mac_tag_t;
+
   function automatic logic [4:0] bitrev5(input logic [4:0] value);
     return {value[0], value[1], value[2], value[3], value[4]};
   endfunction
@@ -267,16 +274,16 @@ module hap_fbank (
   end
 
   // REGISTER FILE
-  logic [5:0]  read0_addr;
-  logic [5:0]  read1_addr;
-  logic [31:0] read0_data;
-  logic [31:0] read1_data;
-  logic        write0_en;
-  logic [5:0]  write0_addr;
-  logic [31:0] write0_data;
-  logic        write1_en;
-  logic [5:0]  write1_addr;
-  logic [31:0] write1_data;
+  logic [5:0]  read_a_addr;
+  logic [5:0]  read_b_addr;
+  logic [31:0] read_a_data;
+  logic [31:0] read_b_data;
+  logic        write_a_en;
+  logic [5:0]  write_a_addr;
+  logic [31:0] write_a_data;
+  logic        write_b_en;
+  logic [5:0]  write_b_addr;
+  logic [31:0] write_b_data;
   logic        result_valid;
   logic [31:0] result_a;
   logic [31:0] result_b;
@@ -288,48 +295,48 @@ module hap_fbank (
   logic [15:0] z1;
 
   // The band chain owns the ports while the unit is idle.
-  assign read0_addr = active ? tag[3].read_a : {1'b0, band_rd_index};
-  assign read1_addr = active ? tag[3].read_b : {1'b1, band_rd_index};
-  assign band_x0 = read0_data;
-  assign band_x1 = read1_data;
+  assign read_a_addr = active ? tag[3].read_a : {1'b0, band_rd_index};
+  assign read_b_addr = active ? tag[3].read_b : {1'b1, band_rd_index};
+  assign band_x0 = read_a_data;
+  assign band_x1 = read_b_data;
 
   always_comb begin
-    write0_en = 1'b0;
-    write0_addr = {1'b0, z_index};
-    write0_data = {16'h0000, z0};
-    write1_en = 1'b0;
-    write1_addr = {1'b1, z_index};
-    write1_data = {16'h0000, z1};
+    write_a_en = 1'b0;
+    write_a_addr = {1'b0, z_index};
+    write_a_data = {16'h0000, z0};
+    write_b_en = 1'b0;
+    write_b_addr = {1'b1, z_index};
+    write_b_data = {16'h0000, z1};
     if (!active) begin
-      write0_en = band_wr_en;
-      write0_addr = {1'b0, band_wr_index};
-      write0_data = band_wr_data;
+      write_a_en = band_wr_en;
+      write_a_addr = {1'b0, band_wr_index};
+      write_a_data = band_wr_data;
     end else if (result_valid) begin
-      write0_en = 1'b1;
-      write0_addr = result_index_a;
-      write0_data = result_a;
-      write1_en = 1'b1;
-      write1_addr = result_index_b;
-      write1_data = result_b;
+      write_a_en = 1'b1;
+      write_a_addr = result_index_a;
+      write_a_data = result_a;
+      write_b_en = 1'b1;
+      write_b_addr = result_index_b;
+      write_b_data = result_b;
     end else if (z_valid) begin
-      write0_en = 1'b1;
-      write1_en = 1'b1;
+      write_a_en = 1'b1;
+      write_b_en = 1'b1;
     end
   end
 
   hap_fft_rf u_rf (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .read0_addr  (read0_addr),
-    .read0_data  (read0_data),
-    .read1_addr  (read1_addr),
-    .read1_data  (read1_data),
-    .write0_en   (write0_en),
-    .write0_addr (write0_addr),
-    .write0_data (write0_data),
-    .write1_en   (write1_en),
-    .write1_addr (write1_addr),
-    .write1_data (write1_data)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .read_a_addr  (read_a_addr),
+    .read_a_data  (read_a_data),
+    .read_b_addr  (read_b_addr),
+    .read_b_data  (read_b_data),
+    .write_a_en   (write_a_en),
+    .write_a_addr (write_a_addr),
+    .write_a_data (write_a_data),
+    .write_b_en   (write_b_en),
+    .write_b_addr (write_b_addr),
+    .write_b_data (write_b_data)
   );
 
   // BUTTERFLY
@@ -343,8 +350,8 @@ module hap_fbank (
     .rst_n       (rst_n),
     .in_valid    (butterfly_start),
     .inverse     (synthesis),
-    .in_a        (read0_data),
-    .in_b        (read1_data),
+    .in_a        (read_a_data),
+    .in_b        (read_b_data),
     .twiddle     (coef_rdata),
     .in_index_a  (tag[3].write_a),
     .in_index_b  (tag[3].write_b),
@@ -372,7 +379,7 @@ module hap_fbank (
     if (mac_load) begin
       if (tag[3].kind == KIND_OLA) begin
         mult0_a <= 17'(signed'(coef_rdata[31:16]));
-        mult0_b <= read0_data[15:0];
+        mult0_b <= read_a_data[15:0];
       end else begin
         mult0_a <= 17'(signed'(coef_rdata[15:0]));
         mult0_b <= fbst_rdata[15:0];
@@ -398,7 +405,7 @@ module hap_fbank (
 
   // MAC TAGS
   logic [3:0] mac_valid;
-  tag_t       mac [4];
+  mac_tag_t   mac [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -409,7 +416,7 @@ module hap_fbank (
   end
 
   always_ff @(posedge clk) begin
-    mac[0] <= tag[3];
+    mac[0] <= '{kind: tag[3].kind, first: tag[3].first, last: tag[3].last, n: tag[3].n};
     for (int i = 1; i < 4; i++) begin
       mac[i] <= mac[i-1];
     end
@@ -583,6 +590,10 @@ module hap_fbank (
   assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0({state == COPY, fold_read, ola_read_due, ola_write_due}))
     else $error("hap_fbank: two FBST accesses in one cycle");
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    butterfly_start |-> ^tag[3].read_a != ^tag[3].read_b)
+    else $error("hap_fft_rf: butterfly operands in one bank");
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(result_valid && z_valid))

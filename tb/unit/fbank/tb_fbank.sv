@@ -187,11 +187,11 @@ module tb_fbank;
       if (dut.mac_load && dut.tag[3].kind == dut.KIND_OLA && pending[dut.tag[3].read_a]) begin
         fail($sformatf("overlap-add reads pending word %0d", dut.tag[3].read_a));
       end
-      if (dut.active && dut.write0_en) begin
-        next[dut.write0_addr] = 1'b0;
+      if (dut.active && dut.write_a_en) begin
+        next[dut.write_a_addr] = 1'b0;
       end
-      if (dut.active && dut.write1_en) begin
-        next[dut.write1_addr] = 1'b0;
+      if (dut.active && dut.write_b_en) begin
+        next[dut.write_b_addr] = 1'b0;
       end
       if (dut.butterfly_start) begin
         next[dut.tag[3].write_a] = 1'b1;
@@ -284,8 +284,12 @@ module tb_fbank;
 
   task automatic check_inverse();
     for (int p = 0; p < 32; p++) begin
-      if (dut.u_rf.words[32 + p] !== v_words[current * 32 + p]) begin
-        fail($sformatf("v[%0d] is %08x, expected %08x", p, dut.u_rf.words[32 + p], v_words[current * 32 + p]));
+      logic [5:0]  addr;
+      logic [31:0] word;
+      addr = 6'(32 + p);
+      word = dut.u_rf.words[^addr][{addr[5], addr[3:0]}];
+      if (word !== v_words[current * 32 + p]) begin
+        fail($sformatf("v[%0d] is %08x, expected %08x", p, word, v_words[current * 32 + p]));
       end
     end
   endtask
