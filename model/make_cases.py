@@ -119,7 +119,7 @@ def params(bf_adapt, fbc_adapt, mu_b, ap, mu_f, as_, anu, and_, gfloor, aatt, ar
 
 DEFAULT_PARAMS = [hm.REG_RESET[a] for a in range(1, 6)]
 WORKLOAD_PARAMS = params(1, 1, 4, 3, 6, 2, 4, 1, 0x1800, 1, 3)
-LATE_PARAMS = params(1, 0, 2, 5, 6, 1, 5, 2, 0x2400, 2, 5)
+LATE_PARAMS = params(1, 0, 2, 5, 6, 1, 5, 2, 0x7000, 2, 5)
 LATE_FRAME = 3
 
 
@@ -168,7 +168,7 @@ def feedback_path():
     response = np.exp(-k / 5.0) * np.cos(2 * math.pi * 3100 / FS * k + 0.6)
     response += 0.5 * np.exp(-k / 3.0) * np.cos(2 * math.pi * 1700 / FS * k + 2.0)
     peak = np.max(np.abs(np.fft.rfft(response, 512)))
-    return response / peak * 10 ** (-22 / 20)
+    return response / peak * 10 ** (-14 / 20)
 
 
 def to16(values):
@@ -258,6 +258,7 @@ def figures(record, rcv, frames, label):
     saturated = sum(1 for v in rcv if v in (-32768, 32767))
     print("%s: %d frames" % (label, frames))
     print("  beamformer power reduction X0 -> Y, second half: %.1f dB" % db(x0, y))
+    print("  feedback share of Y, second half: %.1f dB" % db(fb_in, y))
     print("  canceller power reduction Y -> E, second half: %.1f dB" % db(y, e))
     print("  feedback reduction, second half: %.1f dB" % db(fb_in, fb_left))
     print("  noise-reduction gain: %.1f to %.1f dB" % (20 * math.log10(min(g_nr)), 20 * math.log10(max(g_nr))))
@@ -292,7 +293,9 @@ def workload_signals(frames, rng):
     length = 8 * frames
     speech = voiced(length, 190, 0.3, rng)
     env = envelope(length, [(64, 8 * (frames * 5 // 8), 8000), (8 * (frames * 11 // 16), length, 4000)])
-    noise = coloured_noise(length, rng) * 1500
+    # Broadband noise keeps every band well above 2^16 in power, where the
+    # floor in the normalized step would otherwise drift the weights.
+    noise = (coloured_noise(length, rng) + rng.standard_normal(length)) * 750
     talker = speech * env
     clean0 = talker + delayed(noise, 2) * 0.7
     clean1 = delayed(talker, 1) * 0.6 + noise
@@ -305,8 +308,12 @@ def short_signals(frames, rng):
     chirp = np.sin(2 * math.pi * (400 * t + 0.5 * 2.0e6 * t ** 2))
     tones = 0.6 * np.sin(2 * math.pi * 5300 * t + 1.0) + 0.3 * np.sin(2 * math.pi * 9100 * t)
     noise = coloured_noise(length, rng)
-    mic0 = 6000 * chirp + 2500 * tones + 300 * noise
-    mic1 = delayed(4500 * chirp, 1) + 3000 * tones + 600 * rng.standard_normal(length)
+    mic0 = 14000 * chirp + 6000 * tones + 300 * noise
+    mic1 = delayed(9000 * chirp, 1) + 7000 * tones + 600 * rng.standard_normal(length)
+
+    # a clipped click in frame 4 drives the fold and the transforms into saturation
+    mic0[36:40] = [40000, -40000, 40000, -40000]
+    mic1[37:41] = [-40000, 40000, -40000, 40000]
     return to16(mic0), to16(mic1)
 
 
@@ -314,7 +321,7 @@ def main(argv=None):
     here = os.path.dirname(os.path.abspath(__file__))
     parser = argparse.ArgumentParser(description="Generate tests/cases from the model")
     parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
-    parser.add_argument("--workload-frames", type=int, default=64)
+    parser.add_argument("--workload-frames", type=int, default=96)
     args = parser.parse_args(argv)
 
     rng = np.random.default_rng(SEED)
