@@ -15,17 +15,19 @@ add_pdn_stripe -grid core -layer $::env(SUPPLY_LAYER) -width 1.6 -pitch 27.2 -of
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers [list met4 $::env(SUPPLY_LAYER)]
 
-# MACRO GRID
+# MACRO GRIDS
 # The SRAMs bring their supply ring up on met4 (vccd1, vssd1), which met5
-# crosses.
-set macro_cells {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_cells [[$inst getMaster] getName]
-    }
+# crosses. The halo on each row's outer side keeps the met4 straps out of the
+# strip, which has no cells and carries the port-1 tie wires.
+set north_box [[find_macro [lindex $north_row 0]] getBBox]
+set south_box [[find_macro [lindex $south_row 0]] getBBox]
+set north_strip [expr {($die_y1 - [$north_box yMax]) / double($dbu)}]
+set south_strip [expr {[$south_box yMin] / double($dbu)}]
+foreach {name row halo} [list north $north_row [list 0 0 0 $north_strip] south $south_row [list 0 $south_strip 0 0]] {
+    set instances [lmap key $row { [find_macro $key] getName }]
+    define_pdn_grid -name $name -voltage_domains CORE -macro -instances $instances -halo $halo -grid_over_boundary
+    add_pdn_connect -grid $name -layers [list met4 $::env(SUPPLY_LAYER)]
 }
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [lsort -unique $macro_cells] -grid_over_boundary
-add_pdn_connect -grid macros -layers [list met4 $::env(SUPPLY_LAYER)]
 
 pdngen
 
