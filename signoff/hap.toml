@@ -1,0 +1,61 @@
+include = "signoff/hap.limits.toml"
+design = "designs/hap.json"
+
+[vars]
+layout = "final"                    # -D layout=placed judges the placed database of the CI flow
+
+[limits]
+# The specification plans about 38,000 cells, so synthesis is held to 1.5 times that.
+size_ratio = 0.75
+
+[files]
+synth = "build/hap/synth.v"
+def = "build/hap/$layout.def"
+gds = "build/hap/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hap_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hap_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "The SRAM view limits slew on its address and mask pins to 0.04 ns, which no cell of the library can drive. Its setup and hold tables are flat in input slew, so the design-wide 0.75 ns limit of the constraints holds these pins."
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node*req_q*", "u_regs*ack*", "u_regs*engaged*", "u_regs*core_up*"]
+reason = "The ring window's 4-phase handshake passes req, ack, engaged and core_up through two-flop synchronizers in the receiving clock."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node*held_*", "u_regs*rdata_hold*"]
+reason = "The command, address, write data and read-return words are held stable while req or ack is high, and are loaded only once the synchronized req or ack has arrived."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "Both resets assert asynchronously and are released through a two-stage synchronizer in their own clock."
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Flip-flops are swapped for scan flip-flops after the floorplan and stitched into eight chains after global placement, so scan exists only in the layout."
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
