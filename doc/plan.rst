@@ -119,7 +119,7 @@ Reciprocal
 
 * ``e`` is the number of leading zeros of ``P`` in 32 bits (0 to 15).
 * ``m = floor(P * 2^e / 2^17)``, the top 15 bits, in ``[2^14, 2^15)``.
-* ``r = floor(2^29 / m)``, in ``(2^14, 2^15]``.
+* ``r = floor(2^29 / m)``, in ``[2^14, 2^15]``, so ``r`` needs 16 unsigned bits.
 
 ``1/P`` is then about ``r * 2^(e - 46)``. ``hap_recip`` is one shared,
 pipelined divider.
@@ -131,10 +131,12 @@ The beamformer and the canceller adapt by the same normalized step. For a
 complex correlation ``G`` (components of 33 bits), a reciprocal ``(r, e)`` and
 a step shift ``mu`` (0 to 15)::
 
-    step(G, r, e, mu) = asr(asr(G, 16) * r, 16 + mu - e)   for each component
+    step(G, r, e, mu) = rnd(rnd(G, 16) * r, 16 + mu - e)   for each component
 
 and the coefficient ``c`` becomes ``sat(c + step, 16)`` in each component.
-``16 + mu - e`` is at least 1.
+``16 + mu - e`` is at least 1. Both shifts round, because a floor in either
+biases every step down by half a unit, and in a quiet band the weights then
+drift far from zero.
 
 Log and exponent
 ~~~~~~~~~~~~~~~~

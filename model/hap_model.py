@@ -90,7 +90,7 @@ def step(G, r, e, mu):
         return tuple(step(part, r, e, mu) for part in G)
     shift = 16 + mu - e
     assert shift >= 1
-    return asr(asr(G, 16) * r, shift)
+    return rnd(rnd(G, 16) * r, shift)
 
 
 def log2q(q):

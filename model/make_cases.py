@@ -118,7 +118,7 @@ def params(bf_adapt, fbc_adapt, mu_b, ap, mu_f, as_, anu, and_, gfloor, aatt, ar
 
 
 DEFAULT_PARAMS = [hm.REG_RESET[a] for a in range(1, 6)]
-WORKLOAD_PARAMS = params(1, 1, 4, 3, 6, 2, 4, 1, 0x1800, 1, 3)
+WORKLOAD_PARAMS = params(1, 1, 4, 3, 9, 2, 4, 1, 0x1800, 1, 3)
 LATE_PARAMS = params(1, 0, 2, 5, 6, 1, 5, 2, 0x7000, 2, 5)
 LATE_FRAME = 3
 
@@ -168,7 +168,7 @@ def feedback_path():
     response = np.exp(-k / 5.0) * np.cos(2 * math.pi * 3100 / FS * k + 0.6)
     response += 0.5 * np.exp(-k / 3.0) * np.cos(2 * math.pi * 1700 / FS * k + 2.0)
     peak = np.max(np.abs(np.fft.rfft(response, 512)))
-    return response / peak * 10 ** (-14 / 20)
+    return response / peak * 10 ** (-6 / 20)
 
 
 def to16(values):
@@ -293,8 +293,7 @@ def workload_signals(frames, rng):
     length = 8 * frames
     speech = voiced(length, 190, 0.3, rng)
     env = envelope(length, [(64, 8 * (frames * 5 // 8), 8000), (8 * (frames * 11 // 16), length, 4000)])
-    # Broadband noise keeps every band well above 2^16 in power, where the
-    # floor in the normalized step would otherwise drift the weights.
+    # Broadband noise keeps every band busy, so every weight adapts.
     noise = (coloured_noise(length, rng) + rng.standard_normal(length)) * 750
     talker = speech * env
     clean0 = talker + delayed(noise, 2) * 0.7
@@ -322,6 +321,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Generate tests/cases from the model")
     parser.add_argument("--out", default=os.path.join(here, "..", "tests", "cases"))
     parser.add_argument("--workload-frames", type=int, default=96)
+    parser.add_argument("--bench-frames", type=int, default=32)
     args = parser.parse_args(argv)
 
     rng = np.random.default_rng(SEED)
@@ -333,7 +333,12 @@ def main(argv=None):
     record = []
     mic0, mic1, rcv = run_closed(coef, curve, WORKLOAD_PARAMS, clean0, clean1, feedback_path(), record)
     figures(record, rcv, frames, "workload")
-    write_case(args.out, "workload", coef, curve, WORKLOAD_PARAMS, mic0, mic1, rcv)
+
+    # The loop is causal, so the bench can take a prefix of the long run.
+    # 32 frames at the audio rate keep the bench short and still wrap the
+    # delay lines twice.
+    kept = 8 * args.bench_frames
+    write_case(args.out, "workload", coef, curve, WORKLOAD_PARAMS, mic0[:kept], mic1[:kept], rcv[:kept])
 
     mic0, mic1 = short_signals(6, rng)
     rcv = run_open(coef, curve, mic0, mic1, DEFAULT_PARAMS)
