@@ -32,19 +32,22 @@ module hap #(
   // RESETS
   logic core_rst_n;
   logic ring_rst_n;
+  logic ring_pins_rst_n;
 
   hap_reset_sync u_rst_core (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+    .rst_sync_n (core_rst_n),
+    .rst_first_n ()
   );
 
   hap_reset_sync u_rst_ring (
     .clk        (ring_clk),
     .rst_n      (rst_ring_n),
     .test_mode  (test_mode),
-    .rst_sync_n (ring_rst_n)
+    .rst_sync_n (ring_rst_n),
+    .rst_first_n (ring_pins_rst_n)
   );
 
   // SEQUENCER
@@ -191,6 +194,7 @@ module hap #(
   hap_ring_node #(.NODE(RING_NODE)) u_ring_node (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
+    .rst_pins_n (ring_pins_rst_n),
     .in_data    (ring_in_data),
     .in_sof     (ring_in_sof),
     .out_data   (ring_out_data),

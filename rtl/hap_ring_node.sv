@@ -4,6 +4,7 @@ module hap_ring_node #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pins_n,
 
   // ring
   input  logic [7:0]  in_data,
@@ -63,8 +64,10 @@ module hap_ring_node #(
 
   assign pos = in_sof ? 4'd0 : pos_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The registers at the pins leave reset one edge before the rest, so that
+  // a frame starting at the first edge after the reset pin rises is seen.
+  always_ff @(posedge clk or negedge rst_pins_n) begin
+    if (!rst_pins_n) begin
       pos_q <= 4'd8;
     end else if (pos[3]) begin
       pos_q <= 4'd8;
@@ -81,8 +84,8 @@ module hap_ring_node #(
   logic [7:0]  addr_q;
   logic [31:0] data_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_pins_n) begin
+    if (!rst_pins_n) begin
       hit_q <= 1'b0;
     end else if (pos == 4'd0) begin
       hit_q <= in_data[7:4] == NODE;
@@ -126,8 +129,8 @@ module hap_ring_node #(
   // A read is decided at byte 3, where its data starts to be replaced.
   assign read_hit = hit_q && !write_q && outstanding_q && complete_q && header_match;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_pins_n) begin
+    if (!rst_pins_n) begin
       read_hit_q <= 1'b0;
     end else if (pos == 4'd3) begin
       read_hit_q <= read_hit;
@@ -217,8 +220,8 @@ module hap_ring_node #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_pins_n) begin
+    if (!rst_pins_n) begin
       out_data <= 8'd0;
       out_sof <= 1'b0;
     end else begin
