@@ -1,0 +1,106 @@
+#!/bin/bash
+set -u
+cd "$(dirname "$0")/.."
+
+# SETTINGS
+cores=${CI_CORES:-4}
+step_limit=${CI_STEP_LIMIT:-3600}
+results=build/ci/results.tsv
+logs=build/ci/logs
+rm -rf build/ci
+mkdir -p "$logs"
+
+# The layout takes half of the cores, and each kit's sign-off runs a quarter.
+flow_cores=$(( cores / 2 > 0 ? cores / 2 : 1 ))
+signoff_cores=$(( cores / 4 > 0 ? cores / 4 : 1 ))
+
+make_value() {
+    make -s --no-print-directory -f Makefile -f ci/vars.mk "print-$1"
+}
+
+ci_netlist=$(make_value CI_NETLIST)
+ci_early=$(make_value CI_EARLY)
+
+# STEPS
+# Each step writes its own log and one line of results. A step whose input
+# failed is counted as failed, since it could not run.
+record() {
+    printf '%s\t%s\t%s\t%s\n' "$1" "$2" "$3" "${4:-}" >> "$results"
+}
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    local status=fail
+    if timeout --kill-after=60 "$step_limit" "$@" > "$logs/$name.log" 2>&1; then
+        status=pass
+    fi
+    record "$name" "$status" $(( SECONDS - start ))
+    echo "$status $name, $(( SECONDS - start )) s"
+    [ "$status" = pass ]
+}
+
+skip() {
+    record "$1" fail 0 "not run: $2"
+    echo "fail $1, not run: $2"
+}
+
+# SKY130 FUNCTION
+sky130_function() {
+    if step hap-bench signoff run signoff/hap.toml --only lock,design,bench -j "$signoff_cores" --out build/signoff/ci-hap; then
+        step hap-mutants signoff run signoff/hap.toml --only mutants -j "$signoff_cores" --out build/signoff/ci-hap-mutants
+    else
+        skip hap-mutants "the bench fails"
+    fi
+}
+
+# IHP REFERENCE
+ihp_reference() {
+    step hap_ihp-bench signoff run signoff/hap_ihp.toml --only lock,design,bench -j "$signoff_cores" --out build/signoff/ci-hap_ihp
+    if step synth-ihp make synth-ihp; then
+        step hap_ihp-early signoff run signoff/hap_ihp.toml --early build/hap_ihp/synth.v -j "$signoff_cores" --out build/signoff/ci-hap_ihp-early
+    else
+        skip hap_ihp-early "synthesis fails"
+    fi
+}
+
+# SKY130 FLOW THROUGH GLOBAL PLACEMENT
+sky130_flow() {
+    local blocked=""
+    step synth make synth || blocked="synthesis fails"
+    if [ -z "$blocked" ]; then
+        step floorplan make floorplan NUM_CORES="$flow_cores" || blocked="the floorplan fails"
+    else
+        skip floorplan "$blocked"
+    fi
+    if [ -z "$blocked" ]; then
+        step place make place NUM_CORES="$flow_cores" || blocked="placement fails"
+    else
+        skip place "$blocked"
+    fi
+    if [ -z "$blocked" ]; then
+        step floorplan-check make check-floorplan NUM_CORES="$flow_cores"
+        step eqcheck make eqcheck EQCHECK_NETLIST="$ci_netlist"
+        step hap-early signoff run signoff/hap.toml --early "$ci_early" -j "$flow_cores" --out build/signoff/ci-hap-early
+    else
+        skip floorplan-check "$blocked"
+        skip eqcheck "$blocked"
+        skip hap-early "$blocked"
+    fi
+}
+
+step design-files python3 ci/design_files.py
+sky130_function &
+ihp_reference &
+sky130_flow &
+wait
+
+# SUMMARY
+for log in $(awk -F '\t' '$2 == "fail" && $4 == "" {print $1}' "$results"); do
+    echo
+    echo "== $log: last lines of build/ci/logs/$log.log"
+    tail -n 20 "$logs/$log.log"
+done
+echo
+python3 ci/summary.py "$results" --expect 12
