@@ -173,22 +173,26 @@ module hap_bf (
   assign y = {y_im, y_re};
 
   // WEIGHT UPDATE
+  // rnd(x, s) = floor((floor(x / 2^(s-1)) + 1) / 2), so w + rnd(x, s) is one
+  // add of {w, 1} and the shifted product, halved.
   logic [4:0]  step_shift;
   logic signed [34:0] step_value;
   logic [15:0] w_part;
+  logic signed [35:0] w_sum;
   logic [15:0] w_updated;
 
-  assign step_shift = 5'd16 + {1'b0, mu_b} - {1'b0, step_e};
+  assign step_shift = 5'd15 + {1'b0, mu_b} - {1'b0, step_e};
   assign step_value = dm >>> step_shift;
   assign w_part = at[21] ? w_q[15:0] : w_q[31:16];
-  assign w_updated = bf_adapt ? sat16(40'(step_value) + 40'($signed(w_part))) : w_part;
+  assign w_sum = 36'(step_value) + 36'($signed({w_part, 1'b1}));
+  assign w_updated = bf_adapt ? sat16(40'(w_sum >>> 1)) : w_part;
 
   always_ff @(posedge clk) begin
     if (at[13]) begin
-      g_re <= dm[32:16];
+      g_re <= dm[32:16] + {16'd0, dm[15]};
     end
     if (at[14]) begin
-      g_im <= dm[32:16];
+      g_im <= dm[32:16] + {16'd0, dm[15]};
     end
     if (at[17]) begin
       step_r <= rc_r;

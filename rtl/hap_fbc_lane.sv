@@ -277,7 +277,7 @@ module hap_fbc_lane (
   logic [31:0] error_now;
   logic [31:0] error_q;
 
-  assign error_now = {sat16(40'(acc_im[39:14])), sat16(40'(acc_re[39:14]))};
+  assign error_now = {sat16(40'($signed(acc_im[39:14]))), sat16(40'($signed(acc_re[39:14])))};
 
   always_ff @(posedge clk) begin
     if (active && slot_cycle == 6'(SC_ERROR)) begin
@@ -329,7 +329,7 @@ module hap_fbc_lane (
     end
   end
 
-  assign step_shift = 5'd16 + {1'b0, mu_f} - {1'b0, step_e};
+  assign step_shift = 5'd15 + {1'b0, mu_f} - {1'b0, step_e};
 
   // UPDATE ISSUE
   // Tap k is updated every other cycle from cycle 37, while the next band
@@ -371,6 +371,10 @@ module hap_fbc_lane (
 
   // UPDATE PIPELINE
   // E * conj(u_k) in three stages, times r in two, then shift, add and saturate.
+  // The combine adds 2^15 for the first rounding. The second uses
+  // w + rnd(x, s) = (2w + 1 + floor(x / 2^(s-1))) / 2, so it needs no adder.
+  // The shift travels with the product because the next band's reciprocal
+  // arrives while the last tap is still in flight.
   logic signed [24:0] u1_rr_low;
   logic signed [23:0] u1_rr_high;
   logic signed [24:0] u1_ii_low;
@@ -393,8 +397,11 @@ module hap_fbc_lane (
   logic signed [25:0] u4_im_high;
   logic signed [33:0] u5_re;
   logic signed [33:0] u5_im;
+  logic [4:0]  u5_shift;
   logic signed [33:0] step_re;
   logic signed [33:0] step_im;
+  logic signed [34:0] sum_re;
+  logic signed [34:0] sum_im;
   logic [31:0] tap_old;
   logic [31:0] tap_new;
   logic [4:0]  u_valid;
@@ -433,8 +440,8 @@ module hap_fbc_lane (
     u2_ri <= $signed({u1_ri_high, 8'd0}) + 32'(u1_ri_low);
     u2_ir <= $signed({u1_ir_high, 8'd0}) + 32'(u1_ir_low);
 
-    u3_re <= 33'(u2_rr) + 33'(u2_ii);
-    u3_im <= 33'(u2_ir) - 33'(u2_ri);
+    u3_re <= 33'(u2_rr) + 33'(u2_ii) + 33'sh8000;
+    u3_im <= 33'(u2_ir) - 33'(u2_ri) + 33'sh8000;
 
     u4_re_low <= g_re * $signed({1'b0, step_r[7:0]});
     u4_re_high <= g_re * $signed({1'b0, step_r[15:8]});
@@ -443,16 +450,19 @@ module hap_fbc_lane (
 
     u5_re <= $signed({u4_re_high, 8'd0}) + 34'(u4_re_low);
     u5_im <= $signed({u4_im_high, 8'd0}) + 34'(u4_im_low);
+    u5_shift <= step_shift;
   end
 
-  assign step_re = u5_re >>> step_shift;
-  assign step_im = u5_im >>> step_shift;
+  assign step_re = u5_re >>> u5_shift;
+  assign step_im = u5_im >>> u5_shift;
   assign tap_old = tap_buffer[u_index[4]];
+  assign sum_re = 35'(step_re) + 35'($signed({tap_old[15:0], 1'b1}));
+  assign sum_im = 35'(step_im) + 35'($signed({tap_old[31:16], 1'b1}));
 
   always_comb begin
     if (fbc_adapt) begin
-      tap_new[15:0] = sat16(40'(step_re) + 40'($signed(tap_old[15:0])));
-      tap_new[31:16] = sat16(40'(step_im) + 40'($signed(tap_old[31:16])));
+      tap_new[15:0] = sat16(40'(sum_re >>> 1));
+      tap_new[31:16] = sat16(40'(sum_im >>> 1));
     end else begin
       tap_new = tap_old;
     end
