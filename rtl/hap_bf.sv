@@ -15,7 +15,14 @@ module hap_bf (
   input  logic [3:0]  rc_e,
   output logic [31:0] y,            // cycles 10 to 27
   output logic [31:0] p1_new,       // from cycle 7
-  output logic [31:0] w_new         // from cycle 23
+  output logic [31:0] w_new,        // from cycle 23
+  output logic        mul_issue,
+  output logic [16:0] mul_a0,
+  output logic [16:0] mul_b0,
+  output logic [16:0] mul_a1,
+  output logic [16:0] mul_b1,
+  output logic        mul_sub,
+  input  logic [34:0] mul_result    // three cycles after issue
 );
 
   localparam int LENGTH = 22;
@@ -44,36 +51,22 @@ module hap_bf (
 
   assign at = {timeline, start};
 
-  // DUAL MULTIPLIER
-  // a0 * b0 +/- a1 * b1 on 17-bit operands, result three cycles after issue.
+  // SHARED MULTIPLIER
+  // a0 * b0 +/- a1 * b1, result three cycles after issue.
   logic signed [16:0] ma0;
   logic signed [16:0] mb0;
   logic signed [16:0] ma1;
   logic signed [16:0] mb1;
   logic               msub;
-  logic signed [25:0] pp0_low;
-  logic signed [25:0] pp0_high;
-  logic signed [25:0] pp1_low;
-  logic signed [25:0] pp1_high;
-  logic               pp_sub;
-  logic signed [33:0] pr0;
-  logic signed [33:0] pr1;
-  logic               pr_sub;
   logic signed [34:0] dm;
 
-  always_ff @(posedge clk) begin
-    pp0_low <= ma0 * $signed({1'b0, mb0[7:0]});
-    pp0_high <= ma0 * $signed(mb0[16:8]);
-    pp1_low <= ma1 * $signed({1'b0, mb1[7:0]});
-    pp1_high <= ma1 * $signed(mb1[16:8]);
-    pp_sub <= msub;
-
-    pr0 <= $signed({pp0_high, 8'd0}) + 34'(pp0_low);
-    pr1 <= $signed({pp1_high, 8'd0}) + 34'(pp1_low);
-    pr_sub <= pp_sub;
-
-    dm <= pr_sub ? 35'(pr0) - 35'(pr1) : 35'(pr0) + 35'(pr1);
-  end
+  assign mul_issue = at[2] || at[5] || at[6] || at[10] || at[11] || at[18] || at[19];
+  assign mul_a0 = ma0;
+  assign mul_b0 = mb0;
+  assign mul_a1 = ma1;
+  assign mul_b1 = mb1;
+  assign mul_sub = msub;
+  assign dm = $signed(mul_result);
 
   // OPERANDS
   logic [31:0] x0_q;

@@ -59,9 +59,9 @@ module hap_chain #(
 
   // BAND SCHEDULE
   // A band starts every PERIOD cycles and runs the same timeline; every
-  // offset below is counted from its start. BAND, CURVE and the reciprocal
-  // are each used at offsets that differ modulo 20, so overlapping bands
-  // never meet on them.
+  // offset below is counted from its start. BAND, CURVE, the reciprocal and
+  // the shared multiplier are each used at offsets that differ modulo 20, so
+  // overlapping bands never meet on them.
   localparam int BANDS = 32;
   localparam int PERIOD = (LANES == 2) ? 20 : 40;
 
@@ -69,25 +69,25 @@ module hap_chain #(
   localparam int T_RD_W = 1;         // BAND reads
   localparam int T_RD_P1 = 2;
   localparam int T_RD_U1 = 3;
-  localparam int T_RD_PU = 4;
+  localparam int T_RD_PU = 5;
   localparam int T_CAP_U1 = 6;
-  localparam int T_CAP_PU = 7;
+  localparam int T_CAP_PU = 8;
   localparam int T_WR_P1 = 8;
   localparam int T_FBC = 10;         // cycle before the canceller slot
   localparam int T_WR_PU = 27;
   localparam int T_WR_W = 34;
-  localparam int T_NR = 49;
-  localparam int T_RD_S = 50;
-  localparam int T_RD_N = 51;
-  localparam int T_WR_S = 56;
-  localparam int T_WR_N = 58;
-  localparam int T_CMP = 76;
-  localparam int T_RD_L = 77;
-  localparam int T_RD_CURVE = 83;
-  localparam int T_WR_L = 85;
-  localparam int T_OUT = 97;         // O into the register file
-  localparam int T_WR_O = 99;
-  localparam int T_DONE = 99;
+  localparam int T_NR = 51;
+  localparam int T_RD_S = 52;
+  localparam int T_RD_N = 53;
+  localparam int T_WR_S = 58;
+  localparam int T_WR_N = 59;
+  localparam int T_CMP = 83;
+  localparam int T_RD_L = 84;
+  localparam int T_RD_CURVE = 90;
+  localparam int T_WR_L = 90;
+  localparam int T_OUT = 105;        // O into the register file
+  localparam int T_WR_O = 106;
+  localparam int T_DONE = 106;
   localparam int AGES = T_DONE / PERIOD + 1;
 
   localparam logic [2:0] W_WEIGHT = 3'd0;
@@ -190,6 +190,59 @@ module hap_chain #(
     .out_e     (rc_e)
   );
 
+  // SHARED MULTIPLIER
+  // a0 * b0 +/- a1 * b1 for the beamformer, noise reduction and compressor:
+  // partial products, products, then the sum, three cycles after issue.
+  logic [2:0]  mul_issues;
+  logic [16:0] bf_a0;
+  logic [16:0] bf_b0;
+  logic [16:0] bf_a1;
+  logic [16:0] bf_b1;
+  logic        bf_sub;
+  logic [16:0] nr_a0;
+  logic [16:0] nr_b0;
+  logic [16:0] nr_a1;
+  logic [16:0] nr_b1;
+  logic        nr_sub;
+  logic [16:0] cmp_a0;
+  logic [16:0] cmp_b0;
+  logic [16:0] cmp_a1;
+  logic [16:0] cmp_b1;
+  logic        cmp_sub;
+  logic signed [16:0] ma0;
+  logic signed [16:0] mb0;
+  logic signed [16:0] ma1;
+  logic signed [16:0] mb1;
+  logic signed [25:0] pp0_low;
+  logic signed [25:0] pp0_high;
+  logic signed [25:0] pp1_low;
+  logic signed [25:0] pp1_high;
+  logic               pp_sub;
+  logic signed [33:0] pr0;
+  logic signed [33:0] pr1;
+  logic               pr_sub;
+  logic signed [34:0] mul_result;
+
+  // Idle units drive zero operands, so the operands are ORed.
+  assign ma0 = $signed(bf_a0 | nr_a0 | cmp_a0);
+  assign mb0 = $signed(bf_b0 | nr_b0 | cmp_b0);
+  assign ma1 = $signed(bf_a1 | nr_a1 | cmp_a1);
+  assign mb1 = $signed(bf_b1 | nr_b1 | cmp_b1);
+
+  always_ff @(posedge clk) begin
+    pp0_low <= ma0 * $signed({1'b0, mb0[7:0]});
+    pp0_high <= ma0 * $signed(mb0[16:8]);
+    pp1_low <= ma1 * $signed({1'b0, mb1[7:0]});
+    pp1_high <= ma1 * $signed(mb1[16:8]);
+    pp_sub <= bf_sub || nr_sub || cmp_sub;
+
+    pr0 <= $signed({pp0_high, 8'd0}) + 34'(pp0_low);
+    pr1 <= $signed({pp1_high, 8'd0}) + 34'(pp1_low);
+    pr_sub <= pp_sub;
+
+    mul_result <= pr_sub ? 35'(pr0) - 35'(pr1) : 35'(pr0) + 35'(pr1);
+  end
+
   // BEAMFORMER
   logic [31:0] bf_y;
   logic [31:0] bf_p1_new;
@@ -211,7 +264,14 @@ module hap_chain #(
     .rc_e       (rc_e),
     .y          (bf_y),
     .p1_new     (bf_p1_new),
-    .w_new      (bf_w_new)
+    .w_new      (bf_w_new),
+    .mul_issue  (mul_issues[0]),
+    .mul_a0     (bf_a0),
+    .mul_b0     (bf_b0),
+    .mul_a1     (bf_a1),
+    .mul_b1     (bf_b1),
+    .mul_sub    (bf_sub),
+    .mul_result (mul_result)
   );
 
   // CANCELLER INPUTS
@@ -299,7 +359,14 @@ module hap_chain #(
     .rc_e       (rc_e),
     .s_new      (nr_s_new),
     .n_new      (nr_n_new),
-    .z          (nr_z)
+    .z          (nr_z),
+    .mul_issue  (mul_issues[1]),
+    .mul_a0     (nr_a0),
+    .mul_b0     (nr_b0),
+    .mul_a1     (nr_a1),
+    .mul_b1     (nr_b1),
+    .mul_sub    (nr_sub),
+    .mul_result (mul_result)
   );
 
   // COMPRESSOR
@@ -316,7 +383,14 @@ module hap_chain #(
     .aatt        (aatt),
     .arel        (arel),
     .l_new       (cmp_l_new),
-    .o           (cmp_o)
+    .o           (cmp_o),
+    .mul_issue   (mul_issues[2]),
+    .mul_a0      (cmp_a0),
+    .mul_b0      (cmp_b0),
+    .mul_a1      (cmp_a1),
+    .mul_b1      (cmp_b1),
+    .mul_sub     (cmp_sub),
+    .mul_result  (mul_result)
   );
 
   // BAND PORT
@@ -479,6 +553,10 @@ module hap_chain #(
   a_recip_one_request: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(rc_hits))
     else $error("two reciprocal requests in one cycle");
+
+  a_multiplier_one_issue: assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(mul_issues))
+    else $error("two units issue to the shared multiplier in one cycle");
 
   a_start_idle: assert property (@(posedge clk) disable iff (!rst_n)
     start |-> !running)

@@ -9,10 +9,17 @@ module hap_cmp (
   input  logic [3:0]  aatt,
   input  logic [3:0]  arel,
   output logic [15:0] l_new,        // from cycle 6
-  output logic [31:0] o             // from cycle 21
+  output logic [31:0] o,            // from cycle 22
+  output logic        mul_issue,
+  output logic [16:0] mul_a0,
+  output logic [16:0] mul_b0,
+  output logic [16:0] mul_a1,
+  output logic [16:0] mul_b1,
+  output logic        mul_sub,
+  input  logic [34:0] mul_result
 );
 
-  localparam int LENGTH = 20;
+  localparam int LENGTH = 21;
 
   function automatic logic [15:0] sat16(input logic signed [39:0] value);
     if (value > 40'sd32767) begin
@@ -38,35 +45,32 @@ module hap_cmp (
 
   assign at = {timeline, start};
 
-  // DUAL MULTIPLIER
+  // SHARED MULTIPLIER
   logic signed [16:0] ma0;
   logic signed [16:0] mb0;
   logic signed [16:0] ma1;
   logic signed [16:0] mb1;
-  logic signed [25:0] pp0_low;
-  logic signed [25:0] pp0_high;
-  logic signed [25:0] pp1_low;
-  logic signed [25:0] pp1_high;
-  logic signed [33:0] pr0;
-  logic signed [33:0] pr1;
   logic signed [34:0] dm;
 
-  always_ff @(posedge clk) begin
-    pp0_low <= ma0 * $signed({1'b0, mb0[7:0]});
-    pp0_high <= ma0 * $signed(mb0[16:8]);
-    pp1_low <= ma1 * $signed({1'b0, mb1[7:0]});
-    pp1_high <= ma1 * $signed(mb1[16:8]);
-
-    pr0 <= $signed({pp0_high, 8'd0}) + 34'(pp0_low);
-    pr1 <= $signed({pp1_high, 8'd0}) + 34'(pp1_low);
-
-    dm <= 35'(pr0) + 35'(pr1);
-  end
+  assign mul_issue = at[0] || at[12] || at[17] || at[18];
+  assign mul_a0 = ma0;
+  assign mul_b0 = mb0;
+  assign mul_a1 = ma1;
+  assign mul_b1 = mb1;
+  assign mul_sub = 1'b0;
+  assign dm = $signed(mul_result);
 
   // OPERANDS
   logic [15:0] slope;
   logic [15:0] gain;
   logic [15:0] linear_gain;
+  logic [31:0] z_q;
+
+  always_ff @(posedge clk) begin
+    if (at[0]) begin
+      z_q <= z;
+    end
+  end
 
   always_comb begin
     ma0 = 17'sd0;
@@ -78,15 +82,15 @@ module hap_cmp (
       mb0 = 17'($signed(z[15:0]));
       ma1 = 17'($signed(z[31:16]));
       mb1 = 17'($signed(z[31:16]));
-    end else if (at[11]) begin
+    end else if (at[12]) begin
       ma0 = 17'($signed(slope));
       mb0 = $signed({7'd0, l_new[9:0]});
-    end else if (at[16]) begin
-      ma0 = $signed({1'b0, linear_gain});
-      mb0 = 17'($signed(z[15:0]));
     end else if (at[17]) begin
       ma0 = $signed({1'b0, linear_gain});
-      mb0 = 17'($signed(z[31:16]));
+      mb0 = 17'($signed(z_q[15:0]));
+    end else if (at[18]) begin
+      ma0 = $signed({1'b0, linear_gain});
+      mb0 = 17'($signed(z_q[31:16]));
     end
   end
 
@@ -153,7 +157,7 @@ module hap_cmp (
       slope <= curve_rdata[31:16];
       gain <= curve_rdata[15:0];
     end
-    if (at[14]) begin
+    if (at[15]) begin
       if (gain_sum > 17'sd1023) begin
         gain_log <= 12'sd1023;
       end else if (gain_sum < -17'sd2048) begin
@@ -162,7 +166,7 @@ module hap_cmp (
         gain_log <= gain_sum[11:0];
       end
     end
-    if (at[15]) begin
+    if (at[16]) begin
       linear_gain <= gain_linear;
     end
   end
@@ -173,10 +177,10 @@ module hap_cmp (
   assign o_rounded = 23'((dm + 35'sd2048) >>> 12);
 
   always_ff @(posedge clk) begin
-    if (at[19]) begin
+    if (at[20]) begin
       o[15:0] <= sat16(40'(o_rounded));
     end
-    if (at[20]) begin
+    if (at[21]) begin
       o[31:16] <= sat16(40'(o_rounded));
     end
   end

@@ -34,7 +34,7 @@ module hap_fbc_lane (
   localparam int SLOT = 40;
   localparam int SC_RECIP_REQ = 21;
   localparam int SC_RECIP_RES = 31;
-  localparam int SC_ERROR = 37;
+  localparam int SC_ERROR = 36;
   localparam int MAX_GAP = 10;
 
   function automatic logic [15:0] sat16(input logic signed [39:0] value);
@@ -138,40 +138,48 @@ module hap_fbc_lane (
     end
   end
 
-  // PRODUCT PIPELINE ISSUE
-  // Odd cycles 3 to 33 carry tap k times reference k; cycles 0 and 4 square
-  // the newest and the oldest reference for the power update.
+  // MULTIPLIER ISSUE
+  // One complex multiplier takes tap k times reference k on odd cycles 3 to
+  // 33 and E times conj(u_k) for the previous band's update on even cycles
+  // from 36. The step multiplier squares the newest and oldest reference on
+  // cycles 0 and 4 and forms the step on odd cycles.
   logic        issue_product;
   logic        issue_first;
   logic        issue_last;
-  logic        issue_square_new;
-  logic        issue_square_old;
-  logic [31:0] pa;
-  logic [31:0] pb;
-  logic [31:0] u_old_q;
+  logic        issue_square;
   logic [3:0]  issue_index;
+  logic        update_start;
+  logic        update_run;
+  logic [4:0]  update_count;
+  logic        update_issue;
+  logic [3:0]  update_index;
+  logic [31:0] ma;
+  logic [31:0] mb;
+  logic [31:0] u_old_q;
+  logic [31:0] error_now;
+  logic [31:0] error_q;
   logic [31:0] tap_buffer [16];
   logic [31:0] ref_buffer [16];
 
   assign issue_product = active && slot_cycle[0] && slot_cycle >= 6'd3 && slot_cycle <= 6'd33;
   assign issue_first = active && slot_cycle == 6'd3;
   assign issue_last = active && slot_cycle == 6'd33;
-  assign issue_square_new = active && slot_cycle == 6'd0;
-  assign issue_square_old = active && slot_cycle == 6'd4;
+  assign issue_square = active && (slot_cycle == 6'd0 || slot_cycle == 6'd4);
   assign issue_index = slot_cycle[4:1] - 4'd1;
 
+  assign update_start = active && slot_cycle == 6'(SC_ERROR);
+  assign update_issue = update_start || (update_run && !update_count[0]);
+  assign update_index = update_start ? 4'd0 : update_count[4:1];
+
   always_comb begin
-    pa = 32'd0;
-    pb = 32'd0;
+    ma = 32'd0;
+    mb = 32'd0;
     if (issue_product) begin
-      pa = taps_rdata;
-      pb = issue_first ? u1_q : dly_rdata;
-    end else if (issue_square_new) begin
-      pa = u1_q;
-      pb = u1_q;
-    end else if (issue_square_old) begin
-      pa = u_old_q;
-      pb = u_old_q;
+      ma = taps_rdata;
+      mb = issue_first ? u1_q : dly_rdata;
+    end else if (update_issue) begin
+      ma = update_start ? error_now : error_q;
+      mb = ref_buffer[update_index];
     end
   end
 
@@ -181,174 +189,14 @@ module hap_fbc_lane (
     end
     if (issue_product) begin
       tap_buffer[issue_index] <= taps_rdata;
-      ref_buffer[issue_index] <= pb;
+      ref_buffer[issue_index] <= mb;
     end
   end
 
-  // PRODUCT PIPELINE
-  // Stage 1 partial products, stage 2 products, stage 3 complex combine.
-  logic signed [24:0] p1_rr_low;
-  logic signed [23:0] p1_rr_high;
-  logic signed [24:0] p1_ii_low;
-  logic signed [23:0] p1_ii_high;
-  logic signed [24:0] p1_ri_low;
-  logic signed [23:0] p1_ri_high;
-  logic signed [24:0] p1_ir_low;
-  logic signed [23:0] p1_ir_high;
-  logic signed [31:0] p2_rr;
-  logic signed [31:0] p2_ii;
-  logic signed [31:0] p2_ri;
-  logic signed [31:0] p2_ir;
-  logic signed [32:0] p3_re;
-  logic signed [32:0] p3_im;
-  logic [2:0] p1_kind;
-  logic [2:0] p2_kind;
-  logic [2:0] p3_kind;
-  logic [2:0] p1_mark;
-  logic [2:0] p2_mark;
-  logic [2:0] p3_mark;
-
-  // kind: product, new square, old square; mark: first, last, conjugate
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p1_kind <= 3'b000;
-      p2_kind <= 3'b000;
-      p3_kind <= 3'b000;
-      p1_mark <= 3'b000;
-      p2_mark <= 3'b000;
-      p3_mark <= 3'b000;
-    end else begin
-      p1_kind <= {issue_product, issue_square_new, issue_square_old};
-      p2_kind <= p1_kind;
-      p3_kind <= p2_kind;
-      p1_mark <= {issue_first, issue_last, issue_square_new || issue_square_old};
-      p2_mark <= p1_mark;
-      p3_mark <= p2_mark;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    p1_rr_low <= mul_low(pa[15:0], pb[15:0]);
-    p1_rr_high <= mul_high(pa[15:0], pb[15:0]);
-    p1_ii_low <= mul_low(pa[31:16], pb[31:16]);
-    p1_ii_high <= mul_high(pa[31:16], pb[31:16]);
-    p1_ri_low <= mul_low(pa[15:0], pb[31:16]);
-    p1_ri_high <= mul_high(pa[15:0], pb[31:16]);
-    p1_ir_low <= mul_low(pa[31:16], pb[15:0]);
-    p1_ir_high <= mul_high(pa[31:16], pb[15:0]);
-
-    p2_rr <= $signed({p1_rr_high, 8'd0}) + 32'(p1_rr_low);
-    p2_ii <= $signed({p1_ii_high, 8'd0}) + 32'(p1_ii_low);
-    p2_ri <= $signed({p1_ri_high, 8'd0}) + 32'(p1_ri_low);
-    p2_ir <= $signed({p1_ir_high, 8'd0}) + 32'(p1_ir_low);
-
-    if (p2_mark[0]) begin
-      p3_re <= 33'(p2_rr) + 33'(p2_ii);
-      p3_im <= 33'(p2_ir) - 33'(p2_ri);
-    end else begin
-      p3_re <= 33'(p2_rr) - 33'(p2_ii);
-      p3_im <= 33'(p2_ri) + 33'(p2_ir);
-    end
-  end
-
-  // ACCUMULATE
-  // The loop starts from Y * 2^14 + 2^13 - 1 and subtracts every product, so
-  // acc / 2^14 is already Y - rnd(sum, 14) and the error needs no adder.
-  logic signed [39:0] acc_re;
-  logic signed [39:0] acc_im;
-  logic signed [39:0] acc_init_re;
-  logic signed [39:0] acc_init_im;
-  logic signed [39:0] acc_base_re;
-  logic signed [39:0] acc_base_im;
-
-  assign acc_init_re = {{10{y_q[15]}}, y_q[15:0], 14'h1fff};
-  assign acc_init_im = {{10{y_q[31]}}, y_q[31:16], 14'h1fff};
-  assign acc_base_re = p3_mark[2] ? acc_init_re : acc_re;
-  assign acc_base_im = p3_mark[2] ? acc_init_im : acc_im;
-
-  always_ff @(posedge clk) begin
-    if (p3_kind[2]) begin
-      acc_re <= acc_base_re - 40'(p3_re);
-      acc_im <= acc_base_im - 40'(p3_im);
-    end
-  end
-
-  // ERROR
-  logic [31:0] error_now;
-  logic [31:0] error_q;
-
-  assign error_now = {sat16(40'($signed(acc_im[39:14]))), sat16(40'($signed(acc_re[39:14])))};
-
-  always_ff @(posedge clk) begin
-    if (active && slot_cycle == 6'(SC_ERROR)) begin
-      error_q <= error_now;
-    end
-  end
-
-  assign e_out = error_q;
-
-  // REFERENCE POWER
-  logic signed [32:0] power_new;
-  logic signed [32:0] power_delta;
-  logic [32:0] pu_next;
-  logic        delta_ready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      delta_ready <= 1'b0;
-    end else begin
-      delta_ready <= p3_kind[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (p3_kind[1]) begin
-      power_new <= p3_re >>> 4;
-    end
-    if (p3_kind[0]) begin
-      power_delta <= power_new - (p3_re >>> 4);
-    end
-    if (delta_ready) begin
-      pu_next <= {1'b0, pu_q} + power_delta;
-    end
-  end
-
-  assign pu_out = pu_next[31:0];
-  assign rq_valid = active && slot_cycle == 6'(SC_RECIP_REQ);
-  assign rq_data = pu_next[31:0];
-
-  // STEP FACTORS
-  logic [15:0] step_r;
-  logic [3:0]  step_e;
-  logic [4:0]  step_shift;
-
-  always_ff @(posedge clk) begin
-    if (active && slot_cycle == 6'(SC_RECIP_RES)) begin
-      step_r <= rc_r;
-      step_e <= rc_e;
-    end
-  end
-
-  assign step_shift = 5'd15 + {1'b0, mu_f} - {1'b0, step_e};
-
-  // UPDATE ISSUE
-  // Tap k is updated every other cycle from cycle 37, while the next band
-  // of the lane reads; the last band of a frame runs on with no slot.
-  logic       update_start;
-  logic       update_run;
-  logic [4:0] update_count;
-  logic       update_issue;
-  logic [3:0] update_index;
+  // Tap k is updated every other cycle from cycle 36, while the next band of
+  // the lane reads; the last band of a frame runs on with no slot.
   logic [3:0] wb_row;
   logic       wb_bank;
-  logic [31:0] ua;
-  logic [31:0] ub;
-
-  assign update_start = active && slot_cycle == 6'(SC_ERROR);
-  assign update_issue = update_start || (update_run && !update_count[0]);
-  assign update_index = update_start ? 4'd0 : update_count[4:1];
-  assign ua = update_start ? error_now : error_q;
-  assign ub = ref_buffer[update_index];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -369,93 +217,225 @@ module hap_fbc_lane (
     end
   end
 
-  // UPDATE PIPELINE
-  // E * conj(u_k) in three stages, times r in two, then shift, add and saturate.
-  // The combine adds 2^15 for the first rounding. The second uses
-  // w + rnd(x, s) = (2w + 1 + floor(x / 2^(s-1))) / 2, so it needs no adder.
-  // The shift travels with the product because the next band's reciprocal
-  // arrives while the last tap is still in flight.
-  logic signed [24:0] u1_rr_low;
-  logic signed [23:0] u1_rr_high;
-  logic signed [24:0] u1_ii_low;
-  logic signed [23:0] u1_ii_high;
-  logic signed [24:0] u1_ri_low;
-  logic signed [23:0] u1_ri_high;
-  logic signed [24:0] u1_ir_low;
-  logic signed [23:0] u1_ir_high;
-  logic signed [31:0] u2_rr;
-  logic signed [31:0] u2_ii;
-  logic signed [31:0] u2_ri;
-  logic signed [31:0] u2_ir;
-  logic signed [32:0] u3_re;
-  logic signed [32:0] u3_im;
+  // COMPLEX MULTIPLIER
+  // Stage 1 partial products, stage 2 products; the combine follows in the
+  // accumulator or in the update pipeline.
+  logic signed [24:0] m1_rr_low;
+  logic signed [23:0] m1_rr_high;
+  logic signed [24:0] m1_ii_low;
+  logic signed [23:0] m1_ii_high;
+  logic signed [24:0] m1_ri_low;
+  logic signed [23:0] m1_ri_high;
+  logic signed [24:0] m1_ir_low;
+  logic signed [23:0] m1_ir_high;
+  logic signed [31:0] m2_rr;
+  logic signed [31:0] m2_ii;
+  logic signed [31:0] m2_ri;
+  logic signed [31:0] m2_ir;
+  logic [2:0] m1_tag;
+  logic [2:0] m2_tag;
+  logic [3:0] m1_index;
+  logic [3:0] m2_index;
+
+  // tag: product, first, last
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m1_tag <= 3'b000;
+      m2_tag <= 3'b000;
+    end else begin
+      m1_tag <= {issue_product, issue_first, issue_last};
+      m2_tag <= m1_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m1_index <= update_index;
+    m2_index <= m1_index;
+
+    m1_rr_low <= mul_low(ma[15:0], mb[15:0]);
+    m1_rr_high <= mul_high(ma[15:0], mb[15:0]);
+    m1_ii_low <= mul_low(ma[31:16], mb[31:16]);
+    m1_ii_high <= mul_high(ma[31:16], mb[31:16]);
+    m1_ri_low <= mul_low(ma[15:0], mb[31:16]);
+    m1_ri_high <= mul_high(ma[15:0], mb[31:16]);
+    m1_ir_low <= mul_low(ma[31:16], mb[15:0]);
+    m1_ir_high <= mul_high(ma[31:16], mb[15:0]);
+
+    m2_rr <= $signed({m1_rr_high, 8'd0}) + 32'(m1_rr_low);
+    m2_ii <= $signed({m1_ii_high, 8'd0}) + 32'(m1_ii_low);
+    m2_ri <= $signed({m1_ri_high, 8'd0}) + 32'(m1_ri_low);
+    m2_ir <= $signed({m1_ir_high, 8'd0}) + 32'(m1_ir_low);
+  end
+
+  // ACCUMULATE
+  // The loop starts from Y * 2^14 + 2^13 - 1 and subtracts every product, so
+  // acc / 2^14 is already Y - rnd(sum, 14) and the error needs no adder. The
+  // complex combine rides in the loop as a third operand.
+  logic signed [39:0] acc_re;
+  logic signed [39:0] acc_im;
+  logic signed [39:0] acc_base_re;
+  logic signed [39:0] acc_base_im;
+
+  assign acc_base_re = m2_tag[1] ? {{10{y_q[15]}}, y_q[15:0], 14'h1fff} : acc_re;
+  assign acc_base_im = m2_tag[1] ? {{10{y_q[31]}}, y_q[31:16], 14'h1fff} : acc_im;
+
+  always_ff @(posedge clk) begin
+    if (m2_tag[2]) begin
+      acc_re <= acc_base_re - 40'(m2_rr) + 40'(m2_ii);
+      acc_im <= acc_base_im - 40'(m2_ri) - 40'(m2_ir);
+    end
+  end
+
+  // ERROR
+  assign error_now = {sat16(40'($signed(acc_im[39:14]))), sat16(40'($signed(acc_re[39:14])))};
+
+  always_ff @(posedge clk) begin
+    if (update_start) begin
+      error_q <= error_now;
+    end
+  end
+
+  assign e_out = error_q;
+
+  // STEP FACTORS
+  logic [15:0] step_r;
+  logic [3:0]  step_e;
+  logic [4:0]  step_shift;
+
+  always_ff @(posedge clk) begin
+    if (active && slot_cycle == 6'(SC_RECIP_RES)) begin
+      step_r <= rc_r;
+      step_e <= rc_e;
+    end
+  end
+
+  assign step_shift = 5'd15 + {1'b0, mu_f} - {1'b0, step_e};
+
+  // UPDATE COMBINE
+  // G = E * conj(u_k), rounded to 17 bits by adding 2^15 before the cut.
+  logic signed [32:0] g_re_full;
+  logic signed [32:0] g_im_full;
   logic signed [16:0] g_re;
   logic signed [16:0] g_im;
-  logic signed [25:0] u4_re_low;
-  logic signed [25:0] u4_re_high;
-  logic signed [25:0] u4_im_low;
-  logic signed [25:0] u4_im_high;
-  logic signed [33:0] u5_re;
-  logic signed [33:0] u5_im;
-  logic [4:0]  u5_shift;
+  logic [5:0] update_valid;
+  logic [3:0] u3_index;
+
+  assign g_re_full = 33'(m2_rr) + 33'(m2_ii) + 33'sh8000;
+  assign g_im_full = 33'(m2_ir) - 33'(m2_ri) + 33'sh8000;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 6'd0;
+    end else begin
+      update_valid <= {update_valid[4:0], update_issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    g_re <= g_re_full[32:16];
+    g_im <= g_im_full[32:16];
+    u3_index <= m2_index;
+  end
+
+  // STEP MULTIPLIER
+  // Two real products: the squares |u|^2 or G times r.
+  logic signed [16:0] sa0;
+  logic signed [16:0] sb0;
+  logic signed [16:0] sa1;
+  logic signed [16:0] sb1;
+  logic signed [25:0] s1_0_low;
+  logic signed [25:0] s1_0_high;
+  logic signed [25:0] s1_1_low;
+  logic signed [25:0] s1_1_high;
+  logic signed [33:0] s2_0;
+  logic signed [33:0] s2_1;
+  logic [4:0] s1_shift;
+  logic [4:0] s2_shift;
+  logic [3:0] s1_index;
+  logic [3:0] s2_index;
+  logic [31:0] square_source;
+
+  assign square_source = slot_cycle == 6'd0 ? u1_q : u_old_q;
+
+  always_comb begin
+    if (issue_square) begin
+      sa0 = 17'($signed(square_source[15:0]));
+      sb0 = 17'($signed(square_source[15:0]));
+      sa1 = 17'($signed(square_source[31:16]));
+      sb1 = 17'($signed(square_source[31:16]));
+    end else begin
+      sa0 = g_re;
+      sb0 = $signed({1'b0, step_r});
+      sa1 = g_im;
+      sb1 = $signed({1'b0, step_r});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_0_low <= sa0 * $signed({1'b0, sb0[7:0]});
+    s1_0_high <= sa0 * $signed(sb0[16:8]);
+    s1_1_low <= sa1 * $signed({1'b0, sb1[7:0]});
+    s1_1_high <= sa1 * $signed(sb1[16:8]);
+    s1_shift <= step_shift;
+    s1_index <= u3_index;
+
+    s2_0 <= $signed({s1_0_high, 8'd0}) + 34'(s1_0_low);
+    s2_1 <= $signed({s1_1_high, 8'd0}) + 34'(s1_1_low);
+    s2_shift <= s1_shift;
+    s2_index <= s1_index;
+  end
+
+  // REFERENCE POWER
+  logic [31:0] square_sum;
+  logic signed [32:0] power_new;
+  logic signed [32:0] power_delta;
+  logic [32:0] pu_next;
+  logic [3:0]  power_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power_step <= 4'd0;
+    end else begin
+      power_step <= {power_step[2:0], active && slot_cycle == 6'd4};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    square_sum <= s2_0[31:0] + s2_1[31:0];
+    if (active && slot_cycle == 6'd3) begin
+      power_new <= 33'(square_sum >> 4);
+    end
+    if (power_step[2]) begin
+      power_delta <= power_new - 33'(square_sum >> 4);
+    end
+    if (power_step[3]) begin
+      pu_next <= {1'b0, pu_q} + power_delta;
+    end
+  end
+
+  assign pu_out = pu_next[31:0];
+  assign rq_valid = active && slot_cycle == 6'(SC_RECIP_REQ);
+  assign rq_data = pu_next[31:0];
+
+  // TAP UPDATE
+  // w + rnd(x, s) = (2w + 1 + floor(x / 2^(s-1))) / 2, so the second rounding
+  // rides on the coefficient add. The shift travels with the product because
+  // the next band's reciprocal arrives while the last tap is in flight.
   logic signed [33:0] step_re;
   logic signed [33:0] step_im;
+  logic [3:0]  u6_index;
   logic signed [34:0] sum_re;
   logic signed [34:0] sum_im;
   logic [31:0] tap_old;
   logic [31:0] tap_new;
-  logic [4:0]  u_valid;
-  logic [3:0]  u_index [5];
-
-  assign g_re = u3_re[32:16];
-  assign g_im = u3_im[32:16];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      u_valid <= 5'd0;
-    end else begin
-      u_valid <= {u_valid[3:0], update_issue};
-    end
-  end
 
   always_ff @(posedge clk) begin
-    u_index[0] <= update_index;
-    for (int i = 1; i < 5; i++) begin
-      u_index[i] <= u_index[i-1];
-    end
+    step_re <= s2_0 >>> s2_shift;
+    step_im <= s2_1 >>> s2_shift;
+    u6_index <= s2_index;
   end
 
-  always_ff @(posedge clk) begin
-    u1_rr_low <= mul_low(ua[15:0], ub[15:0]);
-    u1_rr_high <= mul_high(ua[15:0], ub[15:0]);
-    u1_ii_low <= mul_low(ua[31:16], ub[31:16]);
-    u1_ii_high <= mul_high(ua[31:16], ub[31:16]);
-    u1_ri_low <= mul_low(ua[15:0], ub[31:16]);
-    u1_ri_high <= mul_high(ua[15:0], ub[31:16]);
-    u1_ir_low <= mul_low(ua[31:16], ub[15:0]);
-    u1_ir_high <= mul_high(ua[31:16], ub[15:0]);
-
-    u2_rr <= $signed({u1_rr_high, 8'd0}) + 32'(u1_rr_low);
-    u2_ii <= $signed({u1_ii_high, 8'd0}) + 32'(u1_ii_low);
-    u2_ri <= $signed({u1_ri_high, 8'd0}) + 32'(u1_ri_low);
-    u2_ir <= $signed({u1_ir_high, 8'd0}) + 32'(u1_ir_low);
-
-    u3_re <= 33'(u2_rr) + 33'(u2_ii) + 33'sh8000;
-    u3_im <= 33'(u2_ir) - 33'(u2_ri) + 33'sh8000;
-
-    u4_re_low <= g_re * $signed({1'b0, step_r[7:0]});
-    u4_re_high <= g_re * $signed({1'b0, step_r[15:8]});
-    u4_im_low <= g_im * $signed({1'b0, step_r[7:0]});
-    u4_im_high <= g_im * $signed({1'b0, step_r[15:8]});
-
-    u5_re <= $signed({u4_re_high, 8'd0}) + 34'(u4_re_low);
-    u5_im <= $signed({u4_im_high, 8'd0}) + 34'(u4_im_low);
-    u5_shift <= step_shift;
-  end
-
-  assign step_re = u5_re >>> u5_shift;
-  assign step_im = u5_im >>> u5_shift;
-  assign tap_old = tap_buffer[u_index[4]];
+  assign tap_old = tap_buffer[u6_index];
   assign sum_re = 35'(step_re) + 35'($signed({tap_old[15:0], 1'b1}));
   assign sum_im = 35'(step_im) + 35'($signed({tap_old[31:16], 1'b1}));
 
@@ -483,11 +463,11 @@ module hap_fbc_lane (
       wr_bank_q <= 1'b0;
       wr_first_q <= 1'b0;
     end else begin
-      wr_req_q <= u_valid[4];
-      wr_addr_q <= {wb_row, u_index[4]};
+      wr_req_q <= update_valid[5];
+      wr_addr_q <= {wb_row, u6_index};
       wr_data_q <= tap_new;
       wr_bank_q <= wb_bank;
-      wr_first_q <= u_valid[4] && u_index[4] == 4'd0;
+      wr_first_q <= update_valid[5] && u6_index == 4'd0;
     end
   end
 
@@ -506,7 +486,7 @@ module hap_fbc_lane (
   logic [4:0] gap;
   logic [5:0] slot_length;
 
-  assign last_product = p1_kind[2] && p1_mark[1];
+  assign last_product = m1_tag[2] && m1_tag[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -537,6 +517,10 @@ module hap_fbc_lane (
   a_writeback_gap: assert property (@(posedge clk) disable iff (!rst_n)
     wr_first_q |-> gap_open && gap <= 5'(MAX_GAP))
     else $error("first tap write-back more than %0d cycles after the last tap product", MAX_GAP);
+
+  a_multiplier_one_use: assert property (@(posedge clk) disable iff (!rst_n)
+    !(issue_product && update_issue) && !(issue_square && update_valid[2]))
+    else $error("two operations on one lane multiplier in the same cycle");
 
   a_taps_one_access: assert property (@(posedge clk) disable iff (!rst_n)
     !(rd_req_q && wr_req_q))

@@ -15,7 +15,14 @@ module hap_nr (
   input  logic [3:0]  rc_e,
   output logic [31:0] s_new,        // from cycle 6
   output logic [31:0] n_new,        // from cycle 7
-  output logic [31:0] z             // from cycle 27
+  output logic [31:0] z,            // from cycle 27
+  output logic        mul_issue,
+  output logic [16:0] mul_a0,
+  output logic [16:0] mul_b0,
+  output logic [16:0] mul_a1,
+  output logic [16:0] mul_b1,
+  output logic        mul_sub,
+  input  logic [34:0] mul_result
 );
 
   localparam int LENGTH = 26;
@@ -44,30 +51,20 @@ module hap_nr (
 
   assign at = {timeline, start};
 
-  // DUAL MULTIPLIER
+  // SHARED MULTIPLIER
   logic signed [16:0] ma0;
   logic signed [16:0] mb0;
   logic signed [16:0] ma1;
   logic signed [16:0] mb1;
-  logic signed [25:0] pp0_low;
-  logic signed [25:0] pp0_high;
-  logic signed [25:0] pp1_low;
-  logic signed [25:0] pp1_high;
-  logic signed [33:0] pr0;
-  logic signed [33:0] pr1;
   logic signed [34:0] dm;
 
-  always_ff @(posedge clk) begin
-    pp0_low <= ma0 * $signed({1'b0, mb0[7:0]});
-    pp0_high <= ma0 * $signed(mb0[16:8]);
-    pp1_low <= ma1 * $signed({1'b0, mb1[7:0]});
-    pp1_high <= ma1 * $signed(mb1[16:8]);
-
-    pr0 <= $signed({pp0_high, 8'd0}) + 34'(pp0_low);
-    pr1 <= $signed({pp1_high, 8'd0}) + 34'(pp1_low);
-
-    dm <= 35'(pr0) + 35'(pr1);
-  end
+  assign mul_issue = at[1] || at[17] || at[22] || at[23];
+  assign mul_a0 = ma0;
+  assign mul_b0 = mb0;
+  assign mul_a1 = ma1;
+  assign mul_b1 = mb1;
+  assign mul_sub = 1'b0;
+  assign dm = $signed(mul_result);
 
   // OPERANDS
   logic [31:0] e_q;

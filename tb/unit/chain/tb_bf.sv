@@ -22,11 +22,26 @@ module tb_bf;
   logic [31:0] p1_new;
   logic [31:0] w_new;
   logic [31:0] vectors [COUNT * 8];
+  logic        mul_issue;
+  logic [16:0] mul_a0;
+  logic [16:0] mul_b0;
+  logic [16:0] mul_a1;
+  logic [16:0] mul_b1;
+  logic        mul_sub;
+  logic signed [34:0] mul_pipe [3];
   string       path;
   int          errors = 0;
   int          checked = 0;
 
   always #5 clk = ~clk;
+
+  // The chain's shared multiplier, three cycles from issue to result.
+  always @(posedge clk) begin
+    mul_pipe[0] <= mul_sub ? $signed(mul_a0) * $signed(mul_b0) - $signed(mul_a1) * $signed(mul_b1)
+                           : $signed(mul_a0) * $signed(mul_b0) + $signed(mul_a1) * $signed(mul_b1);
+    mul_pipe[1] <= mul_pipe[0];
+    mul_pipe[2] <= mul_pipe[1];
+  end
 
   hap_bf dut (
     .clk        (clk),
@@ -44,7 +59,14 @@ module tb_bf;
     .rc_e       (rc_e),
     .y          (y),
     .p1_new     (p1_new),
-    .w_new      (w_new)
+    .w_new      (w_new),
+    .mul_issue  (mul_issue),
+    .mul_a0     (mul_a0),
+    .mul_b0     (mul_b0),
+    .mul_a1     (mul_a1),
+    .mul_b1     (mul_b1),
+    .mul_sub    (mul_sub),
+    .mul_result (mul_pipe[2])
   );
 
   hap_recip u_recip (

@@ -15,11 +15,26 @@ module tb_cmp;
   logic [15:0] l_new;
   logic [31:0] o;
   logic [31:0] vectors [COUNT * 6];
+  logic        mul_issue;
+  logic [16:0] mul_a0;
+  logic [16:0] mul_b0;
+  logic [16:0] mul_a1;
+  logic [16:0] mul_b1;
+  logic        mul_sub;
+  logic signed [34:0] mul_pipe [3];
   string       path;
   int          errors = 0;
   int          checked = 0;
 
   always #5 clk = ~clk;
+
+  // The chain's shared multiplier, three cycles from issue to result.
+  always @(posedge clk) begin
+    mul_pipe[0] <= mul_sub ? $signed(mul_a0) * $signed(mul_b0) - $signed(mul_a1) * $signed(mul_b1)
+                           : $signed(mul_a0) * $signed(mul_b0) + $signed(mul_a1) * $signed(mul_b1);
+    mul_pipe[1] <= mul_pipe[0];
+    mul_pipe[2] <= mul_pipe[1];
+  end
 
   hap_cmp dut (
     .clk         (clk),
@@ -31,7 +46,14 @@ module tb_cmp;
     .aatt        (aatt),
     .arel        (arel),
     .l_new       (l_new),
-    .o           (o)
+    .o           (o),
+    .mul_issue   (mul_issue),
+    .mul_a0      (mul_a0),
+    .mul_b0      (mul_b0),
+    .mul_a1      (mul_a1),
+    .mul_b1      (mul_b1),
+    .mul_sub     (mul_sub),
+    .mul_result  (mul_pipe[2])
   );
 
   task automatic check(input string what, input int band, input logic [31:0] got, input logic [31:0] expected);
@@ -70,7 +92,7 @@ module tb_cmp;
       if (t == 6 && i < COUNT) begin
         check("L'", i, {16'd0, l_new}, vectors[6 * i + 4]);
       end
-      if (t == 1 && i >= 1 && i <= COUNT) begin
+      if (t == 2 && i >= 1 && i <= COUNT) begin
         check("O", i - 1, o, vectors[6 * (i - 1) + 5]);
       end
       @(posedge clk);
