@@ -60,6 +60,7 @@ module hap_fbc #(
   logic [LANES-1:0][7:0]  lane_dly_addr;
   logic [LANES-1:0][31:0] lane_dly_wdata;
   logic [LANES-1:0]       lane_dly_bank;
+  logic [LANES-1:0]       lane_dly_data_bank;
   logic [LANES-1:0][31:0] lane_dly_rdata;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -98,6 +99,7 @@ module hap_fbc #(
       .dly_addr   (lane_dly_addr[l]),
       .dly_wdata  (lane_dly_wdata[l]),
       .dly_bank   (lane_dly_bank[l]),
+      .dly_data_bank (lane_dly_data_bank[l]),
       .dly_rdata  (lane_dly_rdata[l])
     );
   end
@@ -155,7 +157,7 @@ module hap_fbc #(
       else $error("both lanes ask for a reciprocal in one cycle");
   end else begin : g_banks
     // One lane reads one bank while it writes the previous band's taps to the
-    // other, so the banks are picked per request.
+    // other and re-reads its references, so the banks are picked per request.
     assign e_out = lane_e[0];
     assign pu_out = lane_pu[0];
 
@@ -177,7 +179,7 @@ module hap_fbc #(
     assign dly_b_addr = lane_dly_addr[0];
     assign dly_a_wdata = lane_dly_wdata[0];
     assign dly_b_wdata = lane_dly_wdata[0];
-    assign lane_dly_rdata[0] = lane_read_bank[0] ? dly_b_rdata : dly_a_rdata;
+    assign lane_dly_rdata[0] = lane_dly_data_bank[0] ? dly_b_rdata : dly_a_rdata;
   end
 
 endmodule

@@ -28,6 +28,7 @@ module hap_fbc_lane (
   output logic [7:0]  dly_addr,
   output logic [31:0] dly_wdata,
   output logic        dly_bank,
+  output logic        dly_data_bank,  // bank of the data on dly_rdata
   input  logic [31:0] dly_rdata
 );
 
@@ -100,21 +101,62 @@ module hap_fbc_lane (
   assign read_bank = band_q[0];
 
   // READ AND DELAY-LINE REQUESTS
-  // Requests are registered, so they are formed for the next cycle of the slot.
+  // Requests are registered, so they are formed for the next cycle of the
+  // slot. The delay line is read on even cycles 0 to 30, takes u_1 on cycle
+  // 25, and gives the previous band's u_2 to u_16 back to its update on odd
+  // cycles 35 to 63, three cycles ahead of each use.
+  localparam int SC_U1_WRITE = 25;
+  localparam int SC_REREAD = 34;
+
   logic       next_active;
   logic [5:0] next_cycle;
   logic [4:0] next_band;
   logic [3:0] next_frame;
+  logic [3:0] next_slot;
   logic       rd_req_q;
   logic [7:0] rd_addr_q;
   logic       rd_bank_q;
-  logic [3:0] next_slot;
+  logic       next_read;
+  logic       next_u1_write;
+  logic       reread_run;
+  logic [4:0] reread_count;
+  logic       reread_start;
+  logic [4:0] reread_now;
+  logic       next_reread;
+  logic [3:0] reread_row;
+  logic       reread_bank;
+  logic [3:0] reread_slot;
 
   assign next_active = go || (active && slot_cycle != 6'(SLOT - 1));
   assign next_cycle = go ? 6'd0 : slot_cycle + 6'd1;
   assign next_band = go ? band : band_q;
   assign next_frame = go ? frame : frame_q;
   assign next_slot = next_frame - next_cycle[4:1] - 4'd1;
+  assign next_read = next_active && !next_cycle[0] && next_cycle <= 6'd30;
+  assign next_u1_write = next_active && next_cycle == 6'(SC_U1_WRITE);
+  assign reread_start = active && slot_cycle == 6'(SC_REREAD);
+  assign reread_now = reread_start ? 5'd0 : reread_count;
+  assign next_reread = reread_start || (reread_run && !reread_count[0]);
+  assign reread_slot = frame_q - reread_now[4:1] - 4'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reread_run <= 1'b0;
+      reread_count <= 5'd0;
+      reread_row <= 4'd0;
+      reread_bank <= 1'b0;
+    end else if (reread_start) begin
+      reread_run <= 1'b1;
+      reread_count <= 5'd1;
+      reread_row <= band_q[4:1];
+      reread_bank <= band_q[0];
+    end else if (reread_run) begin
+      if (reread_count == 5'd28) begin
+        reread_run <= 1'b0;
+      end
+      reread_count <= reread_count + 5'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,16 +169,42 @@ module hap_fbc_lane (
       dly_wdata <= 32'd0;
       dly_bank <= 1'b0;
     end else begin
-      rd_req_q <= next_active && !next_cycle[0] && next_cycle <= 6'd30;
+      rd_req_q <= next_read;
       rd_addr_q <= {next_band[4:1], next_cycle[4:1]};
       rd_bank_q <= next_band[0];
-      dly_req <= next_active && next_cycle <= 6'd30 && (!next_cycle[0] || next_cycle == 6'd1);
-      dly_we <= next_cycle == 6'd1;
-      dly_addr <= {next_band[4:1], next_slot};
+      dly_req <= next_read || next_u1_write || next_reread;
+      dly_we <= next_u1_write;
       dly_wdata <= u1_q;
-      dly_bank <= next_band[0];
+      if (next_reread) begin
+        dly_addr <= {reread_start ? band_q[4:1] : reread_row, reread_slot};
+        dly_bank <= reread_start ? band_q[0] : reread_bank;
+      end else if (next_u1_write) begin
+        dly_addr <= {next_band[4:1], next_frame - 4'd1};
+        dly_bank <= next_band[0];
+      end else begin
+        dly_addr <= {next_band[4:1], next_slot};
+        dly_bank <= next_band[0];
+      end
     end
   end
+
+  // Bank of the delay-line data now arriving, for a single lane that reads
+  // one bank and re-reads the other.
+  logic [2:0] dly_read_banks;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dly_read_banks <= 3'd0;
+    end else begin
+      dly_read_banks <= {dly_read_banks[1:0], dly_bank};
+    end
+  end
+
+  assign dly_data_bank = dly_read_banks[2];
+
+  a_dly_one_access: assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({next_read, next_u1_write, next_reread}))
+    else $error("two delay-line accesses in one cycle");
 
   // MULTIPLIER ISSUE
   // One complex multiplier takes tap k times reference k on odd cycles 3 to
@@ -147,25 +215,23 @@ module hap_fbc_lane (
   logic        issue_first;
   logic        issue_last;
   logic        issue_square;
-  logic [3:0]  issue_index;
   logic        update_start;
   logic        update_run;
   logic [4:0]  update_count;
   logic        update_issue;
   logic [3:0]  update_index;
+  logic [5:0]  update_valid;
   logic [31:0] ma;
   logic [31:0] mb;
   logic [31:0] u_old_q;
   logic [31:0] error_now;
   logic [31:0] error_q;
   logic [31:0] tap_buffer [16];
-  logic [31:0] ref_buffer [16];
 
   assign issue_product = active && slot_cycle[0] && slot_cycle >= 6'd3 && slot_cycle <= 6'd33;
   assign issue_first = active && slot_cycle == 6'd3;
   assign issue_last = active && slot_cycle == 6'd33;
   assign issue_square = active && (slot_cycle == 6'd0 || slot_cycle == 6'd4);
-  assign issue_index = slot_cycle[4:1] - 4'd1;
 
   assign update_start = active && slot_cycle == 6'(SC_ERROR);
   assign update_issue = update_start || (update_run && !update_count[0]);
@@ -179,7 +245,7 @@ module hap_fbc_lane (
       mb = issue_first ? u1_q : dly_rdata;
     end else if (update_issue) begin
       ma = update_start ? error_now : error_q;
-      mb = ref_buffer[update_index];
+      mb = update_start ? u1_q : dly_rdata;
     end
   end
 
@@ -187,9 +253,23 @@ module hap_fbc_lane (
     if (active && slot_cycle == 6'd3) begin
       u_old_q <= dly_rdata;
     end
-    if (issue_product) begin
-      tap_buffer[issue_index] <= taps_rdata;
-      ref_buffer[issue_index] <= mb;
+  end
+
+  // TAP BUFFER
+  // Taps leave in the order they came, so the buffer is a shift register
+  // read at its tail. A tap read in by the next band pushes the previous
+  // band's tap out just after its update took it; with no next band, the
+  // update itself shifts.
+  logic tap_shift;
+
+  assign tap_shift = issue_product || (update_valid[5] && !active);
+
+  always_ff @(posedge clk) begin
+    if (tap_shift) begin
+      tap_buffer[0] <= taps_rdata;
+      for (int i = 1; i < 16; i++) begin
+        tap_buffer[i] <= tap_buffer[i-1];
+      end
     end
   end
 
@@ -317,7 +397,6 @@ module hap_fbc_lane (
   logic signed [32:0] g_im_full;
   logic signed [16:0] g_re;
   logic signed [16:0] g_im;
-  logic [5:0] update_valid;
   logic [3:0] u3_index;
 
   assign g_re_full = 33'(m2_rr) + 33'(m2_ii) + 33'sh8000;
@@ -435,7 +514,7 @@ module hap_fbc_lane (
     u6_index <= s2_index;
   end
 
-  assign tap_old = tap_buffer[u6_index];
+  assign tap_old = tap_buffer[15];
   assign sum_re = 35'(step_re) + 35'($signed({tap_old[15:0], 1'b1}));
   assign sum_im = 35'(step_im) + 35'($signed({tap_old[31:16], 1'b1}));
 
