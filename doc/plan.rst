@@ -279,6 +279,14 @@ Tap ``w_k`` of band ``b`` is word ``16 * (b div 2) + k - 1`` of bank ``b mod 2``
 overflow 40 bits. ``Pu`` stays below ``2^31``, since it is exactly the sum of
 the 16 ``pw`` terms.
 
+Note that the canceller has no decorrelation stage. Its reference is the
+band's own output one to 16 frames back, and the 4x oversampled subbands of
+speech are correlated over several frames, so the taps also learn to predict
+the wanted signal. On the closed-loop workload of the model (96 frames,
+feedback path 6 dB below unity at its peak) the canceller takes only 1.7 dB
+off the feedback with ``mu_f = 9``, and with ``mu_f = 6`` or less it adds
+feedback. Users should keep ``mu_f`` at 9 or above.
+
 Noise reduction
 ~~~~~~~~~~~~~~~
 
