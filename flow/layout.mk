@@ -80,9 +80,12 @@ $(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/floorplan.odb flow/setup.tcl flow/place.
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/place.log flow/place.tcl
 	sed -i '/^ *$(TAP_CELL_NAME) /d' $(LAYOUT_DIR)/placed.v
 
-$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/placed.def PICTURE=$@ \
+# The picture is drawn at twice its size, where the viewer still draws every
+# cell, and then scaled down.
+$(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.odb flow/picture.tcl flow/shrink_png.py
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/placed.def PICTURE=$(LAYOUT_DIR)/placed_full.png \
 		openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1
+	$(PYTHON) flow/shrink_png.py $(LAYOUT_DIR)/placed_full.png $@ --factor 2
 
 check-floorplan: $(LAYOUT_DIR)/placed.odb
 	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DIR)/placed.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
