@@ -106,6 +106,8 @@ module hap_tb;
   real ring_phase_ns;
   real watchdog_ns;
   int errors;
+  int max_errors;
+  bit no_compare;                 // diagnosis only: receiver samples are not compared
   bit [31:0] rng_state;
 
   // CASE DATA
@@ -181,6 +183,7 @@ module hap_tb;
   int acc_reset;
   real acc_start_time;
   real acc_done_time;
+  real acc_done_sof;
   real access_timeout_ns;
   bit acc_repeat;                 // the first frame repeats an access that is already outstanding
   bit ring_trace;
@@ -189,7 +192,7 @@ module hap_tb;
   task automatic fail(input string msg);
     errors++;
     $display("BENCH FAIL %s (time %0.2f ns, cycle %0d)", msg, $realtime, cycle);
-    if (errors >= 10) begin
+    if (errors >= max_errors) begin
       $display("BENCH FAIL stopping after %0d errors", errors);
       $finish;
     end
@@ -249,17 +252,7 @@ module hap_tb;
   endfunction
 
   // CASE FILES
-  function automatic bit file_exists(input string path);
-    int fd;
-    fd = $fopen(path, "r");
-    if (fd == 0) begin
-      return 0;
-    end
-    $fclose(fd);
-    return 1;
-  endfunction
-
-  task automatic load_case(input string name);
+  task automatic load_case(input string name, input bit with_late = 0);
     string dir;
     dir = {"tests/cases/", name, "/"};
     case_name = name;
@@ -276,18 +269,14 @@ module hap_tb;
       accept_cycle[m][i] = 0;
       accept_time[m][i] = 0.0;
     end
-    if (!file_exists({dir, "coef.hex"}) || !file_exists({dir, "curve.hex"}) || !file_exists({dir, "params.hex"}) ||
-        !file_exists({dir, "mic0.hex"}) || !file_exists({dir, "mic1.hex"}) || !file_exists({dir, "rcv.hex"})) begin
-      $display("BENCH FAIL case %s is incomplete in %s", name, dir);
-      $finish;
-    end
+    // A missing file stops the simulator's $readmemh, and a short one leaves the mark bit set.
     $readmemh({dir, "coef.hex"}, case_coef);
     $readmemh({dir, "curve.hex"}, case_curve);
     $readmemh({dir, "params.hex"}, case_params);
     $readmemh({dir, "mic0.hex"}, case_mic0);
     $readmemh({dir, "mic1.hex"}, case_mic1);
     $readmemh({dir, "rcv.hex"}, case_rcv);
-    has_late = file_exists({dir, "params_late.hex"});
+    has_late = with_late;
     if (has_late) begin
       $readmemh({dir, "params_late.hex"}, case_late);
     end
@@ -306,7 +295,7 @@ module hap_tb;
       $finish;
     end
     n_frames = n_samples / 8;
-    $display("case %s: %0d frames%s", name, n_frames, has_late ? ", late parameters" : "");
+    $display("case %s: %0d frames", name, n_frames);
   endtask
 
   // CLOCKS
@@ -422,7 +411,7 @@ module hap_tb;
       end
     endcase
     if (rcv_valid && rcv_ready) begin
-      if (rcv_compare) begin
+      if (rcv_compare && !no_compare) begin
         if (rcv_pos >= n_samples) begin
           fail($sformatf("extra receiver sample %h after %0d samples", rcv_data, n_samples));
         end else if (rcv_data !== case_rcv[rcv_pos][15:0]) begin
@@ -644,6 +633,7 @@ module hap_tb;
       if (rx[7:0] === ST_DONE) begin
         rdata = rx[39:8];
         acc_done_time = rx_status_time[last_fid];
+        acc_done_sof = rx_sof_time[last_fid];
         result = RES_DONE;
         return;
       end
@@ -1123,11 +1113,7 @@ module hap_tb;
     int late_frame;
     bit [31:0] data;
 
-    load_case("params_late");
-    if (!has_late) begin
-      fail("case params_late has no params_late.hex");
-      return;
-    end
+    load_case("params_late", 1);
 
     // frames during the core reset
     for (int i = 0; i < 4; i++) begin
@@ -1538,6 +1524,11 @@ module hap_tb;
     if (!fv_seen[2] || acc_done_time < fv_time[2]) fail("memory read done before the running frame ended");
     if (fv_seen[3] && acc_done_time > fv_time[3]) fail("queued frame ran before the waiting memory access");
     finish_pass("burst");
+
+    // sample history of every frame since the reset
+    for (int n = 0; n < n_samples && n < 128; n++) begin
+      mem_expect(MEM_FBST, n, {case_mic1[n][15:0], case_mic0[n][15:0]}, "sample history");
+    end
   endtask
 
   // Core reset in each cycle of a ring access, including one that waits for a frame.
@@ -1547,6 +1538,9 @@ module hap_tb;
     int result;
     real offset;
     real fall;
+    real done_sof;
+    real done_at;
+    string what;
     bring_up("short");
     stream_start(MODE_BURST, 4, RCV_ALWAYS);
 
@@ -1594,19 +1588,26 @@ module hap_tb;
             core_reset_release();
           end
         join
-        // The node may still answer done for a few ring cycles before it sees the reset.
+        // The node needs a few ring cycles to see the reset, so a frame that started within
+        // four of them may still be answered from before it.
+        done_sof = acc_done_sof;
+        done_at = acc_done_time;
+        what = $sformatf("core reset at %0.1f ns, %0.1f ns into the access, done frame from %0.1f to %0.1f ns",
+                         fall, offset, done_sof, done_at);
         if (result != RES_DONE) begin
-          fail($sformatf("access with core reset at %0.1f ns not done (result %0d)", offset, result));
-        end else if (acc_done_time < fall) begin
-          if (kind == 1 && data !== value) fail($sformatf("FBC read before a core reset gave %h", data));
-        end else if (acc_done_time > fall + 4.0 * RING_PERIOD) begin
-          if (kind == 1 && data !== reg_default(REG_FBC)) fail($sformatf("FBC read after a core reset gave %h", data));
+          fail($sformatf("access not done (result %0d): %s", result, what));
+        end else if (done_at < fall) begin
+          if (kind == 1 && data !== value) fail($sformatf("FBC read gave %h, written %h: %s", data, value, what));
+        end else if (done_sof > fall + 4.0 * RING_PERIOD) begin
+          if (kind == 1 && data !== reg_default(REG_FBC)) begin
+            fail($sformatf("FBC read gave %h, not its default: %s", data, what));
+          end
         end
         wait_clear_done();
-        if (kind == 0 && acc_done_time > fall + 4.0 * RING_PERIOD) begin
-          reg_expect(REG_FBC, value, "write repeated over a core reset");
-        end else if (kind == 0 && acc_done_time < fall) begin
-          reg_expect(REG_FBC, reg_default(REG_FBC), "core reset after a write");
+        if (kind == 0 && done_sof > fall + 4.0 * RING_PERIOD) begin
+          reg_expect(REG_FBC, value, {"write repeated over a ", what});
+        end else if (kind == 0 && done_at < fall) begin
+          reg_expect(REG_FBC, reg_default(REG_FBC), {"write before a ", what});
         end
       end
     end
@@ -1656,6 +1657,7 @@ module hap_tb;
     acc_repeat = 0;
     last_fid = 0;
     ring_trace = $test$plusargs("ring_trace");
+    no_compare = $test$plusargs("no_compare");
     for (int m = 0; m < 2; m++) begin
       mic_enable[m] = 0;
       mic_mode[m] = MODE_BURST;
@@ -1669,6 +1671,7 @@ module hap_tb;
     core_fall.push_back(0.0);
     core_rise.push_back(-1.0);
 
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 10;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 12.82;
