@@ -71,6 +71,15 @@ read_rtl {*}$options {*}$sources
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff constraints/hap_func.sdc
 
+# The reset ports are timed here as inputs of their own clocks, in place of
+# their bound. Behind a bounded input, synthesis takes every clear that the
+# test-mode bypass reaches as untimed, and with it every enable that such
+# registers drive, so it would infer no clock gate at all.
+unset_path_exceptions -from [get_ports {rst_core_n rst_ring_n}]
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ring_n}]
+set_input_delay -clock clk_core [expr {0.5 * 12.82}] [get_ports rst_core_n]
+set_input_delay -clock ring_clk [expr {0.5 * 80.0}] [get_ports rst_ring_n]
+
 # BUILD
 file mkdir $out_dir
 synthesize -effort high -stages $out_dir/stages
