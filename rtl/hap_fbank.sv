@@ -36,13 +36,13 @@ module hap_fbank (
     IDLE,
     COPY,
     FOLD,
-    XFORM,
+    TRANSFORM,
     OLA,
     DRAIN
   } state_t;
 
   localparam logic [1:0] KIND_FOLD = 2'd1;
-  localparam logic [1:0] KIND_XFORM = 2'd2;
+  localparam logic [1:0] KIND_TRANSFORM = 2'd2;
   localparam logic [1:0] KIND_OLA = 2'd3;
 
   typedef struct packed {
@@ -50,7 +50,7 @@ module hap_fbank (
     logic       first;     // first tap of a fold point
     logic       last;      // last tap of a fold point
     logic [6:0] n;         // fold point or overlap-add sample
-    logic [5:0] read_a;    // register file addresses {bank, index}
+    logic [5:0] read_a;    // register file addresses {region, index}
     logic [5:0] read_b;
     logic [5:0] write_a;
     logic [5:0] write_b;
@@ -86,8 +86,8 @@ module hap_fbank (
 
   // PHASE CONTROL
   state_t     state;
-  logic       synthesis;     // set for the synthesis phase
-  logic       xform_bank;    // forward transform in progress, 0 or 1
+  logic       synthesis;        // set for the synthesis phase
+  logic       microphone;       // forward transform in progress, 0 or 1
   logic [7:0] count;
   logic       active;
   logic       in_flight;
@@ -96,7 +96,7 @@ module hap_fbank (
     if (!rst_n) begin
       state <= IDLE;
       synthesis <= 1'b0;
-      xform_bank <= 1'b0;
+      microphone <= 1'b0;
       count <= '0;
       active <= 1'b0;
       done <= 1'b0;
@@ -107,13 +107,13 @@ module hap_fbank (
       case (state)
         IDLE: begin
           count <= '0;
-          xform_bank <= 1'b0;
+          microphone <= 1'b0;
           if (start_analysis) begin
             state <= COPY;
             synthesis <= 1'b0;
             active <= 1'b1;
           end else if (start_synthesis) begin
-            state <= XFORM;
+            state <= TRANSFORM;
             synthesis <= 1'b1;
             active <= 1'b1;
           end
@@ -129,18 +129,18 @@ module hap_fbank (
         FOLD: begin
           count <= count + 8'd1;
           if (count[6:0] == 7'd127) begin
-            state <= XFORM;
+            state <= TRANSFORM;
             count <= '0;
           end
         end
-        XFORM: begin
+        TRANSFORM: begin
           count <= count + 8'd1;
           if (count[6:0] == 7'h4f) begin
             count <= '0;
             if (synthesis) begin
               state <= OLA;
-            end else if (!xform_bank) begin
-              xform_bank <= 1'b1;
+            end else if (!microphone) begin
+              microphone <= 1'b1;
             end else begin
               state <= DRAIN;
             end
@@ -171,7 +171,7 @@ module hap_fbank (
 
   // ISSUE
   logic       fold_read;
-  logic       xform_issue;
+  logic       transform_issue;
   logic       ola_issue;
   logic [6:0] fold_sample;
   logic [6:0] fold_address;
@@ -180,12 +180,12 @@ module hap_fbank (
   logic [4:0] even_index;
   logic [4:0] odd_index;
   logic [3:0] twiddle_index;
-  logic       xform_read_bank;
-  logic       xform_write_bank;
+  logic       read_region;
+  logic       write_region;
   tag_t       issue_tag;
 
   assign fold_read = state == FOLD;
-  assign xform_issue = state == XFORM;
+  assign transform_issue = state == TRANSFORM;
   assign ola_issue = state == OLA && !count[0];
 
   // Fold order is point-major: count = {p, j}, block sample p + 32j.
@@ -222,9 +222,10 @@ module hap_fbank (
 
   assign odd_index = even_index | (5'd1 << stage);
 
-  // The inverse takes its input from bank 0 in bit-reversed order and works in bank 1.
-  assign xform_write_bank = synthesis | xform_bank;
-  assign xform_read_bank = synthesis ? (stage != 3'd0) : xform_bank;
+  // The inverse reads the band outputs from region 0 in bit-reversed order and works in
+  // region 1, so stage 0 never overwrites an output that it has still to read.
+  assign write_region = synthesis | microphone;
+  assign read_region = synthesis ? (stage != 3'd0) : microphone;
 
   always_comb begin
     issue_tag = '0;
@@ -234,16 +235,16 @@ module hap_fbank (
       issue_tag.last = count[1:0] == 2'd3;
       issue_tag.n = {2'b00, count[6:2]};
     end
-    if (xform_issue) begin
-      issue_tag.kind = KIND_XFORM;
-      issue_tag.write_a = {xform_write_bank, even_index};
-      issue_tag.write_b = {xform_write_bank, odd_index};
+    if (transform_issue) begin
+      issue_tag.kind = KIND_TRANSFORM;
+      issue_tag.write_a = {write_region, even_index};
+      issue_tag.write_b = {write_region, odd_index};
       if (synthesis && stage == 3'd0) begin
         issue_tag.read_a = {1'b0, bitrev5(even_index)};
         issue_tag.read_b = {1'b0, bitrev5(odd_index)};
       end else begin
-        issue_tag.read_a = {xform_read_bank, even_index};
-        issue_tag.read_b = {xform_read_bank, odd_index};
+        issue_tag.read_a = {read_region, even_index};
+        issue_tag.read_b = {read_region, odd_index};
       end
     end
     if (ola_issue) begin
@@ -262,7 +263,7 @@ module hap_fbank (
     if (!rst_n) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[2:0], fold_read | xform_issue | ola_issue};
+      tag_valid <= {tag_valid[2:0], fold_read | transform_issue | ola_issue};
     end
   end
 
@@ -343,7 +344,7 @@ module hap_fbank (
   logic butterfly_start;
   logic butterfly_busy;
 
-  assign butterfly_start = tag_valid[3] && tag[3].kind == KIND_XFORM;
+  assign butterfly_start = tag_valid[3] && tag[3].kind == KIND_TRANSFORM;
 
   hap_butterfly u_butterfly (
     .clk         (clk),
@@ -373,7 +374,7 @@ module hap_fbank (
   logic signed [32:0] product0;
   logic signed [32:0] product1;
 
-  assign mac_load = tag_valid[3] && tag[3].kind != KIND_XFORM;
+  assign mac_load = tag_valid[3] && tag[3].kind != KIND_TRANSFORM;
 
   always_ff @(posedge clk) begin
     if (mac_load) begin
@@ -492,7 +493,8 @@ module hap_fbank (
   end
 
   // FBST PORT
-  // Overlap-add reads trail the COEF read by three cycles and writes by eight, so they alternate.
+  // Overlap-add reads trail their COEF read by three cycles and writes by eight, so
+  // reads and writes fall on alternate cycles.
   logic        fbst_load;
   logic        fbst_we_next;
   logic [7:0]  fbst_addr_next;
@@ -543,11 +545,11 @@ module hap_fbank (
   logic       coef_load;
   logic [7:0] coef_addr_next;
 
-  assign coef_load = fold_read | xform_issue | ola_issue;
+  assign coef_load = fold_read | transform_issue | ola_issue;
 
   always_comb begin
     coef_addr_next = {1'b0, fold_sample};
-    if (xform_issue) begin
+    if (transform_issue) begin
       coef_addr_next = {4'b1000, twiddle_index};
     end else if (ola_issue) begin
       coef_addr_next = {1'b0, count[7:1]};
