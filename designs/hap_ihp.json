@@ -9,6 +9,13 @@
     "rtl/hap_butterfly.sv",
     "rtl/hap_fft_rf.sv",
     "rtl/hap_fbank.sv",
+    "rtl/hap_recip.sv",
+    "rtl/hap_bf.sv",
+    "rtl/hap_fbc_lane.sv",
+    "rtl/hap_fbc.sv",
+    "rtl/hap_nr.sv",
+    "rtl/hap_cmp.sv",
+    "rtl/hap_chain.sv",
     "rtl/hap_in_buf.sv",
     "rtl/hap_out_buf.sv",
     "rtl/hap_seq.sv",
