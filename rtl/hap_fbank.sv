@@ -597,6 +597,34 @@ module hap_fbank (
     butterfly_start |-> ^tag[3].read_a != ^tag[3].read_b)
     else $error("hap_fft_rf: butterfly operands in one bank");
 
+  // A register file read never meets a write still in flight to the same word.
+  logic rf_read;
+  logic fold_pending;
+
+  assign rf_read = butterfly_start || (mac_load && tag[3].kind == KIND_OLA);
+
+  always_comb begin
+    fold_pending = z_valid && (z_index == tag[3].read_a[4:0] || z_index == tag[3].read_b[4:0]);
+    for (int i = 0; i < 4; i++) begin
+      if (mac_valid[i] && mac[i].kind == KIND_FOLD
+          && (bitrev5(mac[i].n[4:0]) == tag[3].read_a[4:0] || bitrev5(mac[i].n[4:0]) == tag[3].read_b[4:0])) begin
+        fold_pending = 1'b1;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    butterfly_start |-> !fold_pending)
+    else $error("hap_fbank: butterfly reads a word that the fold has still to write");
+
+  for (genvar i = 0; i < 5; i++) begin : g_hazard
+    assert property (@(posedge clk) disable iff (!rst_n)
+      rf_read && u_butterfly.valid[i]
+      |-> tag[3].read_a != u_butterfly.index_a[i] && tag[3].read_a != u_butterfly.index_b[i]
+          && (!butterfly_start || (tag[3].read_b != u_butterfly.index_a[i] && tag[3].read_b != u_butterfly.index_b[i])))
+      else $error("hap_fbank: register file read of a word that butterfly stage %0d has still to write", i);
+  end
+
   assert property (@(posedge clk) disable iff (!rst_n)
     !(result_valid && z_valid))
     else $error("hap_fbank: butterfly and fold write the register file in one cycle");
