@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is one run of the flow on the synthesized netlist of the named
+commit. Timing is setup and hold at ss, 1.60 V, 100 C with 5% OCV, 0.4 ns
+setup and 50 ps hold uncertainty, and ideal clocks, since no clock tree is
+built yet. The SRAM has a typical view only, so every path through a macro
+is an estimate. Overflow comes from a trial global route on met1 to met4
+after placement, which is not a stage of the flow. Cell area leaves out the
+taps and the macros, and utilization counts cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+     - Record
+   * - place-1
+     - 0f3238b
+     - detailed placement
+     - +0.597
+     - 0
+     - +0.291
+     - 6 edges
+     - not routed
+     - 773,275
+     - 48.0%
+     - `First placements <hap_place.rst>`_
+   * - place-2
+     - 261493e
+     - detailed placement
+     - +0.767
+     - 0
+     - +0.136
+     - 0
+     - not routed
+     - 563,359
+     - 47.6%
+     - `First placements <hap_place.rst>`_
