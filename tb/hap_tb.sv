@@ -269,7 +269,7 @@ module hap_tb;
       accept_cycle[m][i] = 0;
       accept_time[m][i] = 0.0;
     end
-    // A missing file stops the simulator's $readmemh, and a short one leaves the mark bit set.
+    // A missing or short file leaves the mark bit set.
     $readmemh({dir, "coef.hex"}, case_coef);
     $readmemh({dir, "curve.hex"}, case_curve);
     $readmemh({dir, "params.hex"}, case_params);
@@ -922,8 +922,8 @@ module hap_tb;
     end
   endtask
 
-  task automatic release_both_resets(input real length_ns);
-    #(length_ns - $realtime);
+  task automatic release_both_resets(input real at_ns);
+    #(at_ns - $realtime);
     rst_ring_n = 1;
     core_reset_release();
     xcheck_core = 1;
@@ -1054,24 +1054,28 @@ module hap_tb;
       end
       mic_gap_max = 6;
       wait_accepted(mic_limit[0], mic_limit[1], 500, "fill before the burst");
+      wait_cycles(4);
       for (int m = 0; m < 2; m++) begin
         start_pos[m] = mic_pos[m];
         mic_mode[m] = MODE_BURST;
         mic_limit[m] = mic_pos[m] + 16 - level[m] + 4;
       end
       wait_cycles(400);
+
+      // From a settled level of 15 only one entry is free, so ready stays low. The last
+      // entry is reached only by two samples in a row from 14.
       for (int m = 0; m < 2; m++) begin
-        if (mic_pos[m] - start_pos[m] != 16 - level[m]) begin
+        if (mic_pos[m] - start_pos[m] != (level[m] == 15 ? 0 : 16 - level[m])) begin
           fail($sformatf("microphone %0d from fill level %0d took %0d samples back to back, expected %0d", m,
-                         level[m], mic_pos[m] - start_pos[m], 16 - level[m]));
+                         level[m], mic_pos[m] - start_pos[m], level[m] == 15 ? 0 : 16 - level[m]));
         end
         if ((m == 0 ? mic0_ready : mic1_ready) !== 1'b0) begin
-          fail($sformatf("microphone %0d ready high with both halves full", m));
+          fail($sformatf("microphone %0d ready high with its input full", m));
         end
         mic_limit[m] = mic_pos[m];
         levels_seen++;
       end
-      $display("fill levels %0d and %0d: both halves full, ready low", level[0], level[1]);
+      $display("fill levels %0d and %0d: input full, ready low", level[0], level[1]);
 
       release_count = it + 1 < 4 ? 16 : 8;
       rcv_budget = release_count;
@@ -1554,8 +1558,9 @@ module hap_tb;
           else ring_access(0, 1, MEM_COEF, 8'd3, 32'h0, data, result);
         end
         begin
+          // longer than two ring frames, so that a repeat meets it
           wait_cycles(rand_range(100, 900));
-          core_reset(MIN_RESET_NS);
+          core_reset(rand_real(1400.0, 2000.0));
         end
       join
       if (result != RES_DONE) fail($sformatf("waiting access not recovered after core reset (result %0d)", result));
@@ -1623,8 +1628,8 @@ module hap_tb;
   initial begin
     clk_core = 0;
     ring_clk = 0;
-    rst_core_n = 0;
-    rst_ring_n = 0;
+    rst_core_n = 1;
+    rst_ring_n = 1;
     mic0_valid = 0;
     mic1_valid = 0;
     mic0_data = 0;
@@ -1668,8 +1673,6 @@ module hap_tb;
       rx_abort[i] = 0;
     end
     stream_reset();
-    core_fall.push_back(0.0);
-    core_rise.push_back(-1.0);
 
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 10;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1708,9 +1711,13 @@ module hap_tb;
       end
     join_none
 
-    // resets from the start; the ring test keeps the core in reset a while longer
+    // Both resets fall 1 ns after the start, so that every flip-flop sees the asserting edge
+    // whatever its random start value. The ring test keeps the core in reset a while longer.
+    #1;
+    core_reset_assert();
+    rst_ring_n = 0;
     if (test_name == "min_reset") begin
-      release_both_resets(MIN_RESET_NS);
+      release_both_resets(1.0 + MIN_RESET_NS);
     end else if (test_name == "ring") begin
       #(400.0);
       rst_ring_n = 1;
