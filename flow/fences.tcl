@@ -1,3 +1,4 @@
+# MEMORY FENCES
 # Each memory wrapper's port registers (address, write data, selects), its
 # read register and its clock gate are fenced within MACRO_FENCE_DEPTH of the
 # macro's port-0 pins. Read data arrives after the falling edge and has half

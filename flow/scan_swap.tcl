@@ -1,7 +1,7 @@
-# Each flip-flop becomes its scan twin (sky130_fd_sc_hd__dfrtp_1 becomes
-# sdfrtp_1, edfxtp_1 becomes sedfxtp_1) with SCE on scan_en. SCD takes the
-# flop's own Q until the chains are stitched by location after global
-# placement, so that no input floats and no net spans the die meanwhile.
+# SCAN TWINS
+# SCD takes the flip-flop's own Q until the chains are stitched by location
+# after global placement, so that no input floats and no net spans the die
+# meanwhile.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 
