@@ -32,22 +32,19 @@ module hap #(
   // RESETS
   logic core_rst_n;
   logic ring_rst_n;
-  logic ring_pins_rst_n;
 
   hap_reset_sync u_rst_core (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n),
-    .rst_first_n ()
+    .rst_sync_n (core_rst_n)
   );
 
   hap_reset_sync u_rst_ring (
     .clk        (ring_clk),
     .rst_n      (rst_ring_n),
     .test_mode  (test_mode),
-    .rst_sync_n (ring_rst_n),
-    .rst_first_n (ring_pins_rst_n)
+    .rst_sync_n (ring_rst_n)
   );
 
   // SEQUENCER
@@ -106,12 +103,18 @@ module hap #(
   );
 
   // UNIT CLOCK GATES
+  // The band chain writes its outputs into the filterbank's register file, so
+  // the filterbank's gate also opens for each of those writes.
   logic clk_fbank;
   logic clk_chain;
+  logic fbank_gate_en;
+  logic band_wr_en;
+
+  assign fbank_gate_en = fbank_clk_en | band_wr_en;
 
   hap_clock_gate u_cg_fbank (
     .clk     (clk_core),
-    .en      (fbank_clk_en),
+    .en      (fbank_gate_en),
     .test_en (scan_en),
     .gclk    (clk_fbank)
   );
@@ -194,7 +197,7 @@ module hap #(
   hap_ring_node #(.NODE(RING_NODE)) u_ring_node (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
-    .rst_pins_n (ring_pins_rst_n),
+    .rst_pins_n (rst_ring_n),
     .in_data    (ring_in_data),
     .in_sof     (ring_in_sof),
     .out_data   (ring_out_data),
@@ -263,7 +266,6 @@ module hap #(
   logic [4:0]  band_rd_index;
   logic [31:0] band_x0;
   logic [31:0] band_x1;
-  logic        band_wr_en;
   logic [4:0]  band_wr_index;
   logic [31:0] band_wr_data;
 

@@ -3,8 +3,7 @@ module hap_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_sync_n,
-  output logic rst_first_n
+  output logic rst_sync_n
 );
 
   logic stage1_q;
@@ -22,9 +21,5 @@ module hap_reset_sync (
 
   // Scan drives the reset pin directly.
   assign rst_sync_n = test_mode ? rst_n : stage2_q;
-
-  // Released one edge earlier, for registers at the pins whose next state
-  // equals their reset state while the inputs are idle.
-  assign rst_first_n = test_mode ? rst_n : stage1_q;
 
 endmodule

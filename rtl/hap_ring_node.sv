@@ -64,8 +64,11 @@ module hap_ring_node #(
 
   assign pos = in_sof ? 4'd0 : pos_q;
 
-  // The registers at the pins leave reset one edge before the rest, so that
-  // a frame starting at the first edge after the reset pin rises is seen.
+  // The registers at the pins take the reset pin itself, so that a frame
+  // whose first byte arrives at the first edge after the pin rises is seen.
+  // Their release needs no synchronizer: while the ring input is idle their
+  // next state equals their reset state. The rest of the node leaves reset
+  // two edges later, long before a frame reaches its status byte.
   always_ff @(posedge clk or negedge rst_pins_n) begin
     if (!rst_pins_n) begin
       pos_q <= 4'd8;

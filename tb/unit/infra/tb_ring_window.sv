@@ -12,14 +12,13 @@ module tb_ring_window;
   logic rst_ring_n = 1'b1;
   logic rst_core_n = 1'b1;
   logic ring_rst_n;
-  logic ring_pins_rst_n;
   logic core_rst_n;
 
   always #40 ring_clk = ~ring_clk;
   always #6.41 clk = ~clk;
 
-  hap_reset_sync u_rst_ring (.clk(ring_clk), .rst_n(rst_ring_n), .test_mode(1'b0), .rst_sync_n(ring_rst_n), .rst_first_n(ring_pins_rst_n));
-  hap_reset_sync u_rst_core (.clk(clk), .rst_n(rst_core_n), .test_mode(1'b0), .rst_sync_n(core_rst_n), .rst_first_n());
+  hap_reset_sync u_rst_ring (.clk(ring_clk), .rst_n(rst_ring_n), .test_mode(1'b0), .rst_sync_n(ring_rst_n));
+  hap_reset_sync u_rst_core (.clk(clk), .rst_n(rst_core_n), .test_mode(1'b0), .rst_sync_n(core_rst_n));
 
   // DUT
   logic [7:0]  in_data = 8'd0;
@@ -60,7 +59,7 @@ module tb_ring_window;
   logic [3:0]  arel;
 
   hap_ring_node #(.NODE(4'd1)) u_node (
-    .clk(ring_clk), .rst_n(ring_rst_n), .rst_pins_n(ring_pins_rst_n), .in_data(in_data), .in_sof(in_sof),
+    .clk(ring_clk), .rst_n(ring_rst_n), .rst_pins_n(rst_ring_n), .in_data(in_data), .in_sof(in_sof),
     .out_data(out_data), .out_sof(out_sof), .req(req), .held_write(held_write),
     .held_mem(held_mem), .held_sel(held_sel), .held_addr(held_addr), .held_wdata(held_wdata),
     .ack(ack), .engaged(engaged), .core_up(core_up), .core_rdata(rdata_hold)
@@ -140,10 +139,15 @@ module tb_ring_window;
   endtask
 
   // Sends one frame of 'length' bytes and collects what leaves the node.
+  bit start_now = 1'b0;
+
   task automatic send_frame(input logic [7:0] bytes [8], input int length, output logic [7:0] result [8]);
     for (int i = 0; i <= length; i++) begin
-      @(posedge ring_clk);
-      #1;
+      // start_now drives the first byte at once, for the edge right after a reset
+      if (i > 0 || !start_now) begin
+        @(posedge ring_clk);
+        #1;
+      end
       if (i > 0) begin
         result[i - 1] = out_data;
         check(out_sof == (i == 1), "sof not delayed by one cycle");
@@ -264,6 +268,14 @@ module tb_ring_window;
     #320;
     rst_ring_n = 1'b1;
   endtask
+
+  // The ring output is low while the ring reset is asserted.
+  always @(posedge ring_clk) begin
+    #1;
+    if (!rst_ring_n) begin
+      check(out_data == 8'd0 && out_sof == 1'b0, "ring output not low in ring reset");
+    end
+  end
 
   task automatic core_reset_pulse();
     rst_core_n = 1'b0;
@@ -456,9 +468,22 @@ module tb_ring_window;
       frame_once(1'b1, 1'b1, 3'd5, addr, value, status, data);
       check(status == BUSY, "access not accepted");
       #(offset * 17.0);
-      ring_reset_pulse();
+      // an access in the first cycle after the ring reset; odd offsets release
+      // the reset 10 ns after an edge and present the first byte to the next
+      if (offset % 2 == 0) begin
+        ring_reset_pulse();
+      end else begin
+        rst_ring_n = 1'b0;
+        #320;
+        @(posedge ring_clk);
+        #10;
+        rst_ring_n = 1'b1;
+        start_now = 1'b1;
+      end
       write_seen = seen_by_core;
-      // an access in the first cycle after the ring reset
+      frame_once(1'b0, 1'b1, 3'd5, addr, 32'd0, status, data);
+      start_now = 1'b0;
+      check(status == BUSY || status == DONE, "first frame after the ring reset not answered");
       access(1'b0, 1'b1, 3'd5, addr, 32'd0, data, tries);
       check(data == value || (data == 32'd0 && !write_seen),
             $sformatf("ring reset at offset %0d: read %08x, expected %08x", offset, data, value));
