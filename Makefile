@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-ihp eqcheck eqcheck-ihp sim early early-ihp ci-flow FORCE
+.PHONY: all synth synth-ihp eqcheck eqcheck-ihp sim early early-ihp ci ci-flow FORCE
 
 all: synth synth-ihp
 
@@ -10,9 +10,13 @@ all: synth synth-ihp
 # then, whatever the files' dates say.
 define content_key
 	@mkdir -p $(dir $(1))
-	@{ echo '$(2)'; sha256sum $(3); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).$$$$.new; { echo '$(2)'; sha256sum $(3); } > $$new && \
+		if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
+
+# A key that could not be written stays as it was, so the stage behind it
+# does not run again for nothing.
+.PRECIOUS: %.key
 
 FORCE:
 
@@ -35,8 +39,12 @@ early-ihp: build/hap_ihp/synth.v
 	signoff run signoff/hap_ihp.toml --early build/hap_ihp/synth.v
 
 # CI
-# The layout's make include names the last stage that CI reaches, with the
-# netlist and layout that it leaves.
+# ci runs every CI step in parallel lanes and sums them up. ci-flow is the
+# same flow in one sequence: the layout's make include names the last stage
+# that CI reaches, with the netlist and layout that it leaves.
+ci:
+	bash ci/checks.sh
+
 CI_LAYOUT ?=
 CI_NETLIST ?= build/hap/synth.v
 CI_EARLY ?= build/hap/synth.v
