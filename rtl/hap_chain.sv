@@ -558,6 +558,10 @@ module hap_chain #(
     $onehot0(mul_issues))
     else $error("two units issue to the shared multiplier in one cycle");
 
+  a_lanes_supported: assert property (@(posedge clk) disable iff (!rst_n)
+    LANES == 1 || LANES == 2)
+    else $error("LANES must be 1 or 2, the tap banks cannot serve more");
+
   a_start_idle: assert property (@(posedge clk) disable iff (!rst_n)
     start |-> !running)
     else $error("band chain started while running");
