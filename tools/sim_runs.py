@@ -17,7 +17,10 @@ def main():
     parser.add_argument("out_dir")
     parser.add_argument("--simulator", default="poppy")
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--threads", default="4")
     parser.add_argument("--only", help="run only the runs whose name contains this text")
+    parser.add_argument("--library", action="append", default=[], help="a file of cell or macro models")
+    parser.add_argument("--define", action="append", default=[], help="NAME or NAME=VALUE for every source")
     args = parser.parse_args()
 
     if not os.path.exists(args.design):
@@ -29,6 +32,10 @@ def main():
 
     # SOURCES
     words = []
+    for name in args.define:
+        words.append(f"+define+{name}")
+    for library in args.library:
+        words += ["-v", library]
     for folder in design.get("inc") or []:
         words.append(f"+incdir+{folder}")
     for folder in bench.get("inc") or []:
@@ -50,12 +57,16 @@ def main():
         if args.only and args.only not in name:
             continue
         log = os.path.join(args.out_dir, name + ".log")
+        messages = os.path.join(args.out_dir, name + ".messages")
         command = [args.simulator, "sim", *words, "--top", bench["top"], "--seed", args.seed,
+                   "--threads", args.threads, "--build-threads", args.threads,
                    *plusargs.split(), f"+period_ns={period}"]
-        with open(log, "w") as out:
-            out.write(" ".join(command) + "\n")
-            out.flush()
-            status = subprocess.call(command, stdout=out, stderr=subprocess.STDOUT)
+        # The simulator's own messages go to a file of their own, so that the
+        # bench's verdict stays the last line of the log.
+        with open(log, "w") as out, open(messages, "w") as err:
+            err.write(" ".join(command) + "\n")
+            err.flush()
+            status = subprocess.call(command, stdout=out, stderr=err)
         lines = [line.strip() for line in open(log) if line.strip()]
         passed = status == 0 and lines and lines[-1] == "BENCH PASS" and not any("BENCH FAIL" in line for line in lines)
         print(f"{'PASS' if passed else 'FAIL'}  {name}  ({log})")

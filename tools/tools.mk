@@ -96,5 +96,17 @@ build/hap_ihp/eqcheck.pass: build/hap_ihp/eqcheck.key
 # SIMULATION
 # The runs are those of the testbench in the design's description, so that
 # they are the ones that sign-off runs.
+# The kit's models stand in for the cells and macros that the wrappers name.
+SKY130_MODELS = $(SKY130_CELLS)/verilog/primitives.v $(SKY130_CELLS)/verilog/sky130_fd_sc_hd.v \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+IHP_MODELS = $(IHP_CELLS)/verilog/sg13g2_udp.v $(IHP_CELLS)/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
 sim:
-	$(PYTHON) tools/sim_runs.py designs/hap.json build/sim --simulator $(SIMULATOR)
+	$(PYTHON) tools/sim_runs.py designs/hap.json build/sim --simulator $(SIMULATOR) \
+		--define FUNCTIONAL --define UNIT_DELAY= $(foreach model,$(SKY130_MODELS),--library $(model))
+
+sim-ihp:
+	$(PYTHON) tools/sim_runs.py designs/hap_ihp.json build/sim_ihp --simulator $(SIMULATOR) \
+		--define FUNCTIONAL $(foreach model,$(IHP_MODELS),--library $(model))
