@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-ihp eqcheck eqcheck-ihp sim early early-ihp ci ci-flow FORCE
+.PHONY: all synth synth-ihp eqcheck eqcheck-ihp sim sim-ihp early early-ihp ci ci-flow FORCE
 
 all: synth synth-ihp
 
