@@ -558,6 +558,11 @@ module hap_chain #(
     $onehot0(mul_issues))
     else $error("two units issue to the shared multiplier in one cycle");
 
+  // Every consumer takes the reciprocal ten cycles after its request.
+  a_recip_ready: assert property (@(posedge clk) disable iff (!rst_n)
+    hit(phase, age_valid, 17) || hit(phase, age_valid, T_FBC + 32) || hit(phase, age_valid, T_NR + 16) |-> rc_valid)
+    else $error("a unit took a reciprocal that was not ready");
+
   a_lanes_supported: assert property (@(posedge clk) disable iff (!rst_n)
     LANES == 1 || LANES == 2)
     else $error("LANES must be 1 or 2, the tap banks cannot serve more");
