@@ -80,6 +80,12 @@ unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ring_n}]
 set_input_delay -clock clk_core [expr {0.5 * 12.82}] [get_ports rst_core_n]
 set_input_delay -clock ring_clk [expr {0.5 * 80.0}] [get_ports rst_ring_n]
 
+# Synthesis aims at a late derate 5% above the sign-off one, which leaves
+# layout some room. gatesyn spends all spare time on area otherwise, and its
+# netlist meets the clock by a few picoseconds of its own estimate.
+set_timing_derate -late -cell_delay 1.10
+set_timing_derate -late -net_delay 1.10
+
 # BUILD
 file mkdir $out_dir
 synthesize -effort high -stages $out_dir/stages
