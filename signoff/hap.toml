@@ -33,19 +33,25 @@ reason = "The SRAM view limits slew on its address and mask pins to 0.04 ns, whi
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node*req_q*", "u_regs*ack*", "u_regs*engaged*", "u_regs*core_up*"]
+from = ["u_ring_node.req_q", "u_regs.ack", "u_regs.engaged", "u_regs.core_up"]
 reason = "The ring window's 4-phase handshake passes req, ack, engaged and core_up through two-flop synchronizers in the receiving clock."
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node*held_*", "u_regs*rdata_hold*"]
+from = ["u_ring_node.held_*", "u_regs.rdata_hold"]
 reason = "The command, address, write data and read-return words are held stable while req or ack is high, and are loaded only once the synchronized req or ack has arrived."
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_ring_n"]
+from = ["rst_core_n"]
 modes = ["func"]
-reason = "Both resets assert asynchronously and are released through a two-stage synchronizer in their own clock."
+reason = "The core reset asserts asynchronously and is released through a two-stage synchronizer on clk_core."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+modes = ["func"]
+reason = "The ring reset asserts asynchronously and is released through a two-stage synchronizer on ring_clk."
 
 # SCAN
 [[inserted]]
