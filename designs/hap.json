@@ -77,8 +77,7 @@
   "flow": {
     "config": "flow/layout.mk",
     "sdc": [
-      "constraints/hap_func.sdc",
-      "constraints/hap_shift.sdc"
+      "constraints/hap_func.sdc"
     ]
   },
   "goal": null,

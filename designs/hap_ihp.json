@@ -77,8 +77,7 @@
   "flow": {
     "config": "tools/synth.tcl",
     "sdc": [
-      "constraints/hap_func.sdc",
-      "constraints/hap_shift.sdc"
+      "constraints/hap_func.sdc"
     ]
   },
   "goal": null,
