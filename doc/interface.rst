@@ -337,9 +337,20 @@ Where requests meet
 Resets and their minimum length
 -------------------------------
 
-Both resets are asserted asynchronously and must last at least 320 ns. The
-first cycle after a reset ends is a valid cycle for an access: a ring frame
-may start at the first ``ring_clk`` edge after ``rst_ring_n`` rises, and is
-answered (busy or core in reset) according to the core's state. After
-``rst_core_n`` rises, the microphones and the ring are held off for the 256
-cycles of the memory clear plus the synchronizer, about 260 cycles.
+Both resets are asserted asynchronously and must last at least 320 ns. Each
+is released through a two-stage synchronizer, so the logic behind a port
+leaves reset at the second rising edge of its clock after the reset pin
+rises.
+
+* A ring frame whose first byte arrives within three ``ring_clk`` edges after
+  ``rst_ring_n`` rises may be dropped (the synchronizer decides which edge
+  releases the node): it is then neither answered nor forwarded with its start
+  flag, so the master sees no answer and repeats it. A frame that starts at the
+  fourth edge or later is answered (busy or core in reset) according to the
+  core's state.
+* After ``rst_core_n`` rises, ``mic0_ready``, ``mic1_ready`` and the ring
+  accesses are held off for the synchronizer and the 256 cycles of the memory
+  clear, about 260 cycles. A sample offered in the first cycle after the
+  reset ends is not accepted, since ``ready`` is low.
+* In ``test_mode`` the synchronizers are bypassed and the reset pins act
+  directly.

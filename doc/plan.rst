@@ -451,6 +451,9 @@ Clock gating
 
 The filterbank and the band chain each have a unit clock gate, which the
 sequencer opens one cycle before the unit starts and closes after it is done.
+The filterbank's gate also opens for each band output that the chain writes
+into its register file, and both unit gates are open during the core reset and
+the memory clear, so that every gated register sees a clock edge in reset.
 Each SRAM has a gate of its own, shared with its port and read registers,
 which is open from a request until its read register has been loaded. It opens
 for any client: a unit, the clear, or a ring access. The sequencer, the port

@@ -104,13 +104,17 @@ module hap #(
 
   // UNIT CLOCK GATES
   // The band chain writes its outputs into the filterbank's register file, so
-  // the filterbank's gate also opens for each of those writes.
+  // the filterbank's gate also opens for each of those writes. Both gates are
+  // open during reset and the clear, so that a unit whose reset is released
+  // before its first clock edge still sees a clock edge in reset.
   logic clk_fbank;
   logic clk_chain;
   logic fbank_gate_en;
+  logic chain_gate_en;
   logic band_wr_en;
 
-  assign fbank_gate_en = fbank_clk_en | band_wr_en;
+  assign fbank_gate_en = fbank_clk_en | band_wr_en | !clear_done;
+  assign chain_gate_en = chain_clk_en | !clear_done;
 
   hap_clock_gate u_cg_fbank (
     .clk     (clk_core),
@@ -121,7 +125,7 @@ module hap #(
 
   hap_clock_gate u_cg_chain (
     .clk     (clk_core),
-    .en      (chain_clk_en),
+    .en      (chain_gate_en),
     .test_en (scan_en),
     .gclk    (clk_chain)
   );
@@ -197,7 +201,6 @@ module hap #(
   hap_ring_node #(.NODE(RING_NODE)) u_ring_node (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
-    .rst_pins_n (rst_ring_n),
     .in_data    (ring_in_data),
     .in_sof     (ring_in_sof),
     .out_data   (ring_out_data),

@@ -4,7 +4,6 @@ module hap_ring_node #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        rst_pins_n,
 
   // ring
   input  logic [7:0]  in_data,
@@ -64,13 +63,10 @@ module hap_ring_node #(
 
   assign pos = in_sof ? 4'd0 : pos_q;
 
-  // The registers at the pins take the reset pin itself, so that a frame
-  // whose first byte arrives at the first edge after the pin rises is seen.
-  // Their release needs no synchronizer: while the ring input is idle their
-  // next state equals their reset state. The rest of the node leaves reset
-  // two edges later, long before a frame reaches its status byte.
-  always_ff @(posedge clk or negedge rst_pins_n) begin
-    if (!rst_pins_n) begin
+  // A frame whose first byte arrives before the synchronized reset is
+  // released is dropped, so the master sees no answer and repeats it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pos_q <= 4'd8;
     end else if (pos[3]) begin
       pos_q <= 4'd8;
@@ -87,8 +83,8 @@ module hap_ring_node #(
   logic [7:0]  addr_q;
   logic [31:0] data_q;
 
-  always_ff @(posedge clk or negedge rst_pins_n) begin
-    if (!rst_pins_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       hit_q <= 1'b0;
     end else if (pos == 4'd0) begin
       hit_q <= in_data[7:4] == NODE;
@@ -132,8 +128,8 @@ module hap_ring_node #(
   // A read is decided at byte 3, where its data starts to be replaced.
   assign read_hit = hit_q && !write_q && outstanding_q && complete_q && header_match;
 
-  always_ff @(posedge clk or negedge rst_pins_n) begin
-    if (!rst_pins_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_hit_q <= 1'b0;
     end else if (pos == 4'd3) begin
       read_hit_q <= read_hit;
@@ -223,8 +219,8 @@ module hap_ring_node #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_pins_n) begin
-    if (!rst_pins_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_data <= 8'd0;
       out_sof <= 1'b0;
     end else begin
