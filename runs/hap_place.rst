@@ -1,17 +1,19 @@
 First placements
 ================
 
-We ran ``make check-floorplan picture`` on the first two synthesized netlists
-of the full RTL, with 8 threads. Each run takes about 20 s from netlist to
-detailed placement. Both meet setup and hold at placement with ideal clocks,
-and both pass the floorplan check and the early sign-off run.
+We ran ``make check-floorplan picture`` on the first three synthesized
+netlists of the full RTL, with 8 threads. Each run takes about 20 s from
+netlist to detailed placement. All three meet setup and hold at placement
+with ideal clocks, and all three pass the floorplan check and the early
+sign-off run. The third netlist was synthesized with a 10% late derate and
+is the one that the layout now starts from.
 
 Floorplan
 ---------
 
 The core is sized from the synthesized netlist at 45% and 1.5:1, so it
-follows the netlist. The second netlist shares the band chain's multipliers
-and is the size the specification plans for.
+follows the netlist. From the second netlist on, the band chain shares its
+multipliers and the block is the size the specification plans for.
 
 .. list-table::
    :header-rows: 1
@@ -19,29 +21,37 @@ and is the size the specification plans for.
    * - Figure
      - place-1
      - place-2
+     - place-3
    * - synthesized cells
      - 56,389 (12,266 registers)
      - 40,360 (10,299 registers)
+     - 41,069 (10,299 registers)
    * - synthesized cell area (um2)
      - 629,108
      - 446,915
+     - 449,759
    * - die (um)
      - 2,690.08 x 1,797.92
      - 2,574.16 x 1,721.76
+     - 2,576.00 x 1,721.76
    * - core (um)
      - 2,679.96 x 1,787.04
      - 2,564.04 x 1,710.88
+     - 2,565.88 x 1,710.88
    * - channels and outer gaps (um)
      - 151.80
      - 128.80
+     - 129.26
    * - north strip, south strip (um)
      - 18.38, 18.76
+     - 18.12, 18.76
      - 18.12, 18.76
    * - utilization at start, after scan, placed
      - 45.0%, 46.6%, 48.0%
      - 45.0%, 46.4%, 47.6%
+     - 45.0%, 46.5%, 47.6%
 
-Macro outlines of place-2, in um. Every top edge lies 0.8 um above a
+Macro outlines of place-3, in um. Every top edge lies 0.8 um above a
 multiple of 6.9 um.
 
 .. list-table::
@@ -53,36 +63,36 @@ multiple of 6.9 um.
      - Upper right
    * - COEF
      - R0
-     - (133.86, 1300.70)
-     - (613.64, 1698.20)
+     - (134.32, 1300.70)
+     - (614.10, 1698.20)
    * - TAPS_A
      - R0
-     - (742.44, 1300.70)
-     - (1222.22, 1698.20)
+     - (743.36, 1300.70)
+     - (1223.14, 1698.20)
    * - TAPS_B
      - R0
-     - (1351.02, 1300.70)
-     - (1830.80, 1698.20)
+     - (1352.40, 1300.70)
+     - (1832.18, 1698.20)
    * - CURVE
      - R0
-     - (1959.60, 1300.70)
-     - (2439.38, 1698.20)
+     - (1961.44, 1300.70)
+     - (2441.22, 1698.20)
    * - FBST
      - MX
-     - (133.86, 24.20)
-     - (613.64, 421.70)
+     - (134.32, 24.20)
+     - (614.10, 421.70)
    * - DLY_A
      - MX
-     - (742.44, 24.20)
-     - (1222.22, 421.70)
+     - (743.36, 24.20)
+     - (1223.14, 421.70)
    * - DLY_B
      - MX
-     - (1351.02, 24.20)
-     - (1830.80, 421.70)
+     - (1352.40, 24.20)
+     - (1832.18, 421.70)
    * - BAND
      - MX
-     - (1959.60, 24.20)
-     - (2439.38, 421.70)
+     - (1961.44, 24.20)
+     - (2441.22, 421.70)
 
 Fences missed read registers
 ----------------------------
@@ -100,7 +110,7 @@ Timing
 ------
 
 The worst setup path of place-2 is inside the band chain's shared
-multiplier::
+multiplier, and that of place-3 in a canceller lane::
 
     Startpoint: u_chain.pp1_high[0]$_DFF_P_
     Endpoint: u_chain.pr1[33]$_DFF_P_
@@ -108,8 +118,15 @@ multiplier::
                                        11.942   data required time
                                         0.767   slack (MET)
 
+    Startpoint: u_chain.u_fbc.g_lane[0].u_lane.slot_cycle[4]$_DFFE_PP0P_
+    Endpoint: u_chain.u_fbc.g_lane[0].u_lane.s1_1_high[23]$_DFF_P_
+                                       10.851   data arrival time
+                                       11.935   data required time
+                                        1.084   slack (MET)
+
 The half-cycle read path from the falling edge at the macro to its fenced
-read register has 4.45 ns of slack at BAND, the worst macro::
+read register has 4.45 ns of slack at BAND on place-2 and 4.32 ns on
+place-3. The path of place-2::
 
        6.410    6.410   clock clk_core (fall edge)
        0.448    6.858 v u_mem_band.u_macro/dout0[28]
@@ -118,7 +135,8 @@ read register has 4.45 ns of slack at BAND, the worst macro::
                11.684   data required time
                 4.449   slack (MET)
 
-The report of place-2 lists no slew, capacitance or fanout violation. On
+The reports of place-2 and place-3 list no slew, capacitance or fanout
+violation. On
 place-1 it listed two slew violations (1.00 ns on a 0.75 ns limit) on a
 reset buffer chain and 0.03 pF on one SRAM output, both gone with the second
 netlist.
@@ -154,11 +172,17 @@ Trials not taken
      - +0.59
      - 1 edge
      - 4,006,826
+   * - place-3
+     - +1.084
+     - +0.78
+     - 2 edges
+     - 3,406,975
 
 The tightest global-route tile of place-1 lay at the mouth of the channel
 between TAPS_B and CURVE. Soft blockages over the channels kept cells out of
-them and cut the overflow, but cost 0.6 ns of setup, and place-2 routes
-globally without overflow, so the channels stay open. A lower placement
+them and cut the overflow, but cost 0.6 ns of setup. place-2 and place-3
+route globally with no more than two overflowing edges, so the channels
+stay open. A lower placement
 density spread the cells over the middle band but added 18% of wire for no
 slack, so the density stays at 0.5.
 
@@ -172,5 +196,5 @@ Not checked
 * The flow times the functional constraints only. Shift mode was not timed.
 * IR drop and the grid's current density were not analyzed. The grid passed
   the connectivity check on both supplies.
-* The placed netlist of place-2 was proved equal to its RTL with scan held
-  off. That of place-1 was not proved.
+* The placed netlists of place-2 and place-3 were proved equal to their RTL
+  with scan held off. That of place-1 was not proved.

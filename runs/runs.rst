@@ -45,3 +45,14 @@ taps and the macros, and utilization counts cells and macros over the core.
      - 563,359
      - 47.6%
      - `First placements <hap_place.rst>`_
+   * - place-3
+     - 7d85c9b
+     - detailed placement
+     - +1.084
+     - 0
+     - +0.137
+     - 2 edges
+     - not routed
+     - 564,046
+     - 47.6%
+     - `First placements <hap_place.rst>`_
