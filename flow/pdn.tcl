@@ -17,13 +17,14 @@ add_pdn_connect -grid core -layers [list met4 $::env(SUPPLY_LAYER)]
 
 # MACRO GRIDS
 # The SRAMs bring their supply ring up on met4 (vccd1, vssd1), which met5
-# crosses. The halo on each row's outer side keeps the met4 straps out of the
-# strip, which has no cells and carries the port-1 tie wires.
+# crosses. The north row's grid takes the strip as its halo, which keeps the
+# met4 straps out of the strip, since it has no cells and carries the port-1
+# tie wires. The south strip gets no met4 straps without a halo. A halo on
+# the mirrored south row is turned with the macro and cut the straps over
+# the rows above it instead, leaving their rails unfed for 480 um.
 set north_box [[find_macro [lindex $north_row 0]] getBBox]
-set south_box [[find_macro [lindex $south_row 0]] getBBox]
 set north_strip [expr {($die_y1 - [$north_box yMax]) / double($dbu)}]
-set south_strip [expr {[$south_box yMin] / double($dbu)}]
-foreach {name row halo} [list north $north_row [list 0 0 0 $north_strip] south $south_row [list 0 $south_strip 0 0]] {
+foreach {name row halo} [list north $north_row [list 0 0 0 $north_strip] south $south_row {0 0 0 0}] {
     set instances [lmap key $row { [find_macro $key] getName }]
     define_pdn_grid -name $name -voltage_domains CORE -macro -instances $instances -halo $halo -grid_over_boundary
     add_pdn_connect -grid $name -layers [list met4 $::env(SUPPLY_LAYER)]
