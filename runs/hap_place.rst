@@ -106,6 +106,26 @@ macro's wrapper (``u_mem_band.`` beside ``u_mem_band.u_macro``), which gives
 79 at each macro: 74 port and read registers, the gate's enable pipeline
 (``req_d1``, ``req_d2``, ``read_q``, ``load_q``) and the clock gate.
 
+Rails above the south row
+-------------------------
+
+place-3 warned that four met1 rails over each south macro had no via up for
+their whole 480 um::
+
+    [WARNING PDN-0257] Rails beside macro u_mem_fbst.u_macro have no via up
+    over two pitches of the straps: VPWR (114.4200, 426.8000) -
+    (628.4800, 427.2800) on met1 (4 in all).
+
+The south row's macro grid had the strip as its halo on the bottom side,
+to keep met4 straps out of the strip. The grid turns the halo with the
+mirrored macro, so it cut the core straps over the rows above the row
+instead, and they ended at 434.96 um (VGND) and 437.68 um (VPWR), 13 to
+16 um above the macros. Those rows hold the fenced port registers. place-4
+gives the south grid no halo. The straps now reach 424.08 um and 426.80 um,
+the first rails above the macros, the warning is gone, and the south strip
+still has no met4 strap. The north row keeps its halo, which is not turned
+in R0. Setup at placement moved from +1.084 to +1.121 ns with the new grid.
+
 Timing
 ------
 
@@ -177,6 +197,11 @@ Trials not taken
      - +0.78
      - 2 edges
      - 3,406,975
+   * - place-4
+     - +1.121
+     - +0.85
+     - 2 edges
+     - 3,422,705
 
 The tightest global-route tile of place-1 lay at the mouth of the channel
 between TAPS_B and CURVE. Soft blockages over the channels kept cells out of
@@ -195,6 +220,6 @@ Not checked
   enable on ``scan_en`` and its scan input on its own output.
 * The flow times the functional constraints only. Shift mode was not timed.
 * IR drop and the grid's current density were not analyzed. The grid passed
-  the connectivity check on both supplies.
-* The placed netlists of place-2 and place-3 were proved equal to their RTL
+  the connectivity check on both supplies in every run.
+* The placed netlists of place-2, place-3 and place-4 were proved equal to their RTL
   with scan held off. That of place-1 was not proved.

@@ -56,3 +56,14 @@ taps and the macros, and utilization counts cells and macros over the core.
      - 564,046
      - 47.6%
      - `First placements <hap_place.rst>`_
+   * - place-4
+     - 7d85c9b
+     - detailed placement
+     - +1.121
+     - 0
+     - +0.137
+     - 2 edges
+     - not routed
+     - 564,033
+     - 47.6%
+     - `First placements <hap_place.rst>`_
