@@ -3,16 +3,25 @@ set -u
 cd "$(dirname "$0")/.."
 
 # SETTINGS
-cores=${CI_CORES:-4}
+# CI has the machine to itself, and a developer's run takes four cores.
+if [ -n "${CI_CORES:-}" ]; then
+    cores=$CI_CORES
+elif [ "${CI:-}" = true ]; then
+    cores=$(nproc)
+else
+    cores=4
+fi
 step_limit=${CI_STEP_LIMIT:-3600}
 results=build/ci/results.tsv
 logs=build/ci/logs
 rm -rf build/ci
 mkdir -p "$logs"
 
-# The layout takes half of the cores, and each kit's sign-off runs a quarter.
-flow_cores=$(( cores / 2 > 0 ? cores / 2 : 1 ))
-signoff_cores=$(( cores / 4 > 0 ? cores / 4 : 1 ))
+# Mutants take longest, so the sky130 sign-off runs get half of the cores,
+# and the layout and the IHP reference a quarter each.
+function_cores=$(( cores / 2 > 0 ? cores / 2 : 1 ))
+flow_cores=$(( cores / 4 > 0 ? cores / 4 : 1 ))
+ihp_cores=$(( cores / 4 > 0 ? cores / 4 : 1 ))
 
 make_value() {
     make -s --no-print-directory -f Makefile -f ci/vars.mk "print-$1"
@@ -48,8 +57,8 @@ skip() {
 
 # SKY130 FUNCTION
 sky130_function() {
-    if step hap-bench signoff run signoff/hap.toml --only lock,design,bench -j "$signoff_cores" --out build/signoff/ci-hap; then
-        step hap-mutants signoff run signoff/hap.toml --only mutants -j "$signoff_cores" --out build/signoff/ci-hap-mutants
+    if step hap-bench signoff run signoff/hap.toml --only lock,design,bench -j "$function_cores" --out build/signoff/ci-hap; then
+        step hap-mutants signoff run signoff/hap.toml --only mutants -j "$function_cores" --out build/signoff/ci-hap-mutants
     else
         skip hap-mutants "the bench fails"
     fi
@@ -57,9 +66,9 @@ sky130_function() {
 
 # IHP REFERENCE
 ihp_reference() {
-    step hap_ihp-bench signoff run signoff/hap_ihp.toml --only lock,design,bench -j "$signoff_cores" --out build/signoff/ci-hap_ihp
+    step hap_ihp-bench signoff run signoff/hap_ihp.toml --only lock,design,bench -j "$ihp_cores" --out build/signoff/ci-hap_ihp
     if step synth-ihp make synth-ihp; then
-        step hap_ihp-early signoff run signoff/hap_ihp.toml --early build/hap_ihp/synth.v -j "$signoff_cores" --out build/signoff/ci-hap_ihp-early
+        step hap_ihp-early signoff run signoff/hap_ihp.toml --early build/hap_ihp/synth.v -j "$ihp_cores" --out build/signoff/ci-hap_ihp-early
     else
         skip hap_ihp-early "synthesis fails"
     fi
