@@ -221,5 +221,5 @@ Not checked
 * The flow times the functional constraints only. Shift mode was not timed.
 * IR drop and the grid's current density were not analyzed. The grid passed
   the connectivity check on both supplies in every run.
-* The placed netlists of place-2, place-3 and place-4 were proved equal to their RTL
-  with scan held off. That of place-1 was not proved.
+* The placed netlists of place-2, place-3 and place-4 were proved equal to
+  their RTL with scan held off. That of place-1 was not proved.
