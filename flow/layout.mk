@@ -35,8 +35,9 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # scan
-# Flip-flops are swapped for their scan twins after the floorplan. Their
-# chains are stitched by location after global placement.
+# Flip-flops are swapped for their scan twins after the floorplan. Until
+# the chains are stitched, the floorplan check holds every scan input to its
+# placeholder.
 export SCAN_STITCHED = 0
 
 # grid
