@@ -170,12 +170,16 @@ module hap_tb;
   int rx_count [0:RING_SLOTS-1];
   bit rx_done [0:RING_SLOTS-1];
   bit rx_abort [0:RING_SLOTS-1];
+  bit rx_drop [0:RING_SLOTS-1];   // started before the node left its reset
   real rx_sof_time [0:RING_SLOTS-1];
   real rx_status_time [0:RING_SLOTS-1];
   int next_fid;
   int prev_entry;
   logic [7:0] prev_idle;
   int ring_resets;
+  int ring_edges;                 // rising edges of ring_clk since rst_ring_n rose
+  bit ring_node_live;             // the node has driven its output since then
+  int ring_drops;
 
   // last access of ring_access
   int acc_tries;
@@ -200,6 +204,7 @@ module hap_tb;
 
   task automatic finish_run();
     repeat (20) @(core_tick);
+    $display("%0d ring frames dropped on leaving a ring reset", ring_drops);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -441,6 +446,8 @@ module hap_tb;
     int fid;
     int idx;
     int entry;
+    bit in_release;
+    bit held_low;
     osof = ring_out_sof;
     odata = ring_out_data;
     if (xcheck_ring && $isunknown(osof)) begin
@@ -458,29 +465,62 @@ module hap_tb;
     end
 
     // output of the byte driven one cycle ago
-    if (prev_entry < 0) begin
+    in_release = ring_edges <= 3 && !ring_node_live;
+    held_low = osof === 1'b0 && odata === 8'h00;
+    fid = prev_entry < 0 ? 0 : prev_entry / 8;
+    idx = prev_entry < 0 ? 0 : prev_entry % 8;
+    if (ring_edges == 0 && !held_low) begin
+      fail($sformatf("ring output not low for a byte taken in ring reset: sof %b data %h", osof, odata));
+    end else if (in_release && held_low) begin
+      // The node's synchronized reset still held the output register. A frame that starts
+      // here is dropped, and its later bytes pass through without a start flag.
+      if (prev_entry >= 0 && !rx_abort[fid]) begin
+        if (idx == 0) begin
+          rx_drop[fid] = 1;
+          ring_drops++;
+        end
+        if (!rx_drop[fid]) begin
+          fail($sformatf("byte %0d of frame %0d lost %0d ring edges after the release", idx, fid, ring_edges));
+        end
+        rx_frame[fid][63 - 8 * idx -: 8] = odata;
+        rx_count[fid] = idx + 1;
+        if (idx == tx_len[fid] - 1) begin
+          rx_done[fid] = 1;
+        end
+      end
+    end else if (prev_entry < 0) begin
       if (osof !== 1'b0) begin
         fail("ring_out_sof without a frame on the input");
       end else if (odata !== prev_idle) begin
         fail($sformatf("idle ring byte %h came out as %h", prev_idle, odata));
       end
-    end else begin
-      fid = prev_entry / 8;
-      idx = prev_entry % 8;
-      if (!rx_abort[fid]) begin
-        if (osof !== (idx == 0)) begin
-          fail($sformatf("ring_out_sof %b on byte %0d of frame %0d", osof, idx, fid));
-        end
-        rx_frame[fid][63 - 8 * idx -: 8] = odata;
-        rx_count[fid] = idx + 1;
-        if (idx == 0) begin
-          rx_sof_time[fid] = $realtime;
-        end
-        if (idx == tx_len[fid] - 1) begin
-          rx_status_time[fid] = $realtime;
-          rx_done[fid] = 1;
-        end
+    end else if (!rx_abort[fid] && rx_drop[fid]) begin
+      if (osof !== 1'b0 || odata !== tx_frame[fid][63 - 8 * idx -: 8]) begin
+        fail($sformatf("byte %0d of dropped frame %0d (%h) came out as %h, sof %b", idx, fid, tx_frame[fid],
+                       odata, osof));
       end
+      rx_frame[fid][63 - 8 * idx -: 8] = odata;
+      rx_count[fid] = idx + 1;
+      if (idx == tx_len[fid] - 1) begin
+        rx_done[fid] = 1;
+      end
+    end else if (!rx_abort[fid]) begin
+      if (osof !== (idx == 0)) begin
+        fail($sformatf("ring_out_sof %b on byte %0d of frame %0d, %0d ring edges after the release", osof, idx,
+                       fid, ring_edges));
+      end
+      rx_frame[fid][63 - 8 * idx -: 8] = odata;
+      rx_count[fid] = idx + 1;
+      if (idx == 0) begin
+        rx_sof_time[fid] = $realtime;
+      end
+      if (idx == tx_len[fid] - 1) begin
+        rx_status_time[fid] = $realtime;
+        rx_done[fid] = 1;
+      end
+    end
+    if (ring_edges >= 1 && !held_low) begin
+      ring_node_live = 1;
     end
 
     // next byte
@@ -517,6 +557,7 @@ module hap_tb;
     rx_count[fid] = 0;
     rx_done[fid] = 0;
     rx_abort[fid] = 0;
+    rx_drop[fid] = 0;
     for (int i = 0; i < len; i++) begin
       tx_q.push_back(fid * 8 + i);
     end
@@ -592,19 +633,24 @@ module hap_tb;
     ok = !rx_abort[fid];
     rx = rx_frame[fid];
     if (ring_trace) begin
-      $display("ring %0.1f ns: sent %h returned %h%s", rx_sof_time[fid], tx_frame[fid], rx, ok ? "" : " (ring reset)");
+      $display("ring %0.1f ns: sent %h returned %h%s", rx_sof_time[fid], tx_frame[fid], rx,
+               !ok ? " (ring reset)" : rx_drop[fid] ? " (dropped)" : "");
     end
-    if (ok) begin
+    if (ok && !rx_drop[fid]) begin
       check_frame(fid);
     end
   endtask
 
   int last_fid;
 
+  // A frame that the node dropped on leaving its reset is sent again, as a master does when
+  // no answer comes back.
   task automatic ring_frame(input logic [63:0] frame, output logic [63:0] rx, output bit ok);
     int fid;
-    fid = ring_send(frame, 8, rand_range(0, 3));
-    ring_wait(fid, rx, ok);
+    do begin
+      fid = ring_send(frame, 8, rand_range(0, 3));
+      ring_wait(fid, rx, ok);
+    end while (ok && rx_drop[fid]);
     last_fid = fid;
   endtask
 
@@ -820,11 +866,20 @@ module hap_tb;
     core_reset_assert();
     #(length_ns);
     stream_reset();
-    core_reset_release();
     mic_limit[0] = 7;
     mic_limit[1] = 7;
     mic_enable[0] = 1;
     mic_enable[1] = 1;
+
+    // The first samples are on the pins from the release on, so the first edge after it
+    // already meets valid high, and ready must be low there.
+    mic_offer[0] = 1;
+    mic_offer[1] = 1;
+    mic0_valid = 1;
+    mic1_valid = 1;
+    mic0_data = case_mic0[0][15:0];
+    mic1_data = case_mic1[0][15:0];
+    core_reset_release();
   endtask
 
   task automatic ring_reset_assert();
@@ -1313,9 +1368,15 @@ module hap_tb;
     int result;
     int address;
     int points;
+    int delay;
+    int drops;
+    int starts [5];
+    int dropped [5];
     real offset;
     real t0;
     bring_up("workload");
+    starts = '{default: 0};
+    dropped = '{default: 0};
     for (int a = 144; a < 256; a++) begin
       shadow[a] = rand32();
       mem_write(MEM_COEF, a, shadow[a]);
@@ -1375,9 +1436,14 @@ module hap_tb;
           end
           ring_reset_release(MIN_RESET_NS, t0);
 
-          // access in the first cycle after the reset
+          // access from the first to the fifth ring edge after the release
+          delay = (k + phase + kind) % 5;
+          wait_ring_cycles(delay);
+          drops = ring_drops;
           if (kind == 2) ring_access(0, 0, 3'd0, REG_NR, 32'h0, data, result);
           else ring_access(0, 1, MEM_COEF, address, 32'h0, data, result);
+          starts[delay]++;
+          if (ring_drops != drops) dropped[delay]++;
           if (result != RES_DONE) begin
             fail($sformatf("access after ring reset not done (result %0d)", result));
           end else if (kind == 2) begin
@@ -1396,6 +1462,9 @@ module hap_tb;
       end
     end
     $display("ring reset at %0d points of ring accesses, %0d of %0d frames out", points, rcv_pos / 8, n_frames);
+    for (int e = 0; e < 5; e++) begin
+      $display("first access at ring edge %0d after the release: %0d of %0d dropped", e + 1, dropped[e], starts[e]);
+    end
     wait_outputs(n_samples, n_frames * 8 * 600 + 20000, "stream");
     check_frames_count(n_frames, "after the ring reset sweep");
 
@@ -1649,6 +1718,9 @@ module hap_tb;
     prev_entry = -1;
     prev_idle = 0;
     ring_resets = 0;
+    ring_edges = 0;
+    ring_node_live = 0;
+    ring_drops = 0;
     clear_end_cycle = 0;
     ready_due_cycle = 0;
     n_samples = 0;
@@ -1671,6 +1743,7 @@ module hap_tb;
     for (int i = 0; i < RING_SLOTS; i++) begin
       rx_done[i] = 1;
       rx_abort[i] = 0;
+      rx_drop[i] = 0;
     end
     stream_reset();
 
@@ -1695,9 +1768,15 @@ module hap_tb;
       forever begin
         @(posedge ring_clk);
         ring_cycle++;
+        ring_edges++;
         #(RING_SAMPLE_DELAY);
         ring_step();
         ->ring_tick;
+      end
+      forever begin
+        @(posedge rst_ring_n);
+        ring_edges = 0;
+        ring_node_live = 0;
       end
     join_none
 
