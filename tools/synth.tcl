@@ -86,6 +86,17 @@ set_input_delay -clock ring_clk [expr {0.5 * 80.0}] [get_ports rst_ring_n]
 set_timing_derate -late -cell_delay 1.10
 set_timing_derate -late -net_delay 1.10
 
+# The IHP reference is never laid out, so its buffer trees are built here to
+# the library's fanout and load limits and kept (hand_over 0). Its slew limit
+# stays the constraints' 0.75 ns, tighter than the library's 2.5 ns. Reset
+# trees and clock-gate enables are still left to layout, so
+# buffer_reference.tcl buffers those after the test-enable move.
+if {$kit eq "ihp"} {
+    set_max_fanout 8 [current_design]
+    set_max_capacitance 0.3 [current_design]
+    set_layout_estimate -figures {hand_over 0 pin_trees 8}
+}
+
 # BUILD
 file mkdir $out_dir
 synthesize -effort high -stages $out_dir/stages

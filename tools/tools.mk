@@ -13,6 +13,9 @@ IHP_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 IHP_LIBS = $(IHP_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 IHP_GATE = sg13g2_slgcp_1
+IHP_LEFS = $(IHP_CELLS)/lef/sg13g2_tech.lef $(IHP_CELLS)/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+IHP_DONT_USE = sg13g2_lgcp_* sg13g2_sighold sg13g2_dfrbp_2
 
 # Sources named by a file list, with the files of its include folders.
 list_sources = $(foreach word,$(shell sed -e 's#//.*##' $(1)),\
@@ -31,11 +34,18 @@ SYNTH_SKY130 = $(SYNTH) tools/synth.tcl sky130 $(SKY130_LIST) build/hap
 SYNTH_IHP = $(SYNTH) tools/synth.tcl ihp $(IHP_LIST) build/hap_ihp
 SYNTH_COMMON = tools/synth.tcl tools/gate_test_enable.py constraints/hap_func.sdc /opt/signoff/sdc.tcl
 
+# The IHP reference is never laid out, so the trees that synthesis leaves to
+# layout are buffered on its netlist (tools/buffer_reference.tcl).
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
+BUFFER_IHP = REFERENCE_LEFS="$(IHP_LEFS)" REFERENCE_LIBS="$(IHP_LIBS)" REFERENCE_DONT_USE="$(IHP_DONT_USE)" \
+	REFERENCE_SDC=constraints/hap_func.sdc REFERENCE_IN=build/hap_ihp/synth_unbuffered.v REFERENCE_OUT=build/hap_ihp/synth.v \
+	$(PNR) -threads 4 -no_splash -exit tools/buffer_reference.tcl
+
 build/hap/synth.key: FORCE
 	$(call content_key,$@,$(SYNTH_VERSION) $(SYNTH_SKY130),$(SKY130_LIST) $(SKY130_SOURCES) $(SYNTH_COMMON) $(SKY130_LIBS))
 
 build/hap_ihp/synth.key: FORCE
-	$(call content_key,$@,$(SYNTH_VERSION) $(SYNTH_IHP),$(IHP_LIST) $(IHP_SOURCES) $(SYNTH_COMMON) $(IHP_LIBS))
+	$(call content_key,$@,$(SYNTH_VERSION) $(SYNTH_IHP) $(PNR_VERSION) $(BUFFER_IHP),$(IHP_LIST) $(IHP_SOURCES) $(SYNTH_COMMON) $(IHP_LIBS) $(IHP_LEFS) tools/buffer_reference.tcl)
 
 build/hap/synth.v: build/hap/synth.key
 	rm -rf build/hap/stages
@@ -46,8 +56,10 @@ build/hap/synth.v: build/hap/synth.key
 build/hap_ihp/synth.v: build/hap_ihp/synth.key
 	rm -rf build/hap_ihp/stages
 	$(SYNTH_IHP) > build/hap_ihp/synth.log 2>&1 || { tail -20 build/hap_ihp/synth.log; exit 1; }
-	$(PYTHON) tools/gate_test_enable.py build/hap_ihp/synth_raw.v $@ --gate $(IHP_GATE) >> build/hap_ihp/synth.log
+	$(PYTHON) tools/gate_test_enable.py build/hap_ihp/synth_raw.v build/hap_ihp/synth_unbuffered.v --gate $(IHP_GATE) >> build/hap_ihp/synth.log
 	tail -1 build/hap_ihp/synth.log
+	$(BUFFER_IHP) > build/hap_ihp/buffer.log 2>&1 || { tail -20 build/hap_ihp/buffer.log; exit 1; }
+	grep 'RSZ-0038' build/hap_ihp/buffer.log
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder,
