@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-ihp eqcheck eqcheck-ihp sim sim-ihp early early-ihp ci ci-flow FORCE
+.PHONY: all synth synth-ihp eqcheck eqcheck-ihp sim sim-ihp early early-ihp timing-ihp ci ci-flow FORCE
 
 all: synth synth-ihp
 
@@ -37,6 +37,19 @@ early: $(EARLY_INPUT)
 
 early-ihp: build/hap_ihp/synth.v
 	signoff run signoff/hap_ihp.toml --early build/hap_ihp/synth.v
+
+# IHP REFERENCE TIMING
+# Setup, recovery and removal of the reference netlist must be met at slow and
+# fast with ideal clocks. Hold is listed by pin type and left to a layout.
+IHP_TIMING_NETLIST ?= build/hap_ihp/synth.v
+IHP_TIMING_SDC ?= constraints/hap_func.sdc
+IHP_FAST_LIBS = $(IHP_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+timing-ihp: $(IHP_TIMING_NETLIST)
+	set -o pipefail; NETLIST=$(IHP_TIMING_NETLIST) SDC_FILE=$(IHP_TIMING_SDC) \
+		SLOW_LIBS="$(IHP_LIBS)" FAST_LIBS="$(IHP_FAST_LIBS)" \
+		sta -no_splash -exit flow/time_reference.tcl | tee build/hap_ihp/timing.rpt
 
 # CI
 # ci runs every CI step in parallel lanes and sums them up. ci-flow is the
