@@ -22,6 +22,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/layout.mk
+include checks/checks.mk
 
 # SYNTHESIS AND EQUIVALENCE
 synth: build/hap/synth.v

@@ -1,0 +1,43 @@
+# PROJECT CHECKS
+# These read what synthesis and layout left in build/ and fail when it is
+# missing, so they run after the stages that they judge.
+.PHONY: project-checks check-four-state check-reference check-idle-power check-scan check-utilization
+
+CHECKS_DIR = build/checks
+CHECK_THREADS ?= 4
+CHECK_SIMULATE = env SIMULATOR=$(SIMULATOR) $(PYTHON) tools/simulate.py --threads $(CHECK_THREADS)
+
+# The SRAM model prints every access unless VERBOSE is 0, so the checks
+# simulate a copy with that default.
+SKY130_SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+CHECK_SRAM_MODEL = $(CHECKS_DIR)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
+CHECK_SKY130_MODELS = $(SKY130_CELLS)/verilog/primitives.v $(SKY130_CELLS)/verilog/sky130_fd_sc_hd.v $(CHECK_SRAM_MODEL)
+CHECK_SKY130_DEFINES = --define FUNCTIONAL --define UNIT_DELAY=
+CHECK_IHP_DEFINES = --define FUNCTIONAL
+
+$(CHECK_SRAM_MODEL): $(SKY130_SRAM_MODEL)
+	mkdir -p $(@D)
+	sed 's/^\( *parameter VERBOSE *= *\)1/\10/' $< > $@
+	grep -q 'parameter VERBOSE = 0' $@
+
+PROJECT_CHECKS = check-four-state
+
+project-checks:
+	status=0; \
+	for target in $(PROJECT_CHECKS); do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# FOUR-STATE RESET
+FOUR_STATE_LIST ?= $(SKY130_LIST)
+FOUR_STATE_NETLIST ?= build/hap/synth.v
+FOUR_STATE_TESTS = --test burst --test ring --test core_reset
+FOUR_STATE = $(PYTHON) checks/four_state.py --simulate "$(CHECK_SIMULATE)" $(FOUR_STATE_TESTS) \
+	$(CHECK_SKY130_DEFINES) $(foreach model,$(CHECK_SKY130_MODELS),--library $(model))
+
+check-four-state: $(CHECK_SRAM_MODEL)
+	status=0; \
+	$(FOUR_STATE) --name "RTL ($(FOUR_STATE_LIST))" --list $(FOUR_STATE_LIST) --out $(CHECKS_DIR)/four_state/rtl || status=1; \
+	$(FOUR_STATE) --name "netlist ($(FOUR_STATE_NETLIST))" --netlist $(FOUR_STATE_NETLIST) --out $(CHECKS_DIR)/four_state/netlist || status=1; \
+	exit $$status
