@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Generates the testbench cases in tests/cases/ from the bit-exact model."""
 import argparse
+import collections
 import math
 import os
 import sys
@@ -316,6 +317,93 @@ def short_signals(frames, rng):
     return to16(mic0), to16(mic1)
 
 
+# SATURATION CASE
+# The windows, twiddles and curves of this case are chosen to overload the datapath, not to
+# filter: a boxcar analysis window, twiddles of gain sqrt(2) turned by 45 degrees, and
+# curves that clamp at both gain limits. The twiddles' gain is what lets the forward
+# butterflies saturate, which unit twiddles on a real input never do.
+
+SATURATE_PARAMS = params(1, 1, 0, 1, 0, 15, 0, 0, 0x4000, 0, 2)
+SATURATE_SEED = SEED + 1
+
+
+def saturate_coef():
+    analysis = 32767
+    synthesis = 16384
+    twiddles = []
+    for i in range(16):
+        angle = math.pi / 4 - 2 * math.pi * i / 32
+        twiddles.append(hm.pack((hm.sat(round(46341 * math.cos(angle)), 16),
+                                 hm.sat(round(46341 * math.sin(angle)), 16))))
+    return [(synthesis << 16) | analysis] * 128 + twiddles
+
+
+def saturate_curve():
+    """Even bands above the upper gain limit on every segment, odd bands below the lower one."""
+    high = ((2000 & 0xFFFF) << 16) | 1023
+    low = ((-2000 & 0xFFFF) << 16) | (-2048 & 0xFFFF)
+    return [high if b % 2 == 0 else low for b in range(32) for _ in range(8)]
+
+
+def saturation_counts(coef, curve, first, mic0, mic1):
+    """Run the model and count each clamp that the case reaches, by place and direction."""
+    counts = collections.Counter()
+    plain_sat = hm.sat
+
+    def counting_sat(x, w):
+        value = plain_sat(x, w)
+        if value != x:
+            caller = sys._getframe(1)
+            if caller.f_code.co_name == "fft32":
+                place = "inverse butterfly" if caller.f_locals["inverse"] else "forward butterfly"
+            elif caller.f_code.co_name == "analysis":
+                place = "fold"
+            elif caller.f_code.co_name == "synthesis":
+                place = "overlap-add" if w == 32 else "output"
+            else:
+                place = None
+            if place:
+                counts[place + (" high" if x > value else " low")] += 1
+        return value
+
+    model = hm.Hap(coef, curve)
+    for address, value in enumerate(first, start=1):
+        model.write_reg(address, value)
+    decode = hm.decode_params(model.regs)
+    out = []
+    hm.sat = counting_sat
+    try:
+        for k in range(len(mic0) // 8):
+            X0, X1 = model.analysis(mic0[8 * k:8 * k + 8], mic1[8 * k:8 * k + 8])
+            O_list = []
+            for b in range(32):
+                O, info = model.band(b, X0[b], X1[b])
+                O_list.append(O)
+                raw_e = [info["Y"][i] - hm.rnd(info["acc"][i], 14) for i in range(2)]
+                raw_o = [hm.rnd(info["G_cmp"] * info["Z"][i], 12) for i in range(2)]
+                raw_gain = info["gain"] + hm.asr(info["slope"] * (info["L"] % 1024), 10)
+                raw_ratio = hm.asr(hm.asr(info["N"], 16) * info["recip_nr"][0], 15 - info["recip_nr"][1])
+                for place, values in (("E", raw_e), ("O", raw_o)):
+                    counts[place + " high"] += sum(v > 32767 for v in values)
+                    counts[place + " low"] += sum(v < -32768 for v in values)
+                counts["curve gain high"] += raw_gain > 1023
+                counts["curve gain low"] += raw_gain < -2048
+                counts["noise ratio clamp"] += raw_ratio > 32767
+                counts["noise floor"] += 32767 - info["ratio"] < decode["gfloor"]
+                counts["segment %d" % info["seg"]] += 1
+            out += model.synthesis(O_list)
+    finally:
+        hm.sat = plain_sat
+    return out, counts
+
+
+def saturate_signals(frames, rng):
+    """Full-scale random signs on both microphones."""
+    mic0 = [int(v) for v in rng.choice([32767, -32768], 8 * frames)]
+    mic1 = [int(v) for v in rng.choice([32767, -32768], 8 * frames)]
+    return mic0, mic1
+
+
 def main(argv=None):
     here = os.path.dirname(os.path.abspath(__file__))
     parser = argparse.ArgumentParser(description="Generate tests/cases from the model")
@@ -351,6 +439,21 @@ def main(argv=None):
     print("params_late: 6 frames, new parameters from frame %d, receiver peak %d"
           % (LATE_FRAME, max(abs(v) for v in rcv_late)))
     write_case(args.out, "params_late", coef, curve, DEFAULT_PARAMS, mic0, mic1, rcv_late, late)
+
+    # The saturation case draws from its own generator, so the cases above stay as they were.
+    coef = saturate_coef()
+    curve = saturate_curve()
+    mic0, mic1 = saturate_signals(8, np.random.default_rng(SATURATE_SEED))
+    rcv, counts = saturation_counts(coef, curve, SATURATE_PARAMS, mic0, mic1)
+    assert rcv == run_open(coef, curve, mic0, mic1, SATURATE_PARAMS)
+    wanted = ["fold high", "fold low", "forward butterfly high", "forward butterfly low",
+              "inverse butterfly high", "inverse butterfly low", "E high", "E low", "O high", "O low",
+              "output high", "output low", "curve gain high", "curve gain low", "noise ratio clamp",
+              "noise floor", "segment 6", "segment 7"]
+    missing = [key for key in wanted if not counts[key]]
+    assert not missing, "saturate case misses " + ", ".join(missing)
+    print("saturate: 8 frames, clamps reached: " + ", ".join("%s %d" % (key, counts[key]) for key in wanted))
+    write_case(args.out, "saturate", coef, curve, SATURATE_PARAMS, mic0, mic1, rcv)
     return 0
 
 
