@@ -62,6 +62,8 @@ module hap_tb;
   localparam int LATENCY_LIMIT = 4000;
   localparam int RATE_CYCLES = 3250;
   localparam [3:0] NODE = 4'd1;
+  localparam int OLA_LOW = 52;    // overlap-add words of the saturate run
+  localparam int OLA_HIGH = 55;
 
   localparam [7:0] ST_DONE = 8'h01;
   localparam [7:0] ST_BUSY = 8'h02;
@@ -1296,6 +1298,12 @@ module hap_tb;
     end
     check_params(1, "late parameters");
 
+    // The late parameters turn the canceller's adaptation off, which leaves its reference
+    // power unused, so a power near full scale must leave the output as it was. In bands 16
+    // and 17 of this case the power's offset then reaches the top of its range.
+    mem_write(MEM_BAND, 8'(8 * 16 + 6), 32'hffff_8000);
+    mem_write(MEM_BAND, 8'(8 * 17 + 6), 32'hffff_8000);
+
     // a write to an unused word in mid-frame, and a register write behind it
     if (late_frame + 1 < n_frames) begin
       wait_frame_complete(late_frame + 1, 8 * 8 * 400 + 2000);
@@ -1489,6 +1497,32 @@ module hap_tb;
         fail($sformatf("CMP reads %h after ring reset in a write of %h over %h", unused, value, data));
       end
     end
+
+    // Register writes again, with the ring reset in each half core cycle from the ring edge
+    // after the node accepted the write, so that it meets every step of the core's handshake.
+    for (int k = 0; k < 24; k++) begin
+      value = rand32() & reg_mask(REG_CMP);
+      reg_read(REG_CMP, data);
+      acc_tries = 0;
+      fork
+        ring_access(1, 0, 3'd0, REG_CMP, value, unused, result);
+        begin
+          wait (acc_tries > 0);
+          #(RING_PERIOD - RING_SAMPLE_DELAY + real'(k) * period_ns / 2.0 + 1.0);
+          t0 = $realtime;
+          ring_reset_assert();
+        end
+      join
+      if (result != RES_ABORT) begin
+        fail($sformatf("write of %h not cut off by the ring reset (result %0d)", value, result));
+      end
+      ring_reset_release(MIN_RESET_NS, t0);
+      reg_read(REG_CMP, unused);
+      if (unused !== data && unused !== value) begin
+        fail($sformatf("CMP reads %h after ring reset %0d half cycles into a write of %h over %h", unused, k, value,
+                       data));
+      end
+    end
     for (int a = 144; a < 256; a++) begin
       mem_expect(MEM_COEF, a, shadow[a], "unused COEF words");
     end
@@ -1499,6 +1533,7 @@ module hap_tb;
   task automatic test_min_reset();
     bit [31:0] data;
     int result;
+    int drops;
     real t_ring;
     bring_up("short");
 
@@ -1566,6 +1601,18 @@ module hap_tb;
     end
     finish_pass("last pass");
     check_tables("tables kept over core resets");
+
+    // In test mode the reset pins act directly, so the node answers a frame at the first
+    // edge after the release.
+    test_mode = 1;
+    drops = ring_drops;
+    ring_reset(MIN_RESET_NS);
+    reg_expect(REG_BF, case_params[1][31:0] & reg_mask(REG_BF), "first access after a ring reset in test mode");
+    if (ring_drops != drops) fail("ring frame dropped after a ring reset in test mode");
+    core_reset(MIN_RESET_NS);
+    wait_clear_done();
+    check_defaults("after a core reset in test mode");
+    test_mode = 0;
   endtask
 
   // A second frame's samples arrive while the first is processed.
@@ -1693,6 +1740,27 @@ module hap_tb;
     finish_pass("after the core reset sweep");
   endtask
 
+  // The saturate case overloads every clamp that its inputs can reach. Two overlap-add words
+  // are loaded near full scale on top, which no input reaches: in the case's first frame
+  // word OLA_HIGH takes a positive term and OLA_LOW a negative one, so both must clamp, and
+  // the samples that they give in frame 6 are full scale.
+  task automatic test_saturate();
+    bring_up("saturate");
+    mem_write(MEM_FBST, 8'(128 + OLA_LOW), 32'h8000_0000);
+    mem_write(MEM_FBST, 8'(128 + OLA_HIGH), 32'h7fff_ffff);
+    case_rcv[OLA_LOW] = {17'h0, 16'h8000};
+    case_rcv[OLA_HIGH] = {17'h0, 16'h7fff};
+    stream_start(MODE_BURST, 4, RCV_RANDOM);
+    mic_limit[0] = 8;
+    mic_limit[1] = 8;
+    wait_outputs(8, 10000, "first frame");
+    mem_expect(MEM_FBST, 8'(128 + OLA_LOW), 32'h8000_0000, "overlap-add word clamped low");
+    mem_expect(MEM_FBST, 8'(128 + OLA_HIGH), 32'h7fff_ffff, "overlap-add word clamped high");
+    mic_limit[0] = MAX_SAMPLES;
+    mic_limit[1] = MAX_SAMPLES;
+    finish_pass("saturate");
+  endtask
+
   // MAIN
   initial begin
     clk_core = 0;
@@ -1815,6 +1883,7 @@ module hap_tb;
       "min_reset": test_min_reset();
       "burst": test_burst();
       "reset_access": test_reset_access();
+      "saturate": test_saturate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
