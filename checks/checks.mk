@@ -20,7 +20,7 @@ $(CHECK_SRAM_MODEL): $(SKY130_SRAM_MODEL)
 	sed 's/^\( *parameter VERBOSE *= *\)1/\10/' $< > $@
 	grep -q 'parameter VERBOSE = 0' $@
 
-PROJECT_CHECKS = check-four-state
+PROJECT_CHECKS = check-four-state check-reference
 
 project-checks:
 	status=0; \
@@ -41,3 +41,19 @@ check-four-state: $(CHECK_SRAM_MODEL)
 	$(FOUR_STATE) --name "RTL ($(FOUR_STATE_LIST))" --list $(FOUR_STATE_LIST) --out $(CHECKS_DIR)/four_state/rtl || status=1; \
 	$(FOUR_STATE) --name "netlist ($(FOUR_STATE_NETLIST))" --netlist $(FOUR_STATE_NETLIST) --out $(CHECKS_DIR)/four_state/netlist || status=1; \
 	exit $$status
+
+# REFERENCE MATCH
+# Both netlists run the workload side by side with half of the threads each.
+# The testbench holds scan_en and test_mode at 0.
+REFERENCE_SKY130 ?= build/hap/synth.v
+REFERENCE_IHP ?= build/hap_ihp/synth.v
+CHECK_IHP_MODELS = $(IHP_CELLS)/verilog/sg13g2_udp.v $(IHP_CELLS)/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
+
+check-reference: $(CHECK_SRAM_MODEL)
+	$(PYTHON) checks/reference_match.py --out $(CHECKS_DIR)/reference \
+		--simulate "env SIMULATOR=$(SIMULATOR) $(PYTHON) tools/simulate.py --threads $$(( $(CHECK_THREADS) / 2 > 0 ? $(CHECK_THREADS) / 2 : 1 ))" \
+		--sky130 $(REFERENCE_SKY130) $(foreach model,$(CHECK_SKY130_MODELS),--sky130-library $(model)) \
+		--sky130-define FUNCTIONAL --sky130-define UNIT_DELAY= \
+		--ihp $(REFERENCE_IHP) $(foreach model,$(CHECK_IHP_MODELS),--ihp-library $(model)) --ihp-define FUNCTIONAL
