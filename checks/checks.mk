@@ -20,7 +20,7 @@ $(CHECK_SRAM_MODEL): $(SKY130_SRAM_MODEL)
 	sed 's/^\( *parameter VERBOSE *= *\)1/\10/' $< > $@
 	grep -q 'parameter VERBOSE = 0' $@
 
-PROJECT_CHECKS = check-four-state check-reference
+PROJECT_CHECKS = check-four-state check-reference check-utilization
 
 project-checks:
 	status=0; \
@@ -57,3 +57,11 @@ check-reference: $(CHECK_SRAM_MODEL)
 		--sky130 $(REFERENCE_SKY130) $(foreach model,$(CHECK_SKY130_MODELS),--sky130-library $(model)) \
 		--sky130-define FUNCTIONAL --sky130-define UNIT_DELAY= \
 		--ihp $(REFERENCE_IHP) $(foreach model,$(CHECK_IHP_MODELS),--ihp-library $(model)) --ihp-define FUNCTIONAL
+
+# UTILIZATION
+UTILIZATION_DEF ?= $(LAYOUT_DIR)/placed.def
+UTILIZATION_NETLIST ?= $(SYNTH_NETLIST_FILES)
+
+check-utilization:
+	$(PYTHON) checks/utilization.py --def $(UTILIZATION_DEF) --netlist $(UTILIZATION_NETLIST) \
+		--lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
