@@ -26,6 +26,11 @@ global_placement {*}$options -density $::env(PLACE_DENSITY)
 write_db $::env(LAYOUT_DIR)/global.odb
 write_def $::env(LAYOUT_DIR)/global.def
 
+# SCAN
+source flow/scan_stitch.tcl
+write_db $::env(LAYOUT_DIR)/scan.odb
+write_def $::env(LAYOUT_DIR)/scan.def
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -4,8 +4,19 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
     read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# From the clock tree on, setup and hold are timed at the slow and fast
+# corners together, each with its own cells and the SRAM's typical view.
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+    define_corners {*}$::env(CORNERS)
+    foreach corner $::env(CORNERS) {
+        foreach lib $::env([string toupper $corner]_LIB_FILES) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 # MACROS
@@ -22,4 +33,14 @@ proc find_macro {key} {
         error "[llength $found] macros match mem_$key, expected one"
     }
     return [lindex $found 0]
+}
+
+# CONSTRAINTS
+# The layout times the functional constraints with scan_en and test_mode
+# left free, so that the scan paths get hold repair too. Both ports are
+# static in every mode that sign-off times, so no path starts at them.
+proc read_constraints {} {
+    read_sdc $::env(SDC_FILE)
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    set_false_path -from [get_ports {scan_en test_mode}]
 }
