@@ -34,6 +34,11 @@ SYNTH_SKY130 = $(SYNTH) tools/synth.tcl sky130 $(SKY130_LIST) build/hap
 SYNTH_IHP = $(SYNTH) tools/synth.tcl ihp $(IHP_LIST) build/hap_ihp
 SYNTH_COMMON = tools/synth.tcl tools/gate_test_enable.py constraints/hap_func.sdc /opt/signoff/sdc.tcl
 
+# LAYOUT
+# The tree builder spends skew on timing unless a bound is given, and the
+# bound is an option of the router's own.
+CTS_ARGS = -max_skew 0.25
+
 # The IHP reference is never laid out, so the trees that synthesis leaves to
 # layout are buffered on its netlist (tools/buffer_reference.tcl).
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
