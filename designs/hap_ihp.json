@@ -65,7 +65,8 @@
       "+test=ring_reset",
       "+test=min_reset",
       "+test=burst",
-      "+test=reset_access"
+      "+test=reset_access",
+      "+test=saturate"
     ]
   },
   "spec": "doc/plan.rst",
