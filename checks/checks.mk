@@ -20,7 +20,7 @@ $(CHECK_SRAM_MODEL): $(SKY130_SRAM_MODEL)
 	sed 's/^\( *parameter VERBOSE *= *\)1/\10/' $< > $@
 	grep -q 'parameter VERBOSE = 0' $@
 
-PROJECT_CHECKS = check-four-state check-reference check-utilization
+PROJECT_CHECKS = check-four-state check-reference check-idle-power check-scan check-utilization
 
 project-checks:
 	status=0; \
@@ -65,3 +65,31 @@ UTILIZATION_NETLIST ?= $(SYNTH_NETLIST_FILES)
 check-utilization:
 	$(PYTHON) checks/utilization.py --def $(UTILIZATION_DEF) --netlist $(UTILIZATION_NETLIST) \
 		--lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# IDLE POWER
+# Activity comes from the workload on the layout's latest netlist, and power
+# is read with the typical cells. Extraction is written at the slow and fast
+# corners only, so the slow one stands in, which raises the wire power of
+# both windows alike. Before routing the wires are estimated from placement.
+CHECK_STAGE ?= $(if $(wildcard $(LAYOUT_DIR)/final.v),final,placed)
+POWER_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
+POWER_DEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
+POWER_SPEF ?= $(wildcard $(LAYOUT_DIR)/$(CHECK_STAGE)_slow.spef)
+POWER_LIBS = $(SKY130_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+check-idle-power: $(CHECK_SRAM_MODEL)
+	POWER_LIBS="$(POWER_LIBS)" $(PYTHON) checks/idle_power.py --out $(CHECKS_DIR)/idle_power \
+		--simulate "env SIMULATOR=$(SIMULATOR) $(PYTHON) tools/simulate.py --threads $$(( $(CHECK_THREADS) / 2 > 0 ? $(CHECK_THREADS) / 2 : 1 ))" \
+		--power "$(PNR) -threads $(CHECK_THREADS) -no_splash -exit" \
+		--netlist $(POWER_NETLIST) --def $(POWER_DEF) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+		$(foreach model,$(CHECK_SKY130_MODELS),--library $(model)) $(CHECK_SKY130_DEFINES)
+
+# SCAN SHIFT
+# Chains are stitched at placement, so every netlist from then on has them.
+SCAN_CHAINS ?= $(LAYOUT_DIR)/reports/scan_chains.tsv
+SCAN_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
+
+check-scan: $(CHECK_SRAM_MODEL)
+	$(PYTHON) checks/scan_shift.py --out $(CHECKS_DIR)/scan --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
+		--simulate "$(CHECK_SIMULATE)" $(foreach model,$(CHECK_SKY130_MODELS),--library $(model)) $(CHECK_SKY130_DEFINES)
