@@ -32,6 +32,9 @@ BUFFER = re.compile(r"__(buf|clkbuf|bufbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4
 INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 FLOP = re.compile(r"__(e?df[a-z]+)_\d+$")
 SCAN_FLOP = re.compile(r"__(s|se)df[a-z]+_\d+$")
+CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
+FIRST_STAGE = re.compile(r"\.stage1_q\$")
+SCAN_CHAINS = 8
 
 failures = []
 
@@ -407,10 +410,68 @@ def main():
     placeholders = [name for name in flops if source(pin_net.get((name, "SCD"))) == name]
     if stitch:
         check(not placeholders, f"chains stitched, {len(placeholders)} flip-flops still on their placeholder")
+        check_chains(design, flops, pin_net, drivers, stage)
     else:
         check(len(placeholders) == len(flops),
               f"chains not yet stitched (SCAN_STITCHED 0): {len(placeholders)} of {len(flops)} on their placeholder")
     return report()
+
+
+def check_chains(design, flops, pin_net, drivers, stage):
+    # Each chain is traced back from its scan output, across buffers, from
+    # SCD to the previous Q, until it reaches its scan input. The clock of
+    # each flip-flop is traced back across buffers, inverters and clock
+    # gates to its port.
+    port_net = {pin: net for net, pins in design["nets"].items() for inst, pin in pins if inst == "PIN"}
+
+    def behind_buffers(net):
+        for _ in range(64):
+            inst, pin = drivers.get(net, (None, None))
+            if inst is None or pin in ("Q", "Q_N") or stage(inst)[0] != pin:
+                return net, inst, pin
+            net = pin_net.get((inst, "A"))
+        return net, None, None
+
+    def clock_of(name):
+        net = pin_net.get((name, "CLK"))
+        for _ in range(64):
+            for inst, pin in design["nets"].get(net, []):
+                if inst == "PIN":
+                    return pin
+            driver = None
+            for inst, pin in design["nets"].get(net, []):
+                master = design["components"].get(inst, {}).get("master", "")
+                if pin in ("X", "Y") and (BUFFER.search(master) or INVERTER.search(master)):
+                    driver = pin_net.get((inst, "A"))
+                elif pin == "GCLK" and CLOCK_GATE.search(master):
+                    driver = pin_net.get((inst, "CLK"))
+            if driver is None:
+                return None
+            net = driver
+        return None
+
+    chained = set()
+    lengths = {}
+    for index in range(SCAN_CHAINS):
+        net, inst, pin = behind_buffers(port_net.get(f"scan_out[{index}]"))
+        chain = []
+        while inst in flops and inst not in chained:
+            chained.add(inst)
+            chain.append(inst)
+            net, inst, pin = behind_buffers(pin_net.get((inst, "SCD")))
+        chain.reverse()
+        starts = net is not None and ("PIN", f"scan_in[{index}]") in design["nets"].get(net, [])
+        check(bool(chain) and starts, f"chain {index}: scan_in[{index}] through {len(chain)} flip-flops to scan_out[{index}]")
+        if not chain:
+            continue
+        clocks = {clock_of(name) for name in chain}
+        wanted = "ring_clk" if index == SCAN_CHAINS - 1 else "clk_core"
+        check(clocks == {wanted}, f"chain {index} clocked by {', '.join(sorted(str(clock) for clock in clocks))}, target {wanted}")
+        check(not FIRST_STAGE.search(chain[-1]), f"chain {index} ends on {chain[-1]}, not a synchronizer's first stage")
+        lengths[index] = len(chain)
+    check(len(chained) == len(flops), f"{len(chained)} of {len(flops)} flip-flops on the chains")
+    core = [lengths.get(index, 0) for index in range(SCAN_CHAINS - 1)]
+    check(max(core) - min(core) <= 1, f"chains 0 to {SCAN_CHAINS - 2} balanced, {min(core)} to {max(core)} flip-flops")
 
 
 def report():

@@ -21,9 +21,11 @@ set stage groute_unrepaired
 source flow/stage_report.tcl
 
 # REPAIR
-# Repairs on the routed estimate, with the changed nets routed again.
+# Repairs on the routed estimate, with the changed nets routed again. Slew
+# and load keep 10% of their limits in hand, since the extracted wires of
+# long nets read above the estimate.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
@@ -31,8 +33,9 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 # ANTENNAS
 # The SRAM's input pins carry a gate area in the layout's copy of its LEF,
-# so that long nets into the macros are repaired too.
-repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN)
+# so that long nets into the macros are repaired too. Diodes alone are used,
+# since a load gate would leave a cell with an open output in the netlist.
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_RATIO_MARGIN) -diode_only
 check_antennas -report_file $reports/groute_antennas.rpt
 
 # TIMING

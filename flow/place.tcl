@@ -32,6 +32,9 @@ write_db $::env(LAYOUT_DIR)/scan.odb
 write_def $::env(LAYOUT_DIR)/scan.def
 
 # REPAIR
+# Every input and output gets a buffer at its pin, also where it meets
+# logic straight away (mic0_valid), so that the port sees one known load.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
