@@ -36,10 +36,15 @@ FOUR_STATE_TESTS = --test burst --test ring --test core_reset
 FOUR_STATE = $(PYTHON) checks/four_state.py --simulate "$(CHECK_SIMULATE)" $(FOUR_STATE_TESTS) \
 	$(CHECK_SKY130_DEFINES) $(foreach model,$(CHECK_SKY130_MODELS),--library $(model))
 
+# The stitched netlist runs too, because its scan outputs come from the
+# chains' last flip-flops and no longer from a tie.
+FOUR_STATE_STITCHED ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
+
 check-four-state: $(CHECK_SRAM_MODEL)
 	status=0; \
 	$(FOUR_STATE) --name "RTL ($(FOUR_STATE_LIST))" --list $(FOUR_STATE_LIST) --out $(CHECKS_DIR)/four_state/rtl || status=1; \
 	$(FOUR_STATE) --name "netlist ($(FOUR_STATE_NETLIST))" --netlist $(FOUR_STATE_NETLIST) --out $(CHECKS_DIR)/four_state/netlist || status=1; \
+	$(FOUR_STATE) --name "stitched netlist ($(FOUR_STATE_STITCHED))" --netlist $(FOUR_STATE_STITCHED) --out $(CHECKS_DIR)/four_state/stitched || status=1; \
 	exit $$status
 
 # REFERENCE MATCH

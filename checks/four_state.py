@@ -27,7 +27,10 @@ def run_one(args, test, log):
         command += ["--define", name]
     if args.netlist:
         command.append("--netlist")
-    command += ["--plusarg", f"+test={test}", "--plusarg", f"+period_ns={args.period_ns}"]
+    # The bench also stops on an unknown output after a few errors, and is let
+    # run on so that the count covers the whole run.
+    command += ["--plusarg", f"+test={test}", "--plusarg", f"+period_ns={args.period_ns}",
+                "--plusarg", "+max_errors=100000000"]
     command += args.files + [args.bench, args.probe]
     try:
         return subprocess.call(command)
@@ -89,7 +92,7 @@ def main():
         if core < MIN_SAMPLES or ring < MIN_SAMPLES:
             problems.append(f"{test}: too few samples after reset ({core} core, {ring} ring)")
         if not bench_passed:
-            problems.append(f"{test}: the testbench did not pass, so the run is not the one intended ({log})")
+            problems.append(f"{test}: the testbench failed ({log})")
         if status != 0 and not problems:
             problems.append(f"{test}: simulator exited with {status} ({log})")
 
