@@ -172,8 +172,10 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/gds/klayout.lyt f
 		|| { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
 	tail -2 $(LAYOUT_DIR)/logs/gds.log
 
-# The final picture shows the routed block, drawn like the placed one.
+# The final picture adds the signal and clock routing to the placed view,
+# drawn a little smaller to stay a small file.
 doc/hap_layout.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl flow/shrink_png.py
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(LAYOUT_DIR)/final.def PICTURE=$(LAYOUT_DIR)/final_full.png \
+		PICTURE_ROUTING=1 PICTURE_WIDTH=1400 \
 		openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/final_picture.log 2>&1
 	$(PYTHON) flow/shrink_png.py $(LAYOUT_DIR)/final_full.png $@ --factor 2

@@ -2,12 +2,15 @@ Runs
 ====
 
 Each row is one run of the flow on the synthesized netlist of the named
-commit. Timing is setup and hold at ss, 1.60 V, 100 C with 5% OCV, 0.4 ns
-setup and 50 ps hold uncertainty, and ideal clocks, since no clock tree is
-built yet. The SRAM has a typical view only, so every path through a macro
-is an estimate. Overflow comes from a trial global route on met1 to met4
-after placement, which is not a stage of the flow. Cell area leaves out the
-taps and the macros, and utilization counts cells and macros over the core.
+commit, with 5% OCV, 0.4 ns setup and 50 ps hold uncertainty. The placement
+runs have ideal clocks, with setup and hold at ss, 1.60 V, 100 C, and their
+overflow comes from a trial global route on met1 to met4. The routed runs
+have the clock tree, setup at ss with maximum RC and hold at ff, 1.95 V,
+-40 C with minimum RC, both on wires extracted from the routed layout, and
+their overflow is that of the flow's global route. The SRAM has a typical
+view only, so every path through a macro is an estimate. Cell area leaves
+out the taps, fill and macros, and utilization counts cells and macros over
+the core.
 
 .. list-table::
    :header-rows: 1
@@ -67,3 +70,36 @@ taps and the macros, and utilization counts cells and macros over the core.
      - 564,033
      - 47.6%
      - `First placements <hap_place.rst>`_
+   * - route-1
+     - 9f012e3
+     - fill, GDS
+     - +0.319
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 592,404
+     - 48.2%
+     - `First routed layouts <hap_route.rst>`_
+   * - route-2
+     - 9f012e3
+     - fill, GDS
+     - +0.370
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 592,705
+     - 48.2%
+     - `First routed layouts <hap_route.rst>`_
+   * - route-3
+     - 9f012e3
+     - fill, GDS
+     - +0.296
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 594,072
+     - 48.3%
+     - `First routed layouts <hap_route.rst>`_
