@@ -5,7 +5,13 @@
 
 CHECKS_DIR = build/checks
 CHECK_THREADS ?= 4
+CHECK_HALF_THREADS = $(if $(filter 0 1,$(CHECK_THREADS)),1,$(shell echo $$(( $(CHECK_THREADS) / 2 ))))
 CHECK_SIMULATE = env SIMULATOR=$(SIMULATOR) $(PYTHON) tools/simulate.py --threads $(CHECK_THREADS)
+CHECK_SIMULATE_HALF = env SIMULATOR=$(SIMULATOR) $(PYTHON) tools/simulate.py --threads $(CHECK_HALF_THREADS)
+
+# The layout's latest netlist is the final one once routing is done, else
+# the placed one.
+CHECK_STAGE ?= $(if $(wildcard $(LAYOUT_DIR)/final.v),final,placed)
 
 # The SRAM model prints every access unless VERBOSE is 0, so the checks
 # simulate a copy with that default.
@@ -13,7 +19,6 @@ SKY130_SRAM_MODEL = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky1
 CHECK_SRAM_MODEL = $(CHECKS_DIR)/models/sky130_sram_1kbyte_1rw1r_32x256_8.v
 CHECK_SKY130_MODELS = $(SKY130_CELLS)/verilog/primitives.v $(SKY130_CELLS)/verilog/sky130_fd_sc_hd.v $(CHECK_SRAM_MODEL)
 CHECK_SKY130_DEFINES = --define FUNCTIONAL --define UNIT_DELAY=
-CHECK_IHP_DEFINES = --define FUNCTIONAL
 
 $(CHECK_SRAM_MODEL): $(SKY130_SRAM_MODEL)
 	mkdir -p $(@D)
@@ -58,7 +63,7 @@ CHECK_IHP_MODELS = $(IHP_CELLS)/verilog/sg13g2_udp.v $(IHP_CELLS)/verilog/sg13g2
 
 check-reference: $(CHECK_SRAM_MODEL)
 	$(PYTHON) checks/reference_match.py --out $(CHECKS_DIR)/reference \
-		--simulate "env SIMULATOR=$(SIMULATOR) $(PYTHON) tools/simulate.py --threads $$(( $(CHECK_THREADS) / 2 > 0 ? $(CHECK_THREADS) / 2 : 1 ))" \
+		--simulate "$(CHECK_SIMULATE_HALF)" \
 		--sky130 $(REFERENCE_SKY130) $(foreach model,$(CHECK_SKY130_MODELS),--sky130-library $(model)) \
 		--sky130-define FUNCTIONAL --sky130-define UNIT_DELAY= \
 		--ihp $(REFERENCE_IHP) $(foreach model,$(CHECK_IHP_MODELS),--ihp-library $(model)) --ihp-define FUNCTIONAL
@@ -76,7 +81,6 @@ check-utilization:
 # is read with the typical cells. Extraction is written at the slow and fast
 # corners only, so the slow one stands in, which raises the wire power of
 # both windows alike. Before routing the wires are estimated from placement.
-CHECK_STAGE ?= $(if $(wildcard $(LAYOUT_DIR)/final.v),final,placed)
 POWER_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
 POWER_DEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
 POWER_SPEF ?= $(wildcard $(LAYOUT_DIR)/$(CHECK_STAGE)_slow.spef)
@@ -85,7 +89,7 @@ POWER_LIBS = $(SKY130_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
 
 check-idle-power: $(CHECK_SRAM_MODEL)
 	POWER_LIBS="$(POWER_LIBS)" $(PYTHON) checks/idle_power.py --out $(CHECKS_DIR)/idle_power \
-		--simulate "env SIMULATOR=$(SIMULATOR) $(PYTHON) tools/simulate.py --threads $$(( $(CHECK_THREADS) / 2 > 0 ? $(CHECK_THREADS) / 2 : 1 ))" \
+		--simulate "$(CHECK_SIMULATE_HALF)" \
 		--power "$(PNR) -threads $(CHECK_THREADS) -no_splash -exit" \
 		--netlist $(POWER_NETLIST) --def $(POWER_DEF) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 		$(foreach model,$(CHECK_SKY130_MODELS),--library $(model)) $(CHECK_SKY130_DEFINES)
