@@ -123,6 +123,11 @@ WORKLOAD_PARAMS = params(1, 1, 4, 3, 9, 2, 4, 1, 0x1800, 1, 3)
 LATE_PARAMS = params(1, 0, 2, 5, 6, 1, 5, 2, 0x7000, 2, 5)
 LATE_FRAME = 3
 
+# The adapt case starts with the beamformer frozen and turns it on from LATE_FRAME, so that
+# each frame's output depends on the bf_adapt that its shadow copy holds.
+ADAPT_PARAMS = [DEFAULT_PARAMS[0] & ~1] + DEFAULT_PARAMS[1:]
+ADAPT_LATE_PARAMS = DEFAULT_PARAMS
+
 
 # SIGNALS
 
@@ -439,6 +444,22 @@ def main(argv=None):
     print("params_late: 6 frames, new parameters from frame %d, receiver peak %d"
           % (LATE_FRAME, max(abs(v) for v in rcv_late)))
     write_case(args.out, "params_late", coef, curve, DEFAULT_PARAMS, mic0, mic1, rcv_late, late)
+
+    # A weight adapted in frame f first shows in the output of frame f + 2, so every frame
+    # from 2 on must differ from a run that adapts throughout, and every frame after the
+    # change from one that never adapts.
+    late = [LATE_FRAME] + ADAPT_LATE_PARAMS
+    rcv_adapt = run_open(coef, curve, mic0, mic1, ADAPT_PARAMS, late)
+    always = run_open(coef, curve, mic0, mic1, ADAPT_LATE_PARAMS)
+    never = run_open(coef, curve, mic0, mic1, ADAPT_PARAMS)
+    for f in range(2, len(mic0) // 8):
+        frame = slice(8 * f, 8 * f + 8)
+        assert rcv_adapt[frame] != always[frame], "adapt case: frame %d as with bf_adapt always on" % f
+        if f > LATE_FRAME:
+            assert rcv_adapt[frame] != never[frame], "adapt case: frame %d as with bf_adapt never on" % f
+    print("adapt: 6 frames, beamformer adapts from frame %d, receiver peak %d"
+          % (LATE_FRAME, max(abs(v) for v in rcv_adapt)))
+    write_case(args.out, "adapt", coef, curve, ADAPT_PARAMS, mic0, mic1, rcv_adapt, late)
 
     # The saturation case draws from its own generator, so the cases above stay as they were.
     coef = saturate_coef()

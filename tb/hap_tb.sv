@@ -154,6 +154,9 @@ module hap_tb;
   real fv_time [0:MAX_FRAMES-1];
   real last_out_time [0:MAX_FRAMES-1];
   int clear_end_cycle;
+  int release_cycle;
+  bit release_direct;             // released in test mode, past the synchronizer
+  int ready_delay [2];            // cycles from the core reset pin to ready, by release_direct
   int ready_due_cycle;
   bit ready_seen [2];
 
@@ -328,6 +331,7 @@ module hap_tb;
   task automatic core_step();
     bit ready [2];
     bit want;
+    int delay;
     ready[0] = mic0_ready;
     ready[1] = mic1_ready;
 
@@ -346,6 +350,13 @@ module hap_tb;
     for (int m = 0; m < 2; m++) begin
       if (ready[m] && rst_core_n && !ready_seen[m]) begin
         ready_seen[m] = 1;
+        delay = cycle - release_cycle;
+        if (ready_delay[release_direct] < 0) begin
+          ready_delay[release_direct] = delay;
+        end else if (delay != ready_delay[release_direct]) begin
+          fail($sformatf("microphone %0d ready %0d cycles after the core reset pin rose, %0d after an earlier reset",
+                         m, delay, ready_delay[release_direct]));
+        end
       end
     end
     if (ready_due_cycle != 0 && cycle >= ready_due_cycle) begin
@@ -738,6 +749,47 @@ module hap_tb;
     end
   endtask
 
+  // A frame that differs from a completed access in one field of its header, or in the data
+  // of a write, is another access: it must be answered busy and leave the node holding the
+  // first. A frame for another node passes unchanged. The access itself then completes.
+  task automatic near_misses(input logic [63:0] frame, input bit [31:0] rdata, input string what);
+    logic [63:0] miss [$];
+    logic [63:0] rx;
+    bit ok;
+    ring_frame(frame, rx, ok);
+    if (rx[7:0] !== ST_BUSY) fail($sformatf("%s %h answered %h, not busy", what, frame, rx[7:0]));
+    wait_ring_cycles(24);           // the idle core completes it meanwhile
+
+    // write and memory bits, select, address, data, node
+    miss.push_back(frame ^ (64'h1 << 59));
+    // a memory frame turned into a register frame also drops its select
+    miss.push_back((frame ^ (64'h1 << 58)) & ~(frame[58] ? 64'h7 << 48 : 64'h0));
+    if (frame[58]) begin
+      for (int b = 0; b < 3; b++) miss.push_back(frame ^ (64'h1 << (48 + b)));
+    end
+    miss.push_back(frame ^ (64'h1 << 40));
+    miss.push_back(frame ^ (64'h1 << 47));
+    if (frame[59]) begin
+      miss.push_back(frame ^ (64'h1 << 8));
+      miss.push_back(frame ^ (64'h1 << 39));
+    end
+    for (int b = 0; b < 4; b++) miss.push_back(frame ^ (64'h1 << (60 + b)));
+
+    foreach (miss[i]) begin
+      ring_frame(miss[i], rx, ok);
+      if (miss[i][63:60] == NODE && rx[7:0] !== ST_BUSY) begin
+        fail($sformatf("%s: frame %h beside the completed %h answered %h, not busy", what, miss[i], frame,
+                       rx[7:0]));
+      end
+    end
+    ring_frame(frame, rx, ok);
+    if (rx[7:0] !== ST_DONE) begin
+      fail($sformatf("%s %h answered %h after the frames beside it, not done", what, frame, rx[7:0]));
+    end else if (!frame[59] && rx[39:8] !== rdata) begin
+      fail($sformatf("%s %h returned %h, expected %h", what, frame, rx[39:8], rdata));
+    end
+  endtask
+
   // WAITS
   task automatic wait_cycles(input int n);
     repeat (n) @(core_tick);
@@ -854,7 +906,9 @@ module hap_tb;
   task automatic core_reset_release();
     rst_core_n = 1;
     core_rise[core_rise.size() - 1] = $realtime;
-    clear_end_cycle = cycle + CLEAR_CYCLES;
+    release_cycle = cycle;
+    release_direct = test_mode;
+    clear_end_cycle = cycle + (test_mode ? 0 : 2) + CLEAR_CYCLES;
     ready_due_cycle = cycle + READY_DUE_CYCLES;
     ready_seen[0] = 0;
     ready_seen[1] = 0;
@@ -1268,6 +1322,24 @@ module hap_tb;
     mem_write(MEM_COEF, 8'd200, 32'hc0ef_00c8);
     mem_expect(MEM_COEF, 8'd200, 32'hc0ef_00c8, "unused COEF word");
 
+    // frames beside a completed access, none of which may be performed
+    data = rand32();
+    near_misses(make_frame(NODE, 1, 1, MEM_CURVE, 8'd77, data), 32'h0, "memory write");
+    mem_expect(MEM_CURVE, 8'd77, data, "memory write beside other frames");
+    mem_expect(MEM_CURVE, 8'd76, case_curve[76][31:0], "CURVE word beside a write");
+    mem_expect(MEM_CURVE, 8'd205, case_curve[205][31:0], "CURVE word beside a write");
+    mem_expect(MEM_FBST, 8'd77, 32'h0, "FBST word beside a CURVE write");
+    mem_expect(MEM_BAND, 8'd77, 32'h0, "BAND word beside a CURVE write");
+    mem_expect(MEM_DLY_A, 8'd77, 32'h0, "DLY_A word beside a CURVE write");
+    mem_write(MEM_CURVE, 8'd77, case_curve[77][31:0]);
+    near_misses(make_frame(NODE, 0, 1, MEM_COEF, 8'd45, rand32()), case_coef[45][31:0], "memory read");
+    near_misses(make_frame(NODE, 1, 0, 3'd0, REG_BF, 32'h0000_0a05), 32'h0, "register write");
+    reg_expect(REG_BF, 32'h0000_0a05, "register write beside other frames");
+    reg_expect(REG_FBC, reg_default(REG_FBC), "register beside a write");
+    mem_expect(MEM_FBST, REG_BF, 32'h0, "FBST word at a register's address");
+    reg_write(REG_BF, reg_default(REG_BF));
+    near_misses(make_frame(NODE, 0, 0, 3'd0, REG_NR, rand32()), reg_default(REG_NR), "register read");
+
     // stream with the late parameters written in the frame before they apply
     write_params(0);
     late_frame = case_late[0][31:0];
@@ -1613,6 +1685,14 @@ module hap_tb;
     wait_clear_done();
     check_defaults("after a core reset in test mode");
     test_mode = 0;
+
+    // The synchronizer holds the core two edges longer than the pin does in test mode.
+    $display("microphones ready %0d cycles after the core reset pin rose, %0d in test mode", ready_delay[0],
+             ready_delay[1]);
+    if (ready_delay[0] < 0 || ready_delay[1] < 0 || ready_delay[0] != ready_delay[1] + 2) begin
+      fail($sformatf("ready %0d cycles after a core reset through the synchronizer and %0d in test mode, not 2 apart",
+                     ready_delay[0], ready_delay[1]));
+    end
   endtask
 
   // A second frame's samples arrive while the first is processed.
@@ -1740,6 +1820,35 @@ module hap_tb;
     finish_pass("after the core reset sweep");
   endtask
 
+  // The adapt case starts with the beamformer frozen, and a CTRL write in the frame before
+  // the change turns it on. Frames up to that one must run frozen and all later ones adapt.
+  task automatic test_adapt();
+    int late_frame;
+    bit [31:0] data;
+    load_case("adapt", 1);
+    wait_clear_done();
+    check_defaults("after reset");
+    load_tables();
+    write_params(0);
+    check_params(0, "parameters");
+    late_frame = case_late[0][31:0];
+    if (late_frame < 1 || late_frame >= n_frames) begin
+      fail($sformatf("late parameters from frame %0d of %0d", late_frame, n_frames));
+      return;
+    end
+    stream_start(MODE_PACED, 400, RCV_ALWAYS);
+    wait_frame_complete(late_frame - 1, late_frame * 8 * 400 + 2000);
+    wait_cycles(30);
+    reg_write(REG_CTRL, case_late[1][31:0]);
+    reg_read(REG_STATUS, data);
+    if (data[1] !== 1'b1 || data[15:8] !== late_frame - 1) begin
+      fail($sformatf("CTRL not written in mid-frame %0d: STATUS %h", late_frame - 1, data));
+    end
+    reg_expect(REG_CTRL, case_late[1][31:0] & reg_mask(REG_CTRL), "CTRL in mid-frame");
+    write_params(1);
+    finish_pass("adapt");
+  endtask
+
   // The saturate case overloads every clamp that its inputs can reach. Two overlap-add words
   // are loaded near full scale on top, which no input reaches: in the case's first frame
   // word OLA_HIGH takes a positive term and OLA_LOW a negative one, so both must clamp, and
@@ -1790,6 +1899,9 @@ module hap_tb;
     ring_node_live = 0;
     ring_drops = 0;
     clear_end_cycle = 0;
+    release_cycle = 0;
+    release_direct = 0;
+    ready_delay = '{-1, -1};
     ready_due_cycle = 0;
     n_samples = 0;
     n_frames = 0;
@@ -1883,6 +1995,7 @@ module hap_tb;
       "min_reset": test_min_reset();
       "burst": test_burst();
       "reset_access": test_reset_access();
+      "adapt": test_adapt();
       "saturate": test_saturate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
