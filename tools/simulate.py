@@ -6,7 +6,6 @@ import subprocess
 import sys
 
 SIMULATOR = os.environ.get("SIMULATOR", "poppy")
-TICKS_PER_NS = 1000
 
 
 def main():
@@ -21,9 +20,6 @@ def main():
     parser.add_argument("--netlist", action="store_true", help="cell timing off, for gate-level runs")
     parser.add_argument("--seed", default="1")
     parser.add_argument("--threads", default="4")
-    parser.add_argument("--activity", help="write switching activity (SAIF) to this file")
-    parser.add_argument("--activity-scope", help="instance path of the activity's root")
-    parser.add_argument("--activity-from-ns", type=float, help="start of the activity window")
     parser.add_argument("--wall-limit", type=int, default=1800, help="seconds before the run is stopped")
     args = parser.parse_args()
 
@@ -39,12 +35,6 @@ def main():
         command += ["-f", file_list]
     command += args.files
     command += ["--top", args.top, "--seed", args.seed, "--threads", args.threads, "--build-threads", args.threads]
-    if args.activity:
-        command += ["--activity", args.activity]
-        if args.activity_scope:
-            command += ["--activity-scope", args.activity_scope]
-        if args.activity_from_ns is not None:
-            command += ["--activity-from", str(round(args.activity_from_ns * TICKS_PER_NS))]
     command += args.plusarg
 
     # RUN
