@@ -60,6 +60,23 @@ module hap_probe;
     end
   end
 
+  // ACTIVITY
+  // The dump starts at the window that the plusargs give. It takes every
+  // level, because a dump of one level made the simulator run about 30 times
+  // slower from the start of the run.
+  string vcd_file;
+  real vcd_from_ns;
+
+  initial begin
+    if ($value$plusargs("probe_vcd=%s", vcd_file)) begin
+      if (!$value$plusargs("probe_vcd_from_ns=%f", vcd_from_ns)) vcd_from_ns = 0.0;
+      #(vcd_from_ns);
+      $dumpfile(vcd_file);
+      $dumpvars(0, bench.dut);
+      $display("PROBE DUMP %0.3f ns", $realtime);
+    end
+  end
+
   // STOP
   real stop_ns;
 

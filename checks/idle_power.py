@@ -10,8 +10,6 @@ from concurrent.futures import ThreadPoolExecutor
 LIMIT_PCT = 15.0
 WINDOW_FIGURES = ["busy_start_ns", "busy_end_ns", "idle_start_ns", "idle_end_ns"]
 FIGURE = re.compile(r"^FIGURE (\w+) (\S+)$")
-SAIF_NET = re.compile(r"^\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TX (\d+)\)(?: \(TZ \d+\))? \(TC (\d+)\)(?: \(IG \d+\))?\)$")
-DURATION = re.compile(r"^\(DURATION (\d+)\)$")
 POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
 STANDARD_GROUPS = ["Sequential", "Combinational", "Clock"]
 PS_PER_NS = 1000
@@ -37,17 +35,17 @@ def simulate(args, name, plusargs, window=None):
                 "--plusarg", "+max_errors=100000000"]
     for plusarg in plusargs:
         command += ["--plusarg", plusarg]
-    saif = None
+    vcd = None
     if window:
-        saif = os.path.join(args.out, f"{name}.saif")
-        command += ["--activity", saif, "--activity-scope", args.scope.replace("/", "."),
-                    "--activity-from-ns", str(window[0]), "--plusarg", f"+probe_stop_ns={window[1]}"]
+        vcd = os.path.join(args.out, f"{name}.vcd")
+        command += ["--plusarg", f"+probe_vcd={vcd}", "--plusarg", f"+probe_vcd_from_ns={window[0]}",
+                    "--plusarg", f"+probe_stop_ns={window[1]}"]
     command += [args.netlist, args.bench, args.probe]
     try:
         status = subprocess.call(command)
     except OSError as error:
         fail(f"cannot start the simulation: {error}")
-    return status, log, saif
+    return status, log, vcd
 
 
 def read_figures(log):
@@ -59,39 +57,121 @@ def read_figures(log):
     return figures
 
 
-def saif_table(saif, window, table):
-    if not saif or not os.path.exists(saif):
-        fail(f"no activity file {saif}")
-    duration = None
-    rows = []
-    for line in open(saif, errors="replace"):
-        text = line.strip()
-        match = DURATION.match(text)
+def vcd_table(vcd, window, table):
+    if not vcd or not os.path.exists(vcd):
+        fail(f"no activity file {vcd}")
+    names = {}
+    depth = 0
+    timescale_ps = None
+    with open(vcd, errors="replace") as source:
+        header = []
+        for line in source:
+            header.append(line)
+            if "$enddefinitions" in line:
+                break
+        text = " ".join(header)
+        match = re.search(r"\$timescale\s+(\d+)\s*(ps|ns)\s+\$end", text)
         if match:
-            duration = int(match.group(1))
-            continue
-        if not text.startswith("(") or "(T0 " not in text:
-            continue
-        match = SAIF_NET.match(text)
-        if not match:
-            fail(f"unparsed activity line in {saif}: {text[:100]}")
-        name, low, high, unknown, toggles = match.groups()
-        name = re.sub(r"\\(.)", r"\1", name)
-        if any(c in name for c in "{}\t"):
-            fail(f"net name that the power script cannot take: {name}")
-        known = int(low) + int(high)
-        duty = int(high) / known if known else 0.0
-        rows.append((name, int(toggles), duty, int(unknown)))
-    expected = round((window[1] - window[0]) * PS_PER_NS)
-    if duration is None or abs(duration - expected) > 20 * PS_PER_NS:
-        fail(f"{saif} covers {duration} ps, the window is {expected} ps")
-    if not rows:
-        fail(f"{saif} holds no nets")
+            timescale_ps = int(match.group(1)) * (1000 if match.group(2) == "ns" else 1)
+        for words in (line.split() for line in header):
+            if not words:
+                continue
+            if words[0] == "$scope":
+                depth += 1
+            elif words[0] == "$upscope":
+                depth -= 1
+            elif words[0] == "$var" and depth == 3:
+                width = int(words[2])
+                code = words[3]
+                name = words[4].lstrip("\\")
+                select = words[5] if len(words) > 6 and words[5].startswith("[") else ""
+                if width == 1:
+                    names.setdefault(code, []).append(name + select)
+                elif ":" in select:
+                    high, low = (int(value) for value in select.strip("[]").split(":"))
+                    step = -1 if high >= low else 1
+                    names.setdefault(code, []).extend(f"{name}[{bit}]" for bit in range(high, low + step, step))
+                else:
+                    fail(f"unparsed variable in {vcd}: {' '.join(words)}")
+        if timescale_ps is None or not names:
+            fail(f"{vcd} has no timescale or no nets in its header")
+
+        # VALUE CHANGES
+        value = {code: ["x"] * len(nets) for code, nets in names.items()}
+        toggles = {code: [0] * len(nets) for code, nets in names.items()}
+        high_time = {code: [0] * len(nets) for code, nets in names.items()}
+        unknown_time = {code: [0] * len(nets) for code, nets in names.items()}
+        since = {code: [0] * len(nets) for code, nets in names.items()}
+        start = None
+        now = 0
+
+        def change(code, bits, now):
+            old = value[code]
+            width = len(old)
+            bits = bits.rjust(width, "0" if bits[0] in "01" else bits[0])[-width:]
+            for position in range(width):
+                new_bit = bits[position]
+                if new_bit == old[position]:
+                    continue
+                held = now - since[code][position]
+                if old[position] == "1":
+                    high_time[code][position] += held
+                elif old[position] != "0":
+                    unknown_time[code][position] += held
+                if old[position] in "01" and new_bit in "01":
+                    toggles[code][position] += 1
+                old[position] = new_bit
+                since[code][position] = now
+
+        for line in source:
+            if not line or line[0] == "$":
+                continue
+            first = line[0]
+            if first == "#":
+                now = int(line[1:])
+                if start is None:
+                    start = now
+                    for code in since:
+                        since[code] = [now] * len(since[code])
+            elif first in "01xXzZ":
+                code = line[1:].strip()
+                if code in value:
+                    change(code, first.lower(), now)
+            elif first in "bB":
+                bits, code = line[1:].split()
+                if code in value:
+                    change(code, bits.lower(), now)
+    if start is None:
+        fail(f"{vcd} holds no value changes")
+    first = round(window[0] * PS_PER_NS / timescale_ps)
+    end = round(window[1] * PS_PER_NS / timescale_ps)
+    if abs(start - first) * timescale_ps > PS_PER_NS or now > end:
+        fail(f"{vcd} runs from {start} to {now}, the window from {first} to {end} ({timescale_ps} ps steps)")
+    for code in value:
+        for position, bit in enumerate(value[code]):
+            held = end - since[code][position]
+            if bit == "1":
+                high_time[code][position] += held
+            elif bit != "0":
+                unknown_time[code][position] += held
+    duration = (end - start) * timescale_ps
+
+    # TABLE
+    rows = 0
+    unknown_nets = 0
     with open(table, "w") as out:
-        for name, toggles, duty, _ in rows:
-            out.write(f"{name}\t{toggles * PS_PER_NS / duration:.6e}\t{duty:.6f}\n")
-    unknown_nets = sum(1 for row in rows if row[3] > 0)
-    return len(rows), unknown_nets, duration
+        for code, nets in names.items():
+            for position, name in enumerate(nets):
+                if any(c in name for c in "{}\t"):
+                    fail(f"net name that the power script cannot take: {name}")
+                known = (end - start) - unknown_time[code][position]
+                duty = high_time[code][position] / known if known > 0 else 0.0
+                density = toggles[code][position] * PS_PER_NS / duration
+                out.write(f"{name}\t{density:.6e}\t{duty:.6f}\n")
+                rows += 1
+                if unknown_time[code][position]:
+                    unknown_nets += 1
+    return rows, unknown_nets, duration
 
 
 def read_power(log):
@@ -121,7 +201,6 @@ def main():
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--bench", default="tb/hap_tb.sv")
     parser.add_argument("--probe", default="checks/hap_probe.sv")
-    parser.add_argument("--scope", default="hap_probe/bench/dut")
     parser.add_argument("--period-ns", default="12.82")
     parser.add_argument("--simulate", required=True, help="command that compiles and runs one simulation")
     parser.add_argument("--power", required=True, help="command that runs the power script")
@@ -156,12 +235,12 @@ def main():
         futures = {name: pool.submit(simulate, args, name, [], window) for name, window in windows.items()}
         runs = {name: future.result() for name, future in futures.items()}
     tables = {}
-    for name, (status, log, saif) in runs.items():
+    for name, (status, log, vcd) in runs.items():
         text = open(log, errors="replace").read() if os.path.exists(log) else ""
         if "PROBE STOP" not in text:
             fail(f"the {name} run ended before its window did (simulator status {status}, {log})")
         tables[name] = os.path.join(args.out, f"{name}.activity")
-        nets, unknown_nets, duration = saif_table(saif, windows[name], tables[name])
+        nets, unknown_nets, duration = vcd_table(vcd, windows[name], tables[name])
         print(f"  {name}: activity of {nets} nets over {duration / PS_PER_NS:.0f} ns, {unknown_nets} of them unknown for a while")
 
     # POWER
