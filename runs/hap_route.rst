@@ -222,6 +222,12 @@ reports:
 The antenna check left out the SRAM inputs, since the configuration still
 names the kit's LEF, which has no gate area.
 
+A second run took crossings, power and IR. Crossings passed, and so did the
+rule that no chain ends on a synchronizer's first stage. On the workload the
+block draws 70.2 mW, 44.7 mW of it in the SRAMs by their typical Liberty,
+so the figure is an estimate. The static drop is 0.21% on VGND and 0.20% on
+VPWR, both at DLY_B, fed over the met5 pins at the west and east edges.
+
 Not checked
 -----------
 
@@ -230,4 +236,5 @@ Not checked
 * The flow extracts with the PDK's maximum and minimum rules for the two
   corners. Typical was not timed.
 * No scan shift simulation was run on the stitched netlist.
-* Power, IR drop and the gate-level simulations were not run on route-3.
+* The gate-level simulations and the RTL check of sign-off were not run on
+  route-3.
