@@ -31,8 +31,10 @@ lists each flip-flop by chain and position with its clock.
 
 The six synchronizer first stages sit inside chains 3 and 7, and no chain
 ends on one. ``scan_en`` reaches the 10,963 scan and clock-gate test enables
-through a tree of 970 buffers and inverters, with at most 28 loads a net. The floorplan check now traces every chain from ``scan_in`` to
-``scan_out`` in the placed DEF, with the clock of each flip-flop. It failed
+through a tree of 970 buffers and inverters, with at most 28 loads a net.
+
+The floorplan check now traces every chain from ``scan_in`` to ``scan_out``
+in the placed DEF, with the clock of each flip-flop. It failed
 as it should on the unstitched global placement (all eight chains empty),
 and on a copy of the placed DEF in which chain 3 ended on a renamed first
 stage and one ring flip-flop lost its clock::
@@ -40,8 +42,9 @@ stage and one ring flip-flop lost its clock::
     FAIL  chain 3 ends on u_chain.u_bf.stage1_q$_DFFE_PP_, not a synchronizer's first stage
     FAIL  chain 7 clocked by None, ring_clk, target ring_clk
 
-The stitched placed netlist and the final netlist of route-1 were proved
-equal to the RTL with ``scan_en`` held at 0 (``make eqcheck``, exit 0).
+The final netlists of route-1 and route-3, chains included, were proved
+equal to the RTL with ``scan_en`` held at 0 (``make eqcheck``, exit 0), as
+was the first stitched placement, on the netlist before 9f012e3.
 
 Clock tree
 ----------
