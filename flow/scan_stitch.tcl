@@ -71,7 +71,8 @@ set chains $ordered
 
 # STITCHING
 # Each scan input takes the previous flip-flop's Q. The scan outputs keep
-# the buffers that synthesis put on their tie, which now take the last Q.
+# the buffers that synthesis put on their tie, which now take the last Q
+# through a gate.
 proc q_net {inst} {
     set q [$inst findITerm Q]
     set net [$q getNet]
@@ -80,6 +81,12 @@ proc q_net {inst} {
         $q connect $net
     }
     return $net
+}
+
+set scan_out_gate [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if {$scan_en_net eq "NULL"} {
+    error "scan: scan_en drives nothing"
 }
 
 set report [open $::env(LAYOUT_DIR)/reports/scan_chains.tsv w]
@@ -114,8 +121,20 @@ foreach chain $chains {
     }
     set buffer [$driver getInst]
     set tie_net [[$buffer findITerm A] getNet]
+
+    # The chain's end is gated by scan_en, so that scan_out stays low in
+    # functional mode, as in the RTL, and never shows a flip-flop without reset.
+    set gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$index"]
+    set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_en_net
+    [$gate findITerm X] connect $gated_net
+    lassign [$buffer getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $gated_net
     if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
         set tie [[lindex [$tie_net getITerms] 0] getInst]
         set used [lmap iterm [$tie getITerms] { expr {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} }]
@@ -128,3 +147,4 @@ foreach chain $chains {
     incr index
 }
 close $report
+global_connect
