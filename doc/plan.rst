@@ -517,3 +517,87 @@ synchronizers are bypassed, so the reset ports act directly.
 
 Modes: ``func`` (``scan_en = 0``, ``test_mode = 0``) and ``shift``
 (``scan_en = 1``, ``test_mode = 1``).
+
+Floorplan, power grid and clock structure
+-----------------------------------------
+
+The floor is dominated by the eight macros (479.78 x 397.5 um each,
+1,525,700 um2 in all), so the logic sits in one middle band between a north
+and a south row of macros, and every signal runs in the channels and the
+band. We size the core from the synthesized netlist of the frozen RTL.
+
+Outline
+~~~~~~~
+
+Utilization counts standard cells and macros over the core, as the flow's
+``CORE_UTILIZATION`` does. With 450,140 um2 of synthesized cells:
+
+* core area = (450,140 + 1,525,700) / 0.45 = 4,390,800 um2;
+* at 1.5:1 the core is 2,566.3 x 1,710.9 um, and the die, with a 5 um
+  margin, 2,576.5 x 1,721.8 um;
+* a row of four macros takes 1,919.1 um, which leaves 647.2 um for three
+  channels and two outer gaps of 129.3 um each, over the 60 um minimum;
+* each row sits about 18 um inside the core edge (15 um at least, rounded so
+  that the macro's top edge is 0.8 um above a multiple of 6.9 um, where the
+  router reaches its pins), and the strip between the row and the edge is a
+  placement blockage that carries the ties of port 1;
+* the middle band is 1,710.9 - 2 x (397.5 + 18.4) = 879 um high.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - Row
+     - Orientation
+     - West to east
+   * - north, pins facing south
+     - R0
+     - COEF, TAPS_A, TAPS_B, CURVE
+   * - south, pins facing north
+     - MX
+     - FBST, DLY_A, DLY_B, BAND
+
+The filterbank's memories (COEF, FBST) are at the west end beside the
+microphone pins, the canceller banks in the middle, and CURVE and BAND at the
+east end with the receiver pins. The ring pins sit on the north edge between
+TAPS_A and TAPS_B, and the clock, reset and scan pins on the south edge
+between DLY_A and DLY_B. Each SRAM wrapper's port and read registers are
+fenced within 60 um of the macro's port-0 pins.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+* The SRAM read data leaves the macro after the falling edge, so the path
+  into the read register has half a cycle (6.41 ns) less the macro's
+  clock-to-data, the 10% derate on the typical-only view and the 0.4 ns
+  uncertainty. Placed with ideal clocks it had 4.32 ns of slack at BAND, the
+  farthest macro from the clock pin. This figure is an estimate.
+* A microphone input has 12.82 - 5.8 - 0.4 = 6.6 ns from the pin to its
+  capture register, and the receiver output 12.82 - 5.1 - 0.4 = 7.3 ns from
+  its register to the pin. The ring ports have 80 - 36 - 0.4 = 43.6 ns.
+* Budgets count from the mean clock arrival at the registers, so the
+  registers at each interface must lie within 2% of the period (256 ps) or
+  300 ps of the mean; they are placed next to their pins.
+
+Power grid
+~~~~~~~~~~
+
+Cells take their supply from met1 rails, joined by met4 vertical straps over
+the standard-cell area. The chip's met5 grid is drawn over the block as
+horizontal VPWR and VGND straps, which join the met4 straps and the SRAMs'
+met4 supply strips and carry the block's supply pins at their west and east
+ends. Signals use met1 to met4 only.
+
+The specification allows a static drop of 3% per rail (54 mV at 1.8 V), with
+each active SRAM at 5 mW. The block's drop adds to that of the chip grid
+above it, so we keep the block itself below 1% and leave the rest to the chip.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk_core`` enters at the south edge centre and feeds one tree with a skew
+bound of 0.25 ns. The two unit gates and the eight SRAM gates sit near the
+root, and their branches are balanced with the free branch, which carries
+the sequencer, the sample buffers, the ring window's core side and the
+synchronizers. ``ring_clk`` enters at the north edge and clocks only the ring
+node. The constraints are read again after the tree, so that the port budgets
+count from the registers' real mean arrival.
