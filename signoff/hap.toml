@@ -25,6 +25,7 @@ sdc = ["constraints/hap_shift.sdc"]
 # MEMORIES
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/hap/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"   # run-time copy with antenna gate areas on the inputs
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
