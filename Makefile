@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-ihp eqcheck eqcheck-ihp sim sim-ihp early early-ihp timing-ihp ci ci-flow FORCE
+.PHONY: all synth synth-ihp eqcheck eqcheck-ihp sim sim-ihp early early-ihp timing-ihp ci ci-flow signoff FORCE
 
 all: synth synth-ihp
 
@@ -67,3 +67,19 @@ ci-flow: synth synth-ihp $(CI_LAYOUT)
 	$(MAKE) eqcheck EQCHECK_NETLIST=$(CI_NETLIST)
 	$(MAKE) early EARLY_INPUT=$(CI_EARLY)
 	$(MAKE) early-ihp
+
+# SIGN-OFF
+# Every level from the committed files to GDS, then the sign-off command on
+# both levels and the project's own checks. Each check runs even when an
+# earlier one fails, and the target fails if any did. It runs outside CI.
+signoff:
+	$(MAKE) synth synth-ihp final
+	@failed=""; \
+	$(MAKE) eqcheck EQCHECK_NETLIST=build/hap/final.v || failed="$$failed eqcheck"; \
+	$(MAKE) timing-ihp || failed="$$failed timing-ihp"; \
+	signoff run signoff/hap.toml || failed="$$failed hap"; \
+	signoff run signoff/hap_ihp.toml --only lock,design,bench,size,coverage,mutants || failed="$$failed hap_ihp"; \
+	signoff run signoff/hap_ihp.toml --early build/hap_ihp/synth.v || failed="$$failed hap_ihp-early"; \
+	$(MAKE) project-checks || failed="$$failed project-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
