@@ -1,0 +1,35 @@
+RTL freeze
+==========
+
+The RTL was frozen at commit 9f012e3, the last change to ``rtl/``. The
+figures below are from the synthesis of that RTL (``make synth``) and from
+the floorplan that the flow sizes from it (``make floorplan``,
+``reports/floorplan.rpt``). From here an RTL change needs a reason from a
+report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synthesized cells, sky130, ``LANES = 2``
+     - 41,045 (10,299 flip-flops)
+   * - synthesized standard-cell area
+     - 450,140 um2
+   * - macro area, eight SRAMs of 479.78 x 397.5 um
+     - 1,525,700 um2
+   * - core at 45% utilization and 1.5:1
+     - 2,566.34 x 1,710.88 um, 4,390,700 um2
+   * - die, with a 5 um margin
+     - 2,576.46 x 1,721.76 um, 4,436,100 um2
+   * - synthesized cells, IHP reference, after buffering
+     - 55,035
+
+The frame latency of this RTL is 1,390 cycles on the sustained workload, and
+the testbench covers 99.3% of its lines and 99.1% of its branches over its
+ten runs, from sign-off's coverage check.
+
+Two cell counts were taken before ``LANES`` was set, on the RTL of a574748:
+41,069 cells with two lanes and 32,349 with one. Two lanes are nearest the
+planned 38,000 cells, and one lane would break the 4,000-cycle limit for a
+queued frame, so ``LANES`` stays at 2.
