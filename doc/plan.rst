@@ -601,3 +601,11 @@ the sequencer, the sample buffers, the ring window's core side and the
 synchronizers. ``ring_clk`` enters at the north edge and clocks only the ring
 node. The constraints are read again after the tree, so that the port budgets
 count from the registers' real mean arrival.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9f012e3 with ``LANES = 2``. The outline above is
+sized from its synthesized netlist. A later change to the RTL needs a reason
+from a report, a review or a failing test, and gets the same review as the
+plan.
