@@ -1,0 +1,96 @@
+Integration notes
+=================
+
+The sky130 block is a flat hard macro of 2,576.46 x 1,721.76 um with signal
+pins on met2 and met3 along its edges and its supply on met5. These notes
+list what the chip around it must provide. The ports, the ring protocol and
+the registers are specified in the interface document.
+
+Pins and floorplan
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``mic0_*``, ``mic1_*``
+   * - east
+     - ``rcv_*``
+   * - north, between TAPS_A and TAPS_B
+     - ``ring_clk``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``
+   * - south, between DLY_A and DLY_B
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+
+The block routes signals on met1 to met4 only. The chip may route over it on
+met5 only where its own VPWR and VGND straps are not.
+
+Supply
+------
+
+The block's VPWR and VGND pins are horizontal met5 straps across the whole
+width, and the chip's met5 grid must join them at both the west and east
+ends. The block's own static drop, fed from those ends, is 0.21% of 1.8 V
+with every SRAM active at 5 mW. The chip's grid adds its own drop, and the
+two together must stay within 3% per rail.
+
+Clocks and resets
+-----------------
+
+* ``clk_core`` is 78 MHz and ``ring_clk`` 12.5 MHz, asynchronous to each
+  other. In scan shift both are 20 MHz.
+* Both resets are active low, asserted asynchronously, and must be held for at
+  least 320 ns. Each is released inside the block through a two-stage
+  synchronizer.
+* Port budgets count from the mean clock arrival at the block's registers
+  (about 3.4 to 4.1 ns after ``clk_core`` at the slow corner, about 1.1 to
+  1.2 ns after ``ring_clk``). The chip's clock tree must allow for this
+  insertion delay at the pins.
+
+Microphone sources
+------------------
+
+The two microphone streams are independent at the ports, but the block pairs
+them by sample count. The microphone sources must restart with every
+``rst_core_n``, so that the first samples offered on both streams after the
+reset are from the same sampling instant. A source that keeps running
+through a core reset can leave the streams one sample apart (41.7 us, about
+14 mm of sound path) until the next reset, with nothing in the streams to
+show it.
+
+Receiver
+--------
+
+With the receiver taking samples at the audio rate, the output buffer holds
+up to two frames. A receiver that stops for longer than that holds back the
+frames and then the microphones, and no sample is lost. Ring accesses go on
+meanwhile.
+
+Register ring
+-------------
+
+The ring master must load COEF (windows and twiddles) and CURVE (compressor
+curves) through the memory window before the first frame, and repeat every
+frame until it is answered done. After a core reset, the registers return to
+their defaults and COEF and CURVE keep their contents. A frame started within
+three ``ring_clk`` edges after the ring reset's release may get no answer,
+and the master must then repeat it.
+
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 hold
+1,450 ``clk_core`` flip-flops each and chain 7 the 149 ``ring_clk`` ones.
+Shift needs ``scan_en = 1`` and ``test_mode = 1``, which also bypasses the
+reset synchronizers, so both resets must be held inactive during shift.
+``scan_out`` is low whenever ``scan_en`` is low.
+
+Estimates
+---------
+
+The sky130 SRAM has a typical Liberty view only. Its timing is derated by 10%
+at every corner, and its power is taken as 5 mW when active, so every figure
+through the macros (the half-cycle read path, the block's power and its IR
+drop) is an estimate.
