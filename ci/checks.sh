@@ -57,9 +57,12 @@ skip() {
 
 # SKY130 FUNCTION
 sky130_function() {
+    # Coverage joins from the RTL freeze on.
     if step hap-bench signoff run signoff/hap.toml --only lock,design,bench -j "$function_cores" --out build/signoff/ci-hap; then
+        step hap-coverage signoff run signoff/hap.toml --only coverage -j "$function_cores" --out build/signoff/ci-hap-coverage
         step hap-mutants signoff run signoff/hap.toml --only mutants -j "$function_cores" --out build/signoff/ci-hap-mutants
     else
+        skip hap-coverage "the bench fails"
         skip hap-mutants "the bench fails"
     fi
 }
@@ -112,4 +115,4 @@ for log in $(awk -F '\t' '$2 == "fail" && $4 == "" {print $1}' "$results"); do
     tail -n 20 "$logs/$log.log"
 done
 echo
-python3 ci/summary.py "$results" --expect 12
+python3 ci/summary.py "$results" --expect 13

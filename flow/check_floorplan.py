@@ -33,6 +33,7 @@ INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 FLOP = re.compile(r"__(e?df[a-z]+)_\d+$")
 SCAN_FLOP = re.compile(r"__(s|se)df[a-z]+_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
+AND_GATE = re.compile(r"__and2_\d+$")
 FIRST_STAGE = re.compile(r"\.stage1_q\$")
 SCAN_CHAINS = 8
 
@@ -450,10 +451,43 @@ def check_chains(design, flops, pin_net, drivers, stage):
             net = driver
         return None
 
+    def port_behind(net):
+        # The port that drives net across buffers and inverters, and whether
+        # the path inverts.
+        inverted = False
+        for _ in range(64):
+            pins = design["nets"].get(net, [])
+            for inst, pin in pins:
+                if inst == "PIN":
+                    return pin, inverted
+            step = None
+            for inst, pin in pins:
+                master = design["components"].get(inst, {}).get("master", "")
+                if pin in ("X", "Y") and (BUFFER.search(master) or INVERTER.search(master)):
+                    step = inst, pin == "Y"
+            if step is None:
+                return None, inverted
+            inverted ^= step[1]
+            net = pin_net.get((step[0], "A"))
+        return None, inverted
+
+    def behind_gate(net):
+        # Each scan output is gated by scan_en, so the chain's last Q reaches
+        # the port through an AND gate whose other input is scan_en.
+        for inst, pin in design["nets"].get(net, []):
+            master = design["components"].get(inst, {}).get("master", "")
+            if pin == "X" and AND_GATE.search(master) and port_behind(pin_net.get((inst, "B"))) == ("scan_en", False):
+                return behind_buffers(pin_net.get((inst, "A")))
+        return None
+
     chained = set()
     lengths = {}
     for index in range(SCAN_CHAINS):
         net, inst, pin = behind_buffers(port_net.get(f"scan_out[{index}]"))
+        gated = behind_gate(net) if inst is None else None
+        check(gated is not None, f"chain {index}: scan_out[{index}] gated by scan_en")
+        if gated is not None:
+            net, inst, pin = gated
         chain = []
         while inst in flops and inst not in chained:
             chained.add(inst)
