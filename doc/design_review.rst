@@ -51,7 +51,8 @@ covers it.
      - high
      - Every gate, inferred ones included, is the test-enabled cell with its
        test enable from ``scan_en``.
-     - scan shift simulation through every chain (after scan stitching)
+     - ``make check-scan``: a shift through all eight chains of the routed
+       netlist
    * - DR-5
      - With one entry free and ``valid`` held high, ``ready`` stays high one
        cycle too long and a sample is accepted with no room.
@@ -71,19 +72,21 @@ covers it.
      - medium
      - The reference is judged on setup at slow 1.08 V 125 C with ideal
        clocks; hold is reported and left to a layout.
-     - IHP timing report at slow 1.08 V 125 C
+     - ``make timing-ihp`` (``runs/ihp_reference_timing.txt``)
    * - DR-8
      - The macro's port-1 pins ``clk1`` and ``addr1[0]`` sit on its outer edge
        and cannot be tied with the rows flush against the core edge.
      - medium
      - Macro rows 15 um inside the core edge, the strip blocked for
        placement.
-     - floorplan check in CI; routing check at the first full pass
+     - floorplan check in CI (``make check-floorplan``); sign-off
+       ``routing`` on the routed layout
    * - DR-9
      - A parameter written in mid-frame applies to part of the bands only.
      - low
      - Parameters are copied into shadow registers at frame start.
-     - bench ``test=ring`` with the ``params_late`` case
+     - bench ``test=ring`` with the ``params_late`` case, and
+       ``test=adapt``
    * - DR-10
      - Synthesis was budgeted at 300 cycles but is bound by about 250 FBST
        accesses; a queued frame with one lane reaches about 4,120 cycles.
@@ -106,7 +109,7 @@ covers it.
      - The ring node watches ``core_up``; when the core is in reset it lowers
        ``req``, drops the access and answers core in reset. It accepts again
        once the core is up and its side of the handshake is idle.
-     - bench ``test=core_reset``
+     - bench ``test=reset_access``
    * - DR-13
      - After a ring reset alone, the ring side finds ``ack`` low and accepts a
        new write while the core still holds the old one, so one of the two
