@@ -94,3 +94,80 @@ The sky130 SRAM has a typical Liberty view only. Its timing is derated by 10%
 at every corner, and its power is taken as 5 mW when active, so every figure
 through the macros (the half-cycle read path, the block's power and its IR
 drop) is an estimate.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that the chip takes from the block into
+``build/hap/handoff/``. It builds the final layout first if its inputs have
+changed, and fails if a view is missing or empty or does not read back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - How it is made
+   * - ``hap.gds``
+     - The block's layout with the cells and SRAMs merged
+     - Copy of the final GDS
+   * - ``hap.lef``
+     - Abstract: 94 signal pins, VPWR and VGND as the 125 met5 straps,
+       met1 to met4 obstructed over the whole block
+     - Written from the final database, with each met5 strap made a pin over
+       its whole length
+   * - ``hap_ss_100C_1v60.lib``
+     - Timing view at ss, 1.60 V, 100 C
+     - Slow cells and slow extraction
+   * - ``hap_tt_025C_1v80.lib``
+     - Timing view at tt, 1.80 V, 25 C
+     - Typical cells and typical extraction
+   * - ``hap_ff_n40C_1v95.lib``
+     - Timing view at ff, 1.95 V, -40 C
+     - Fast cells and fast extraction
+   * - ``hap.v``
+     - Final netlist, without taps and fill
+     - Copy of the final netlist
+   * - ``hap_slow.spef``, ``hap_fast.spef``
+     - Parasitics at the maximum and minimum extraction rules
+     - Copies of the final stage's extraction
+   * - ``hap_typ.spef``
+     - Parasitics at the nominal rules
+     - Extracted from the final database for the typical view
+   * - ``hap_func.sdc``, ``hap_shift.sdc``
+     - The constraints that the block was closed with, one file a mode
+     - Copies of the block's constraints
+
+We write each timing view in a session of its own, with that corner's cell
+library, the SRAM's typical view and the corner's parasitics, because with
+several corners loaded every view gets the slow clock-to-output. The final
+stage extracts only the slow and fast corners, so the typical view has an
+extraction of its own. The views are timed in functional mode from the
+functional constraints without their input driving cell, which the views
+would otherwise count into every arc. They keep the constraints' derates,
+and their clock pins carry the tree's insertion delay. ``scan_en``,
+``test_mode`` and ``scan_out`` have no arcs, so scan shift at the chip must
+be timed flat from the netlist, the parasitics and ``hap_shift.sdc``.
+
+Note that the view generator leaves out path exceptions given with ``-to``
+or ``-through``. The only such exceptions are those between ``clk_core`` and
+``ring_clk``, and every port in the views is timed against one clock only,
+so they touch no arc of the views.
+
+The abstract makes every met5 strap a supply pin over its whole length,
+while the GDS labels each strap only at its west and east ends. Both are
+the same metal. The constraints source the port-budget helper of the
+sign-off command, which must be installed where they are read.
+
+The target reads the views back before it passes:
+
+* the abstract in OpenROAD, which must give a block of 2,576.46 x
+  1,721.76 um, signal pins on met1 to met4 only, a power and a ground pin on
+  met5 only, met1 to met4 closed over the whole block and met5 open;
+* each timing view in OpenSTA, together with the netlist, which must give one
+  cell whose ports are the netlist's and the abstract's, with setup, hold,
+  clock-to-output and insertion arcs, and the same ports timed at every
+  corner.
+
+Not checked: the abstract against the GDS, and the views' arcs against flat
+timing of the block in the chip.
