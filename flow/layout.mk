@@ -96,6 +96,12 @@ CI_EARLY = $(LAYOUT_DIR)/placed.def
 
 LAYOUT_RUN = $(PNR) -threads $(NUM_CORES) -no_splash -exit
 
+# STAGE KEYS
+# Each stage runs again when the content of its inputs, the tool's version or
+# the corners change, not when only their dates do. The thread count is left
+# out of the key.
+LAYOUT_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
+
 # LAYOUT TARGETS
 .PHONY: floorplan place picture check-floorplan cts route gds final
 
@@ -121,12 +127,17 @@ $(SRAM_LEF): $(SRAM_DIR)/lef/$(SRAM).lef
 	mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT ;/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
-$(LAYOUT_DIR)/floorplan.odb: $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF) flow/layout.mk \
-		flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/fences.tcl flow/pdn.tcl flow/pins.tcl
+$(LAYOUT_DIR)/floorplan.key: $(SYNTH_NETLIST_FILES) $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$(call content_key,$@,$(LAYOUT_VERSION) $(CORNERS),$(SYNTH_NETLIST_FILES) $(SDC_FILE) $(SRAM_LIB) $(SRAM_LEF) flow/layout.mk flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/fences.tcl flow/pdn.tcl flow/pins.tcl)
+
+$(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.key
 	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/floorplan.log flow/floorplan.tcl
 
-$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/floorplan.odb flow/setup.tcl flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl
+$(LAYOUT_DIR)/placed.key: $(LAYOUT_DIR)/floorplan.odb FORCE
+	$(call content_key,$@,$(LAYOUT_VERSION) $(CORNERS),$(LAYOUT_DIR)/floorplan.odb flow/setup.tcl flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl)
+
+$(LAYOUT_DIR)/placed.odb: $(LAYOUT_DIR)/placed.key
 	$(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/place.log flow/place.tcl
 	sed -i '/^ *$(TAP_CELL_NAME) /d' $(LAYOUT_DIR)/placed.v
 
@@ -140,17 +151,28 @@ $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.odb flow/picture.tcl flow/shrink_
 check-floorplan: $(LAYOUT_DIR)/placed.odb
 	$(PYTHON) flow/check_floorplan.py $(LAYOUT_DIR)/placed.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/placed.odb flow/setup.tcl flow/cts.tcl flow/clock_report.tcl flow/stage_report.tcl
+$(LAYOUT_DIR)/cts.key: $(LAYOUT_DIR)/placed.odb FORCE
+	$(call content_key,$@,$(LAYOUT_VERSION) $(CORNERS),$(LAYOUT_DIR)/placed.odb flow/setup.tcl flow/cts.tcl flow/clock_report.tcl flow/stage_report.tcl)
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.key
 	CORNERS="$(CORNERS)" $(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/cts.log flow/cts.tcl
 
-$(LAYOUT_DIR)/groute.odb: $(LAYOUT_DIR)/cts.odb flow/setup.tcl flow/global_route.tcl flow/global_route_layers.tcl \
-		flow/stage_report.tcl flow/clock_report.tcl
+$(LAYOUT_DIR)/groute.key: $(LAYOUT_DIR)/cts.odb FORCE
+	$(call content_key,$@,$(LAYOUT_VERSION) $(CORNERS),$(LAYOUT_DIR)/cts.odb flow/setup.tcl flow/global_route.tcl flow/global_route_layers.tcl flow/stage_report.tcl flow/clock_report.tcl)
+
+$(LAYOUT_DIR)/groute.odb: $(LAYOUT_DIR)/groute.key
 	CORNERS="$(CORNERS)" $(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/groute.log flow/global_route.tcl
 
-$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/groute.odb flow/setup.tcl flow/detail_route.tcl
+$(LAYOUT_DIR)/route.key: $(LAYOUT_DIR)/groute.odb FORCE
+	$(call content_key,$@,$(LAYOUT_VERSION) $(CORNERS),$(LAYOUT_DIR)/groute.odb flow/setup.tcl flow/detail_route.tcl)
+
+$(LAYOUT_DIR)/route.odb: $(LAYOUT_DIR)/route.key
 	CORNERS="$(CORNERS)" $(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/route.log flow/detail_route.tcl
 
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/route.odb flow/setup.tcl flow/final.tcl flow/stage_report.tcl flow/clock_report.tcl
+$(LAYOUT_DIR)/final.key: $(LAYOUT_DIR)/route.odb FORCE
+	$(call content_key,$@,$(LAYOUT_VERSION) $(CORNERS),$(LAYOUT_DIR)/route.odb flow/setup.tcl flow/final.tcl flow/stage_report.tcl flow/clock_report.tcl)
+
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.key
 	CORNERS="$(CORNERS)" $(LAYOUT_RUN) -log $(LAYOUT_DIR)/logs/final.log flow/final.tcl
 
 # GDS
