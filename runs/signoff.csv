@@ -1,0 +1,21 @@
+name,figure,value
+hap,bench_busy_end_ns,6.29972e+06
+hap,bench_busy_start_ns,6.28179e+06
+hap,bench_cycles,1390
+hap,bench_frame_latency_cycles,1390
+hap,bench_idle_end_ns,6.61498e+06
+hap,bench_idle_start_ns,6.29984e+06
+hap,bench_queued_frame_latency_cycles,2770
+hap,cell_area_um2,609736
+hap,core_area_um2,4.3907e+06
+hap,die_area_um2,4.43605e+06
+hap,excepted_endpoints,336
+hap,exceptions,15
+hap,hold_slack_ns,0.135099
+hap,max_delays_ns,12.8
+hap,period_ns,12.82
+hap,power_mw,70.9994
+hap,setup_slack_ns,1.36225
+hap,synth_cells,41037
+hap,timed_endpoints,44463
+hap,wire_length_um,2.69664e+06
