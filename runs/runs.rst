@@ -103,3 +103,14 @@ the core.
      - 594,072
      - 48.3%
      - `First routed layouts <hap_route.rst>`_
+   * - route-4
+     - 9f012e3
+     - fill, GDS, whole sign-off run
+     - +1.362
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - 609,736
+     - 49.7%
+     - `First whole sign-off run <hap_signoff_1.rst>`_
