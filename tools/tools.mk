@@ -1,6 +1,8 @@
 # TOOLS
 SYNTH = gatesyn
 EQUIV = eqcheck
+EQUIV_PASS = build/hap/eqcheck.pass
+EQUIV_IHP_PASS = build/hap_ihp/eqcheck.pass
 SIMULATOR = poppy
 PNR = laypnr
 PYTHON ?= python3
@@ -71,8 +73,8 @@ build/hap_ihp/synth.v: build/hap_ihp/synth.key
 # so it runs in the real folder behind build/ with its inputs in in/. Scan is
 # held off, and the scan outputs are taken off both sides because the RTL
 # drives them low.
-EQCHECK_NETLIST ?= build/hap/synth.v
-EQCHECK_IHP_NETLIST ?= build/hap_ihp/synth.v
+EQUIV_NETLIST ?= build/hap/synth.v
+EQUIV_IHP_NETLIST ?= build/hap_ihp/synth.v
 EQCHECK_COMMON = tools/eqcheck/job.yaml tools/drop_outputs.py
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -1)
 
@@ -94,20 +96,20 @@ define eqcheck
 		status=$$?; tail -3 eqcheck.log; exit $$status
 endef
 
-build/hap/eqcheck.key: FORCE $(EQCHECK_NETLIST)
-	$(call content_key,$@,$(EQUIV_VERSION) $(SYNTH_VERSION) $(EQCHECK_NETLIST),$(EQCHECK_NETLIST) $(SKY130_LIST) $(SKY130_SOURCES) $(EQCHECK_COMMON))
+build/hap/eqcheck.key: FORCE $(EQUIV_NETLIST)
+	$(call content_key,$@,$(EQUIV_VERSION) $(SYNTH_VERSION) $(EQUIV_NETLIST),$(EQUIV_NETLIST) $(SKY130_LIST) $(SKY130_SOURCES) $(EQCHECK_COMMON))
 
-build/hap_ihp/eqcheck.key: FORCE $(EQCHECK_IHP_NETLIST)
-	$(call content_key,$@,$(EQUIV_VERSION) $(SYNTH_VERSION) $(EQCHECK_IHP_NETLIST),$(EQCHECK_IHP_NETLIST) $(IHP_LIST) $(IHP_SOURCES) $(EQCHECK_COMMON))
+build/hap_ihp/eqcheck.key: FORCE $(EQUIV_IHP_NETLIST)
+	$(call content_key,$@,$(EQUIV_VERSION) $(SYNTH_VERSION) $(EQUIV_IHP_NETLIST),$(EQUIV_IHP_NETLIST) $(IHP_LIST) $(IHP_SOURCES) $(EQCHECK_COMMON))
 
 build/hap/eqcheck.pass: build/hap/eqcheck.key
 	rm -f $@
-	$(call eqcheck,build/hap/eqcheck,$(SKY130_LIST),$(SKY130_LIBS),$(EQCHECK_NETLIST),build/hap/stages)
+	$(call eqcheck,build/hap/eqcheck,$(SKY130_LIST),$(SKY130_LIBS),$(EQUIV_NETLIST),build/hap/stages)
 	touch $@
 
 build/hap_ihp/eqcheck.pass: build/hap_ihp/eqcheck.key
 	rm -f $@
-	$(call eqcheck,build/hap_ihp/eqcheck,$(IHP_LIST),$(IHP_LIBS),$(EQCHECK_IHP_NETLIST),build/hap_ihp/stages)
+	$(call eqcheck,build/hap_ihp/eqcheck,$(IHP_LIST),$(IHP_LIBS),$(EQUIV_IHP_NETLIST),build/hap_ihp/stages)
 	touch $@
 
 # SIMULATION
