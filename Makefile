@@ -1,6 +1,6 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-ihp eqcheck eqcheck-ihp sim sim-ihp early early-ihp timing-ihp ci ci-flow signoff FORCE
+.PHONY: all synth synth-ihp equiv equiv-ihp sim sim-ihp early early-ihp timing-ihp ci ci-flow signoff FORCE
 
 all: synth synth-ihp
 
@@ -27,8 +27,8 @@ include checks/checks.mk
 # SYNTHESIS AND EQUIVALENCE
 synth: build/hap/synth.v
 synth-ihp: build/hap_ihp/synth.v
-eqcheck: build/hap/eqcheck.pass
-eqcheck-ihp: build/hap_ihp/eqcheck.pass
+equiv: $(EQUIV_PASS)
+equiv-ihp: $(EQUIV_IHP_PASS)
 
 # SIGN-OFF BEFORE ROUTING
 EARLY_INPUT ?= build/hap/synth.v
@@ -64,7 +64,7 @@ CI_NETLIST ?= build/hap/synth.v
 CI_EARLY ?= build/hap/synth.v
 
 ci-flow: synth synth-ihp $(CI_LAYOUT)
-	$(MAKE) eqcheck EQCHECK_NETLIST=$(CI_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(CI_NETLIST)
 	$(MAKE) early EARLY_INPUT=$(CI_EARLY)
 	$(MAKE) early-ihp
 
@@ -75,7 +75,7 @@ ci-flow: synth synth-ihp $(CI_LAYOUT)
 signoff:
 	$(MAKE) synth synth-ihp final
 	@failed=""; \
-	$(MAKE) eqcheck EQCHECK_NETLIST=build/hap/final.v || failed="$$failed eqcheck"; \
+	$(MAKE) equiv EQUIV_NETLIST=build/hap/final.v || failed="$$failed equiv"; \
 	$(MAKE) timing-ihp || failed="$$failed timing-ihp"; \
 	signoff run signoff/hap.toml || failed="$$failed hap"; \
 	signoff run signoff/hap_ihp.toml --only lock,design,bench,size,coverage,mutants || failed="$$failed hap_ihp"; \

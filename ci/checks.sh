@@ -93,11 +93,11 @@ sky130_flow() {
     fi
     if [ -z "$blocked" ]; then
         step floorplan-check make check-floorplan NUM_CORES="$flow_cores"
-        step eqcheck make eqcheck EQCHECK_NETLIST="$ci_netlist"
+        step equiv make equiv EQUIV_NETLIST="$ci_netlist"
         step hap-early signoff run signoff/hap.toml --early "$ci_early" -j "$flow_cores" --out build/signoff/ci-hap-early
     else
         skip floorplan-check "$blocked"
-        skip eqcheck "$blocked"
+        skip equiv "$blocked"
         skip hap-early "$blocked"
     fi
 }

@@ -43,7 +43,7 @@ stage and one ring flip-flop lost its clock::
     FAIL  chain 7 clocked by None, ring_clk, target ring_clk
 
 The final netlists of route-1 and route-3, chains included, were proved
-equal to the RTL with ``scan_en`` held at 0 (``make eqcheck``, exit 0), as
+equal to the RTL with ``scan_en`` held at 0 (``make equiv``, exit 0), as
 was the first stitched placement, on the netlist before 9f012e3.
 
 Clock tree
