@@ -1,5 +1,5 @@
-First whole sign-off run
-========================
+Whole sign-off runs
+===================
 
 We ran ``signoff run signoff/hap.toml -j 8 --record`` once, on the layout
 that ``make final`` built at f990873 (scan outputs gated by ``scan_en``), in
@@ -64,3 +64,19 @@ Notes from the run that mark what was left out:
   ``test_mode = 0``; shift is covered by ``make check-scan``.
 * Crossings were not searched in shift mode, and density was not checked by
   DRC.
+
+Second run
+----------
+
+With the three rows removed (4f64ab9), we ran
+``signoff run signoff/hap.toml -j 8`` again on the same layout, without
+``--record``, so that the record check compared the figures against the
+first run's. It took 36 minutes::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS hap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Setup and hold slack, power and IR drop were the same as in the first run.
+The IHP reference has no layout, so it is judged by
+``--only lock,design,bench,size`` (PARTIAL, all four passed) and
+``--early`` on its netlist, and its slack by ``make timing-ihp``.

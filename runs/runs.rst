@@ -113,4 +113,15 @@ the core.
      - 0
      - 609,736
      - 49.7%
-     - `First whole sign-off run <hap_signoff_1.rst>`_
+     - `Whole sign-off runs <hap_signoff_1.rst>`_
+   * - route-4, second sign-off
+     - 9f012e3
+     - whole sign-off run, SIGNOFF PASS
+     - +1.362
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - 609,736
+     - 49.7%
+     - `Whole sign-off runs <hap_signoff_1.rst>`_
