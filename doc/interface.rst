@@ -211,10 +211,11 @@ The node writes the status byte of every frame addressed to it:
 
 Bytes 3 to 6 of a read are replaced by the read data only when the status is
 done, and are otherwise passed through. A write is never changed except for its
-status byte. The node decides a read's answer when byte 3 arrives and a
-write's when byte 7 arrives. A completed read whose repeat is cut short after
-byte 3 therefore counts as answered, and a further repeat is taken as a new
-access.
+status byte. The node decides whether a read carries its data when byte 3
+arrives, and frees itself only when a done status byte leaves. A repeat of a
+completed read that is cut short after byte 3 therefore carries the read data
+in the bytes that passed, and the access stays complete until a repeat
+reaches its status byte.
 
 The master sends an access and repeats the same frame until it is answered
 done. A frame is the same when bytes 0 to 2 are equal and, for a write, bytes 3
