@@ -80,3 +80,25 @@ Setup and hold slack, power and IR drop were the same as in the first run.
 The IHP reference has no layout, so it is judged by
 ``--only lock,design,bench,size`` (PARTIAL, all four passed) and
 ``--early`` on its netlist, and its slack by ``make timing-ihp``.
+
+From a clean checkout
+---------------------
+
+We then ran ``make signoff`` in a fresh clone of 8cbac31 with an empty
+build folder. It synthesized both kits, laid out the block to GDS, proved
+the final netlist equal to the RTL, timed the IHP reference, ran the
+sign-off command on both configurations and ran the project's checks, in
+about 40 minutes. Every step passed::
+
+    SIGNOFF PASS hap: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PARTIAL hap_ihp (not signed off): 6 passed; not run: gatesim, equiv, ...
+    SIGNOFF PARTIAL hap_ihp (not signed off): 4 passed; not applicable: placement; ...
+    PASS reference: 256 receiver samples (237 distinct values) of the workload run bit-identical between the sky130 and IHP netlists
+    PASS idle power: idle 2.981 mW against busy 27.600 mW, 10.8% against 15% (final.def, extracted parasitics, typical corner)
+    PASS scan: 8 of 8 chains shift 256 bits through exactly their length (10299 flip-flops)
+    signoff: every step passed
+
+The rebuilt layout gave the same recorded figures as the first run, within
+the record check's 2%. The IHP runs are partial by design: the reference has
+no layout, so only lock, design, bench, size, coverage and mutants, and the
+early checks of its constraints, apply to it.
