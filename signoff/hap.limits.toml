@@ -82,3 +82,9 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 [[goal]]
 figure = "bench_frame_latency_cycles"
 max = 4000
+
+# Outline fixed at RTL freeze: 45% starting utilization at 1.5:1,
+# 2,576.46 x 1,721.76 um die
+[[goal]]
+figure = "die_area_um2"
+max = 4436100
