@@ -135,3 +135,17 @@ covers it.
      - The interface requires the microphone sources to restart with every
        core reset. The block cannot detect a source that kept running.
      - stated in the interface; not testable at the ports
+   * - DR-16
+     - In the IHP reference the 32 microphone data capture registers
+       (``u_in_buf.g_mic[0,1].cap_data_q``) and ``u_ring_node.out_sof`` take
+       ``mic*_data`` and ``ring_in_sof`` through no cell and no wire. With the
+       0 ns minimum input delay they miss hold at fast, 1.32 V -40 C, by
+       0.026 ns (``out_sof`` 0.020 ns). DR-7 does not cover them.
+     - low
+     - None in the reference, which is synthesized only. A layout of it
+       repairs them as it repairs DR-7. They need 26 ps at fast, and slow
+       is met by 9 ps. On sky130 the same registers have +0.153 to
+       +0.202 ns at ff behind the layout's input buffers.
+     - ``make timing-ihp`` (``runs/ihp_reference_timing.txt``, 33
+       ``sg13g2_dfrbpq_1/D`` at fast); sign-off timing of route-4 at ff for
+       sky130
