@@ -9,32 +9,95 @@ the registers are specified in the interface document.
 Pins and floorplan
 ------------------
 
+The 94 signal pins sit in four groups, each in the channel or band beside
+the logic that serves it. Positions are pin centres measured from the
+block's lower left corner, taken from the hand-off abstract of route-4
+(``make handoff``).
+
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Group
      - Pins
-   * - west
-     - ``mic0_*``, ``mic1_*``
-   * - east
-     - ``rcv_*``
-   * - north, between TAPS_A and TAPS_B
-     - ``ring_clk``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``
-   * - south, between DLY_A and DLY_B
-     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
+     - Side
+     - Layer
+     - Position (um)
+   * - ``mic0_data``, ``mic0_valid``, ``mic0_ready``
+     - 18
+     - west
+     - met3
+     - y = 975.5 to 1,067.9
+   * - ``mic1_data``, ``mic1_valid``, ``mic1_ready``
+     - 18
+     - west
+     - met3
+     - y = 836.7 to 942.8
+   * - ``rcv_data``, ``rcv_valid``, ``rcv_ready``
+     - 18
+     - east
+     - met3
+     - y = 908.8 to 1,017.6
+   * - ``ring_clk``, ``rst_ring_n``, ``ring_in_*``, ``ring_out_*``
+     - 20
+     - north, between TAPS_A and TAPS_B
+     - met2
+     - x = 1,223.8 to 1,241.3
+   * - ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - 20
+     - south, between DLY_A and DLY_B
+     - met2
+     - x = 1,223.8 to 1,348.0
 
-The block routes signals on met1 to met4 only. The chip may route over it on
-met5 only where its own VPWR and VGND straps are not.
+Pin shapes are 0.8 x 0.3 um on met3 and 0.14 x 0.485 um on met2, flush with
+the block edge. The block routes signals on met1 to met4 only, and the
+abstract closes met1 to met4 over the whole block. The chip may route over
+it on met5 only in the 12 um gaps between the block's supply straps.
 
 Supply
 ------
 
-The block's VPWR and VGND pins are horizontal met5 straps across the whole
-width, and the chip's met5 grid must join them at both the west and east
-ends. The block's own static drop, fed from those ends, is 0.21% of 1.8 V
-with every SRAM active at 5 mW. The chip's grid adds its own drop, and the
-two together must stay within 3% per rail.
+The block has one supply pair, VPWR and VGND. The SRAMs' ``vccd1`` and
+``vssd1`` are joined to them inside the block. Both nets run as horizontal
+met5 straps across the whole width, which are the chip's met5 grid drawn
+over the block, and the chip's grid must join them at both the west and the
+east ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Source
+   * - met5 straps
+     - 125, of which 62 VPWR and 63 VGND, 1.6 um wide, each net at a 27.2 um
+       pitch, VGND and VPWR alternating every 13.6 um. The lowest VGND strap
+       is centred at y = 19.04 um and the lowest VPWR strap at 32.64 um
+     - hand-off abstract of route-4
+   * - supply pins
+     - the whole straps in the abstract, the last 10 um of each strap at the
+       west and east edges in the GDS
+     - ``make handoff``, the power grid script
+   * - inside the block
+     - met4 vertical straps, 1.6 um wide at a 27.14 um pitch, over the
+       standard cells, and met1 rails. The SRAMs bring their supply up on
+       met4, which met5 crosses
+     - the power grid script
+   * - the block's own static IR drop
+     - 3.73 mV on VGND and 3.62 mV on VPWR, at most 0.21% of 1.8 V, worst at
+       DLY_B, with every SRAM at 5 mW and the grid fed only at the strap ends
+     - sign-off ``ir``, route-4
+   * - left to the chip
+     - 2.79% of 1.8 V (50.3 mV) per rail, from the supply to the strap ends,
+       since the two drops add
+     - 3% less the block's 0.21%
+   * - power on the workload
+     - 71.0 mW at tt, 1.80 V, 25 C over the busy window of a frame, of which
+       44.7 mW (63%) is in the SRAMs and is an estimate
+     - sign-off ``power``, route-4
+   * - standard cells between frames
+     - 2.98 mW against 27.60 mW busy (10.8%), typical corner
+     - idle power check of ``make signoff`` at 8cbac31
 
 Clocks and resets
 -----------------
@@ -60,6 +123,13 @@ through a core reset can leave the streams one sample apart (41.7 us, about
 14 mm of sound path) until the next reset, with nothing in the streams to
 show it.
 
+After ``rst_core_n`` rises, ``mic0_ready`` and ``mic1_ready`` stay low for
+260 ``clk_core`` cycles (3.3 us): two for the synchronizer and 256 for the
+memory clear. The bench's ``test=min_reset`` run in the sign-off of
+route-4 measured 260 cycles, and 258 in test mode, where the synchronizer is
+bypassed. A restarted source
+waits for ``ready`` and loses no sample.
+
 Receiver
 --------
 
@@ -78,22 +148,123 @@ their defaults and COEF and CURVE keep their contents. A frame started within
 three ``ring_clk`` edges after the ring reset's release may get no answer,
 and the master must then repeat it.
 
+Outside the block, every ring port has 36 ns of the 80 ns ``ring_clk``
+period, with a minimum delay of 0 ns. The constraints drive every
+input with ``sky130_fd_sc_hd__buf_4`` and load every output with 10 fF. The
+chip must stay within those, or time its own load and driver with the
+block's timing views, which give the outputs' delay over load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - The block presents
+     - The chip must give
+   * - ``ring_in_data``, ``ring_in_sof``
+     - 2.8 to 5.1 fF (``ring_in_sof`` 4.3 fF)
+     - a driver no weaker than ``buf_4``, and data that changes no earlier
+       than the ``ring_clk`` edge that launches it and is settled 36 ns
+       after it
+   * - ``ring_out_data``, ``ring_out_sof``
+     - a ``sky130_fd_sc_hd__buf_1`` output, at most 81.5 fF of load, about
+       2.7 ns from the ``ring_clk`` pin at 1 fF and 3.15 ns at 34 fF
+     - a load of 10 fF, at most 36 ns from the pin to the capturing
+       register, setup included, and no hold requirement past the edge
+   * - ``ring_clk``
+     - 10.4 fF, the root buffer of the ring tree
+     - 80 ns period
+   * - ``rst_ring_n``
+     - 6.9 fF
+     - the minimum length under clocks and resets
+
+Capacitances and the clock-to-output are those of the ss timing view of
+``make handoff``, at 1.60 V and 100 C. The tt and ff views are within
+0.4 fF. On the routed block the ring inputs have 38.49 ns of setup slack at
+ss and 0.153 ns of hold slack at ff beyond the budget, and the ring outputs
+41.75 ns and 0.363 ns (sign-off timing of route-4).
+
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 hold
-1,450 ``clk_core`` flip-flops each and chain 7 the 149 ``ring_clk`` ones.
-Shift needs ``scan_en = 1`` and ``test_mode = 1``, which also bypasses the
-reset synchronizers, so both resets must be held inactive during shift.
-``scan_out`` is low whenever ``scan_en`` is low.
+Full scan uses eight chains. Each chain holds the flip-flops of one clock,
+and the chain lengths below are traced through the routed netlist of
+route-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flip-flops
+   * - 0 to 6
+     - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+     - ``clk_core``
+     - 1,450 each
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 149
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Resets
+   * - functional
+     - 0
+     - 0
+     - 12.82 ns and 80 ns
+     - through the synchronizers
+   * - shift
+     - 1
+     - 1
+     - both 50 ns (20 MHz)
+     - both held high
+
+In shift every port has a 10 ns budget of the 50 ns period. The reset pins
+act directly in test mode, so a reset during shift clears the chains.
+Every clock gate is open while ``scan_en`` is high, and ``scan_out`` is low
+whenever ``scan_en`` is low. A capture cycle (``scan_en = 0``,
+``test_mode = 1``) is not a constrained mode. ``scan_en`` presents 40.2 fF
+at ss, against at most 10.4 fF on any other input, because it feeds the
+test enable of every flip-flop and clock gate.
+
+The shift simulation of ``make signoff`` at 8cbac31 passed 256 bits through
+each of the eight chains, and sign-off of route-4 gives shift mode +11.17 ns
+of setup slack at ss and +0.135 ns of hold at ff.
 
 Estimates
 ---------
 
 The sky130 SRAM has a typical Liberty view only. Its timing is derated by 10%
-at every corner, and its power is taken as 5 mW when active, so every figure
-through the macros (the half-cycle read path, the block's power and its IR
-drop) is an estimate.
+at every corner and its power comes from that view, so every figure through
+the macros is an estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - half-cycle read path into the read registers, setup at ss
+     - +4.565 ns
+     - sign-off timing, route-4
+   * - hold at the macros' inputs, ff
+     - +0.195 ns
+     - sign-off timing, route-4
+   * - SRAM share of the block's power
+     - 44.7 of 71.0 mW
+     - sign-off ``power``, route-4
+   * - static IR drop
+     - 0.21%, with every SRAM at 5 mW
+     - sign-off ``ir``, route-4
+
+The IHP reference has slow and fast views of its SRAM, so its figures are not
+estimates, but it is timed with ideal clocks and no parasitics.
 
 Hand-off views
 --------------
