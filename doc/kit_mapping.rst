@@ -323,7 +323,7 @@ in the same setup.
    * - Case
      - Endpoints
      - Slow, 1.08 V 125 C
-     - Fast, 1.32 V -40 C
+     - Fast, 1.32 V -40 C (SRAM view -55 C)
    * - SRAM inputs (review finding DR-7)
      - 344: ``A_DIN`` 256, ``A_ADDR`` 64, ``A_MEN``, ``A_WEN``, ``A_REN``
        8 each
@@ -353,6 +353,6 @@ A layout must add:
   +0.153 ns (``out_sof``) at ff in the sign-off run of route-4.
 
 The sky130 layout repairs hold to 0.15 ns at the fast corner, and a layout of
-the reference should aim at the same. With a real tree, the skew between the
-SRAM gate's branch and the port registers' clock adds to or takes from the
-SRAM figures above.
+the reference should aim at the same. The figures above have ideal clocks.
+With a real tree, any skew between a macro's clock pin and its port
+registers, which share the SRAM's gate, adds to or takes from them.
