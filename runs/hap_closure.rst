@@ -4,7 +4,9 @@ Closure review of route-4
 We went through the timing output of the sign-off run that ``make signoff``
 made from a clean checkout of 8cbac31, on the final layout of route-4
 (``final.def`` sha256 b7657959...), to put its worst paths on record, to
-explain why the flow's own final report is more pessimistic.
+explain why the flow's own final report is more pessimistic, and to record
+the clock tree. One change to the tree was tried at the clock-tree stage
+and dropped, so route-4 stays the layout of record.
 
 Worst paths
 -----------
@@ -234,9 +236,208 @@ of the extra paths comes within 2.6 ns of failing. Timing the scan paths at
 the functional period costs no repair that sign-off would not ask for, so we
 keep one functional session in the flow and do not time shift separately.
 
+Clock tree
+----------
+
+``clk_core`` reaches 10,150 registers and 8 SRAM clock pins through 1,177
+buffers (679 ``clkbuf_16``, 314 ``clkbuf_8``, 184 ``clkbuf_4``) and 664 clock
+gates: the two unit gates, the eight SRAM gates and 654 gates that synthesis
+inferred, each in front of about ten registers. The port is at the south
+edge centre, and the root buffer beside it drives 800 um up the channel
+between DLY_A and DLY_B to the middle of the band. Every path has 10 to 13
+cells. Arrivals below are at ss from sign-off's wires, without the 5% OCV
+derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Gates
+     - Mean fanout
+     - Arrival at input (ns)
+   * - 1 to 3
+     - 4
+     - 0
+     - 1 to 2.5
+     - 0.04 to 0.82
+   * - 4
+     - 4
+     - ``u_cg_chain``
+     - 2.0
+     - 1.19
+   * - 5
+     - 9
+     - ``u_cg_fbank``
+     - 1.4
+     - 1.54
+   * - 6, 7
+     - 40
+     - 0
+     - 2.1 to 2.4
+     - 1.89 to 2.24
+   * - 8
+     - 50
+     - 3 SRAM
+     - 6.0
+     - 2.57
+   * - 9
+     - 84
+     - 5 SRAM, 226 inferred
+     - 2.6
+     - 3.06
+   * - 10
+     - 464
+     - 354 inferred
+     - 6.4
+     - 3.33
+   * - 11
+     - 495
+     - 57 inferred
+     - 9.5
+     - 3.47
+   * - 12, 13
+     - 27
+     - 17 inferred
+     - 1 to 7
+     - 3.41 to 3.62
+
+.. list-table:: Structural gates
+   :header-rows: 1
+
+   * - Gate
+     - Level
+     - Clock at gate, ss (ns)
+     - Sinks
+     - Distance to sinks, mean and max (um)
+   * - ``u_cg_chain``
+     - 4
+     - 1.15
+     - 5,008
+     - 438, 877
+   * - ``u_cg_fbank``
+     - 5
+     - 1.48
+     - 3,413
+     - 297, 625
+   * - SRAM gates, DLY_A, DLY_B, TAPS_B
+     - 8
+     - 2.51 to 2.56
+     - 77 each
+     - 73 to 189, 277 to 477
+   * - SRAM gates, the other five
+     - 9
+     - 2.72 to 2.89
+     - 77 each
+     - 55 to 92, 259 to 531
+
+.. list-table:: Insertion delay without derates, min / mean / max (ns)
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+     - ss
+     - tt
+     - ff
+   * - free
+     - 1,121
+     - 3.67 / 3.77 / 3.94
+     - 2.04 / 2.09 / 2.16
+     - 1.36 / 1.39 / 1.43
+   * - ``u_cg_chain``
+     - 5,008
+     - 3.70 / 3.81 / 3.94
+     - 2.04 / 2.10 / 2.16
+     - 1.36 / 1.40 / 1.43
+   * - ``u_cg_fbank``
+     - 3,413
+     - 3.68 / 3.77 / 3.83
+     - 2.03 / 2.08 / 2.12
+     - 1.36 / 1.39 / 1.42
+   * - SRAM gates, registers
+     - 608
+     - 3.70 / 3.83 / 3.94
+     - 2.01 / 2.09 / 2.15
+     - 1.34 / 1.39 / 1.43
+   * - SRAM clock pins
+     - 8
+     - 3.74 / 3.82 / 3.95
+     - 2.04 / 2.09 / 2.15
+     - 1.35 / 1.38 / 1.43
+   * - ``ring_clk``
+     - 149
+     - 1.14 / 1.14 / 1.15
+     - 0.64 / 0.65 / 0.65
+     - 0.44 / 0.44 / 0.45
+
+The insertion delay is set by the two unit-gate branches. The chain branch
+is the deepest and has no padding at all: three buffers to the middle of
+the band, the unit gate, four levels of branching and a leaf across the
+band, then the inferred gate, at about 0.4 ns a stage at ss. Every other
+branch is padded to it. The free branch carries about three single-load
+buffers per path and the SRAM branches two to five (123 such buffers in
+all). The unit gates sit at the centroid of their
+registers, and their enables keep 7.17 and 7.36 ns of gating slack at ss, so
+the 2.3 to 2.6 ns that they lose to the tree costs nothing. The spread
+without derates is 0.28 ns at ss, just over the tree's 0.25 ns bound. With
+the 5% derates, early minimum to late maximum, it is 3.48 to 4.14 ns
+(0.66 ns), against 3.24 to 4.03 ns (0.79 ns) on route-3. Most of that is the
+derate on a 3.8 ns tree, which the timer removes again on shared clock
+paths.
+
+One change at the clock tree
+----------------------------
+
+The leaves of the tree drive 11 sinks on the median (90% drive 14 or
+fewer), although the tree builder allows 64, which gives 983 leaf buffers.
+We took this for the cause of the four branching levels under the unit
+gates, and asked for clusters of up to 30 sinks within 120 um
+(``-sink_clustering_size 30 -sink_clustering_max_diameter 120``). At the clock
+tree stage the leaves stayed at about ten (965 leaf buffers), the latest
+register came within 22 ps of route-4's and the spread grew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage, ss, placement wires
+     - route-4
+     - clusters of 30
+   * - latency, builder's estimate (ns)
+     - 3.543 to 3.747
+     - 3.373 to 3.725
+   * - skew, builder's estimate (ps)
+     - 204
+     - 352
+   * - latency with derates, early to late (ns)
+     - 3.366 to 3.934
+     - 3.205 to 3.912
+   * - path depth, cells
+     - 10 to 13
+     - 9 to 11
+   * - clock buffers, leaf buffers
+     - 1,177, 983
+     - 1,166, 965
+   * - setup WNS, hold WNS after repair (ns)
+     - +1.265, +0.144
+     - +1.274, +0.140
+   * - cells, cell area (um2)
+     - 51,598, 595,312
+     - 51,869, 593,472
+
+543 of the 983 leaf buffers sit right under an inferred gate and drive its
+ten or so registers, so leaf size is set by synthesis's gating groups and
+not by the cluster limit. The
+trial was not routed and was dropped. Route-4 stays the layout of record,
+with its sign-off figures unchanged, and the idle power check on it passed
+again (2.981 mW against 27.600 mW, 10.8% against 15%).
+
 Not checked
 -----------
 
+* The trial was judged at the clock tree stage only. No sign-off, idle power
+  or equivalence run was made on it.
+* The tree figures come from our own session on sign-off's wires without
+  derates. Sign-off's own mean (3.793 ns at ss) agrees with them.
 * We did not look for the cause of the 10% more capacitance in the router's
   extraction.
 * Slack through the SRAMs rests on the typical-only view and is an estimate.
