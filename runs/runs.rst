@@ -7,10 +7,11 @@ runs have ideal clocks, with setup and hold at ss, 1.60 V, 100 C, and their
 overflow comes from a trial global route on met1 to met4. The routed runs
 have the clock tree, setup at ss with maximum RC and hold at ff, 1.95 V,
 -40 C with minimum RC, both on wires extracted from the routed layout, and
-their overflow is that of the flow's global route. The SRAM has a typical
-view only, so every path through a macro is an estimate. Cell area leaves
-out the taps, fill and macros, and utilization counts cells and macros over
-the core.
+their overflow is that of the flow's global route. The clock-tree trial is
+timed on placement wires at both corners after its repair. The SRAM has a
+typical view only, so every path through a macro is an estimate. Cell area
+leaves out the taps, fill and macros, and utilization counts cells and
+macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +126,14 @@ the core.
      - 609,736
      - 49.7%
      - `Whole sign-off runs <hap_signoff_1.rst>`_
+   * - tree-1
+     - 9f012e3
+     - clock tree, leaf clusters of 30, dropped
+     - +1.274
+     - 0
+     - +0.140
+     - not routed
+     - not routed
+     - 593,472
+     - 49.3%
+     - `Closure review of route-4 <hap_closure.rst>`_
