@@ -44,10 +44,33 @@ Clocks and resets
 * Both resets are active low, asserted asynchronously, and must be held for at
   least 320 ns. Each is released inside the block through a two-stage
   synchronizer.
-* Port budgets count from the mean clock arrival at the block's registers
-  (about 3.4 to 4.1 ns after ``clk_core`` at the slow corner, about 1.1 to
-  1.2 ns after ``ring_clk``). The chip's clock tree must allow for this
-  insertion delay at the pins.
+* Port budgets count from the mean clock arrival at the block's registers.
+  The chip's clock tree must be balanced to the insertion delay below.
+
+The figures are those of route-4, timed on the extracted wires and the
+constraints of its sign-off run from a clean checkout at 8cbac31, without
+the 5% OCV derates. With the derates, the ``clk_core`` registers lie 3.48 to
+4.14 ns after the pin at ss.
+
+.. list-table:: Insertion delay, min / mean / max (ns)
+   :header-rows: 1
+
+   * - Clock pins
+     - ss, 1.60 V, 100 C
+     - tt, 1.80 V, 25 C
+     - ff, 1.95 V, -40 C
+   * - ``clk_core``, 10,150 registers
+     - 3.666 / 3.793 / 3.945
+     - 2.014 / 2.090 / 2.160
+     - 1.335 / 1.394 / 1.433
+   * - ``clk_core``, 8 SRAMs
+     - 3.736 / 3.821 / 3.948
+     - 2.036 / 2.089 / 2.151
+     - 1.345 / 1.384 / 1.425
+   * - ``ring_clk``, 149 registers
+     - 1.136 / 1.143 / 1.148
+     - 0.644 / 0.649 / 0.652
+     - 0.439 / 0.443 / 0.445
 
 Microphone sources
 ------------------
