@@ -47,8 +47,10 @@ run wrote ``runs/signoff.csv``. We removed all three.
    * - lines, branches covered
      - 99.3%, 99.1%
 
-The worst setup endpoint group at ss is the core reset's recovery into the
-SRAM wrappers' port registers, with 4.82 ns to spare::
+The setup report at ss opens with the core reset's recovery into the SRAM
+wrappers' port registers, with 4.82 ns to spare. The worst setup path is in
+the ``clk_core`` group, at +1.362 ns, and is shown in the closure review of
+route-4 with the other worst paths::
 
     Startpoint: u_rst_core.stage2_q$_DFF_PN0_
     Endpoint: u_mem_dly_a.csb_q$_DFF_PP1_
