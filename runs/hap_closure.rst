@@ -302,7 +302,7 @@ derates.
      - 1 to 7
      - 3.41 to 3.62
 
-.. list-table:: Structural gates
+.. list-table:: Structural gates, without derates
    :header-rows: 1
 
    * - Gate
@@ -310,26 +310,78 @@ derates.
      - Clock at gate, ss (ns)
      - Sinks
      - Distance to sinks, mean and max (um)
+     - Registers, ss, min / mean / max (ns)
+     - SRAM clock pin, ss / tt / ff (ns)
    * - ``u_cg_chain``
      - 4
      - 1.15
      - 5,008
      - 438, 877
+     - 3.70 / 3.81 / 3.94
+     - none
    * - ``u_cg_fbank``
      - 5
      - 1.48
      - 3,413
      - 297, 625
-   * - SRAM gates, DLY_A, DLY_B, TAPS_B
-     - 8
-     - 2.51 to 2.56
-     - 77 each
-     - 73 to 189, 277 to 477
-   * - SRAM gates, the other five
+     - 3.68 / 3.77 / 3.83
+     - none
+   * - COEF
      - 9
-     - 2.72 to 2.89
-     - 77 each
-     - 55 to 92, 259 to 531
+     - 2.74
+     - 77
+     - 70, 285
+     - 3.76 / 3.77 / 3.79
+     - 3.77 / 2.06 / 1.36
+   * - TAPS_A
+     - 9
+     - 2.72
+     - 77
+     - 92, 308
+     - 3.79 / 3.79 / 3.81
+     - 3.80 / 2.09 / 1.39
+   * - TAPS_B
+     - 8
+     - 2.51
+     - 77
+     - 183, 461
+     - 3.84 / 3.85 / 3.86
+     - 3.82 / 2.11 / 1.40
+   * - CURVE
+     - 9
+     - 2.89
+     - 77
+     - 76, 531
+     - 3.90 / 3.91 / 3.92
+     - 3.93 / 2.14 / 1.41
+   * - FBST
+     - 9
+     - 2.81
+     - 77
+     - 55, 259
+     - 3.80 / 3.82 / 3.84
+     - 3.81 / 2.09 / 1.38
+   * - DLY_A
+     - 8
+     - 2.56
+     - 77
+     - 73, 277
+     - 3.70 / 3.75 / 3.77
+     - 3.75 / 2.04 / 1.35
+   * - DLY_B
+     - 8
+     - 2.52
+     - 77
+     - 189, 477
+     - 3.74 / 3.79 / 3.85
+     - 3.74 / 2.04 / 1.35
+   * - BAND
+     - 9
+     - 2.87
+     - 77
+     - 65, 520
+     - 3.91 / 3.93 / 3.94
+     - 3.95 / 2.15 / 1.43
 
 .. list-table:: Insertion delay without derates, min / mean / max (ns)
    :header-rows: 1
