@@ -228,7 +228,8 @@ The chain hops themselves are timed by both at the functional period,
 because the scan input's checks do not depend on the scan enable. Sign-off's
 func mode has all 10,299 SCD endpoints in its table, and its worst hold at
 ss and ff are hops. Hop hold repair is therefore needed in either mode, and
-in shift hold does not depend on the period. Of the 547 hold buffers of
+in shift hold does not depend on the period. The free ``scan_en`` is not what
+gives the hops their repair, then, but it costs nothing, and we leave it. Of the 547 hold buffers of
 route-4 (2,369 um2, 0.4% of the cell area), which form 526 chains, 350
 feed only scan inputs, 157 only data inputs, 18 both and one a reset.
 Setup repair found no violation at the clock tree or global route, and none
@@ -488,6 +489,8 @@ Not checked
 
 * The trial was judged at the clock tree stage only. No sign-off, idle power
   or equivalence run was made on it.
+* The flow still times shift mode only through the free ``scan_en``. Shift
+  setup at 50 ns is judged by sign-off alone.
 * The tree figures come from our own session on sign-off's wires without
   derates. Sign-off's own mean (3.793 ns at ss) agrees with them.
 * We did not look for the cause of the 10% more capacitance in the router's
