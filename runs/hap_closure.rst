@@ -211,8 +211,8 @@ The whole gap is in the extraction. The router's own extraction, with the
 same rules file, reads 536.2 pF of wire capacitance at the slow corner
 against sign-off's 491.6 pF (10% more on the median net), so the flow is
 0.15 to 0.27 ns pessimistic on the worst paths. A single-corner session and
-the flow's two corners together agree within 1 ps on the same wires.
-We leave it, since it errs on the safe side. route-3 showed the same kind of
+the flow's two corners together agree within 1 ps on the same wires. We
+leave it, since it errs on the safe side. route-3 showed the same kind of
 gap (+0.296 ns in the flow, +0.572 ns in sign-off) on another netlist and
 repair, so its figures do not compare with route-4's.
 
@@ -220,22 +220,22 @@ With its free ``scan_en`` and ``test_mode``, the flow times these paths that
 sign-off's func mode does not:
 
 * the eight ``scan_out`` ports through their ``scan_en`` gates, at half the
-  period (worst +2.668 ns at ss, ``scan_out[5]``);
+  period of their chain's clock (worst +2.668 ns at ss, ``scan_out[5]``);
 * both reset ports through the test-mode bypass of their synchronizers,
   against the 12.8 ns bound (+4.650 ns at ss for ``rst_core_n``).
 
 The chain hops themselves are timed by both at the functional period,
 because the scan input's checks do not depend on the scan enable. Sign-off's
-func mode has all 10,299 SCD endpoints in its table, and its worst hold at
-ss and ff are hops. Hop hold repair is therefore needed in either mode, and
-in shift hold does not depend on the period. The free ``scan_en`` is not what
-gives the hops their repair, then, but it costs nothing, and we leave it. Of the 547 hold buffers of
-route-4 (2,369 um2, 0.4% of the cell area), which form 526 chains, 350
-feed only scan inputs, 157 only data inputs, 18 both and one a reset.
-Setup repair found no violation at the clock tree or global route, and none
-of the extra paths comes within 2.6 ns of failing. Timing the scan paths at
-the functional period costs no repair that sign-off would not ask for, so we
-keep one functional session in the flow and do not time shift separately.
+func mode has all 10,299 SCD endpoints in its table, and its worst hold paths
+at ss and ff are hops. Hold does not depend on the period, so shift needs the
+same hop repair. Of the 547 hold buffers of route-4 (2,369 um2, 0.4% of the
+cell area), which form 526 chains, 350 feed only scan inputs, 157 only data
+inputs, 18 both and one a reset. Setup repair found no violation at the
+clock tree or global route, and none of the extra paths comes within 2.6 ns
+of failing. Timing the scan paths at the functional period therefore costs
+no repair that sign-off would not ask for. The free ``scan_en`` is not what
+gives the hops their repair, but it costs nothing, so we keep one functional
+session in the flow and do not time shift separately.
 
 Clock tree
 ----------
@@ -424,30 +424,30 @@ derates.
      - 0.44 / 0.44 / 0.45
 
 The insertion delay is set by the two unit-gate branches. The chain branch
-is the deepest and has no padding at all: three buffers to the middle of
-the band, the unit gate, four levels of branching and a leaf across the
-band, then the inferred gate, at about 0.4 ns a stage at ss. Every other
-branch is padded to it. The free branch carries about three single-load
-buffers per path and the SRAM branches two to five (123 such buffers in
-all). The unit gates sit at the centroid of their
-registers, and their enables keep 7.17 and 7.36 ns of gating slack at ss, so
-the 2.3 to 2.6 ns that they lose to the tree costs nothing. The spread
-without derates is 0.28 ns at ss, just over the tree's 0.25 ns bound. With
-the 5% derates, early minimum to late maximum, it is 3.48 to 4.14 ns
-(0.66 ns), against 3.24 to 4.03 ns (0.79 ns) on route-3. Most of that is the
-derate on a 3.8 ns tree, which the timer removes again on shared clock
-paths.
+is the deepest and has no padding at all: three buffers to the middle of the
+band, the unit gate, four levels of branching and a leaf across the band,
+then the inferred gate, at about 0.4 ns a stage at ss. Every other branch is
+padded to it. The free branch carries about three single-load buffers per
+path and the SRAM branches two to five (123 such buffers in all). The unit
+gates sit at the centroid of their registers, and their enables keep 7.17
+and 7.36 ns of gating slack at ss, so the 2.3 to 2.6 ns that they lose to
+the tree costs nothing. The spread without derates is 0.28 ns at ss, just
+over the tree's 0.25 ns bound. With the 5% derates, early minimum to late
+maximum, it is 3.48 to 4.14 ns (0.66 ns), against 3.24 to 4.03 ns (0.79 ns)
+on route-3. Most of that is the derate on a 3.8 ns tree, which the timer
+removes again on shared clock paths.
 
 One change at the clock tree
 ----------------------------
 
-The leaves of the tree drive 11 sinks on the median (90% drive 14 or
-fewer), although the tree builder allows 64, which gives 983 leaf buffers.
-We took this for the cause of the four branching levels under the unit
-gates, and asked for clusters of up to 30 sinks within 120 um
-(``-sink_clustering_size 30 -sink_clustering_max_diameter 120``). At the clock
-tree stage the leaves stayed at about ten (965 leaf buffers), the latest
-register came within 22 ps of route-4's and the spread grew:
+The leaves of the tree drive 11 sinks on the median (90% drive 14 or fewer),
+although the tree builder allows 64, which gives 983 leaf buffers. We took
+this for the cause of the four branching levels under the unit gates, and
+asked for clusters of up to 30 sinks within 120 um, about 1.6 times the span
+of the median leaf
+(``-sink_clustering_size 30 -sink_clustering_max_diameter 120``). At the
+clock tree stage the leaves stayed at about ten (965 leaf buffers), the
+latest register came within 22 ps of route-4's and the spread grew:
 
 .. list-table::
    :header-rows: 1
@@ -477,12 +477,12 @@ register came within 22 ps of route-4's and the spread grew:
      - 51,598, 595,312
      - 51,869, 593,472
 
-543 of the 983 leaf buffers sit right under an inferred gate and drive its
+Of the 983 leaf buffers, 543 sit right under an inferred gate and drive its
 ten or so registers, so leaf size is set by synthesis's gating groups and
-not by the cluster limit. The
-trial was not routed and was dropped. Route-4 stays the layout of record,
-with its sign-off figures unchanged, and the idle power check on it passed
-again (2.981 mW against 27.600 mW, 10.8% against 15%).
+not by the cluster limit. The trial was not routed and was dropped. Route-4
+stays the layout of record, with its sign-off figures unchanged, and the
+idle power check on it passed again (2.981 mW against 27.600 mW, 10.8%
+against 15%).
 
 Not checked
 -----------
