@@ -105,8 +105,13 @@ Clocks and resets
 * ``clk_core`` is 78 MHz and ``ring_clk`` 12.5 MHz, asynchronous to each
   other. In scan shift both are 20 MHz.
 * Both resets are active low, asserted asynchronously, and must be held for at
-  least 320 ns. Each is released inside the block through a two-stage
-  synchronizer.
+  least 320 ns (four ``ring_clk`` cycles). Each is released inside the block
+  through a two-stage synchronizer. The bench's ``min_reset`` run holds them
+  for exactly that long, alone and together, and passed in the sign-off run
+  of route-4.
+* At ss the clock and reset pins present ``clk_core`` 9.5 fF, ``ring_clk``
+  10.4 fF, ``rst_core_n`` 3.4 fF and ``rst_ring_n`` 6.9 fF, from the block's
+  ss timing view of route-4.
 * Port budgets count from the mean clock arrival at the block's registers.
   The chip's clock tree must be balanced to the insertion delay below.
 
