@@ -178,8 +178,9 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.key
 # GDS
 # KLayout streams the final DEF with the cells' and the SRAM's layouts. The
 # technology file names its LEFs relative to the DEF's folder, so it is
-# written for this one. Pin shapes are copied from datatype 16 to 20, where
-# the kit's decks and a parent's router look for them.
+# written for this one. Each supply strap is then pinned over its whole
+# length, as in the abstract, and pin shapes are copied from datatype 16 to
+# 20, where the kit's decks and a parent's router look for them.
 $(LAYOUT_DIR)/gds/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEF)
 	mkdir -p $(@D)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
@@ -190,9 +191,10 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/gds/klayout.lyt f
 		-rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd out_file=$(LAYOUT_DIR)/gds/merged.gds \
 		-rd tech_file=$(LAYOUT_DIR)/gds/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
-	klayout -zz -rd in_gds=$(LAYOUT_DIR)/gds/merged.gds -rd out_gds=$@ -r flow/pin_shapes.py >> $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	klayout -zz -rd in_gds=$(LAYOUT_DIR)/gds/merged.gds -rd out_gds=$@ -rd tech_file=$(LAYOUT_DIR)/gds/klayout.lyt \
+		-rd supply_layer=$(SUPPLY_LAYER) -r flow/pin_shapes.py >> $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
-	tail -2 $(LAYOUT_DIR)/logs/gds.log
+	tail -3 $(LAYOUT_DIR)/logs/gds.log
 
 # The final picture adds the signal and clock routing to the placed view,
 # drawn a little smaller to stay a small file.
