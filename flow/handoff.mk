@@ -6,17 +6,39 @@
 HANDOFF_DIR = $(LAYOUT_DIR)/handoff
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/hap_%.lib)
+HANDOFF_SPEFS = $(HANDOFF_DIR)/hap_slow.spef $(HANDOFF_DIR)/hap_typ.spef $(HANDOFF_DIR)/hap_fast.spef
+HANDOFF_SDCS = $(HANDOFF_DIR)/hap_func.sdc $(HANDOFF_DIR)/hap_shift.sdc
 HANDOFF_VIEWS = $(HANDOFF_DIR)/hap.gds $(HANDOFF_DIR)/hap.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/hap.v \
-	$(HANDOFF_DIR)/hap_slow.spef $(HANDOFF_DIR)/hap_typ.spef $(HANDOFF_DIR)/hap_fast.spef \
-	$(HANDOFF_DIR)/hap_func.sdc $(HANDOFF_DIR)/hap_shift.sdc
+	$(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 HANDOFF_RUN = CORNERS= $(PNR) -threads 1 -no_splash -exit
 HANDOFF_PIN_LAYERS = met1 met2 met3 met4 $(SUPPLY_LAYER)
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 VIEW_SDC = $(HANDOFF_DIR)/work/hap_func_view.sdc
+SDC_HELPER = /opt/signoff/sdc.tcl
+
+# corners
+corner_libs = $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIB)
+SPEF_ss_100C_1v60 = $(HANDOFF_DIR)/hap_slow.spef
+SPEF_tt_025C_1v80 = $(HANDOFF_DIR)/hap_typ.spef
+SPEF_ff_n40C_1v95 = $(HANDOFF_DIR)/hap_fast.spef
+
+# read-back
+# The hand-off constraints are read without the helper at every corner, each
+# in a session of its own, and must give every port the setup and hold slack
+# that the committed constraints give it on the same netlist and wires.
+# The resets are the only inputs without an input delay.
+READBACK_BOUND = 0.005
+READBACK_CORNERS = $(HANDOFF_CORNERS)
+ASYNC_INPUTS = rst_core_n rst_ring_n
+READBACK = $(foreach mode,func shift,$(READBACK_CORNERS:%=$(HANDOFF_DIR)/work/$(mode).%.handoff.slacks))
+.SECONDARY: $(READBACK:.handoff.slacks=.committed.slacks)
+READ_SLACKS = sta -no_splash -exit flow/read_port_slacks.tcl
+mode_of = $(basename $(1))
+corner_of = $(subst .,,$(suffix $(1)))
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_VIEWS) flow/read_abstract.tcl flow/read_timing_views.tcl flow/compare_abstract.py
+handoff: $(HANDOFF_VIEWS) $(READBACK) flow/read_abstract.tcl flow/read_timing_views.tcl flow/compare_abstract.py
 	@empty=""; for view in $(HANDOFF_VIEWS); do [ -s $$view ] || empty="$$empty $$view"; done; \
 		if [ -n "$$empty" ]; then echo "handoff: missing or empty:$$empty"; exit 1; fi
 	ABSTRACT_LEF=$(HANDOFF_DIR)/hap.lef ABSTRACT_PINS=$(HANDOFF_DIR)/work/abstract_pins.txt \
@@ -30,8 +52,10 @@ handoff: $(HANDOFF_VIEWS) flow/read_abstract.tcl flow/read_timing_views.tcl flow
 		sta -no_splash -exit flow/read_timing_views.tcl > $(HANDOFF_DIR)/logs/read_timing_views.log 2>&1 \
 		|| { tail -5 $(HANDOFF_DIR)/logs/read_timing_views.log; exit 1; }
 	grep '^read_timing_views:' $(HANDOFF_DIR)/logs/read_timing_views.log
+	@grep -h '^read_port_slacks:' $(READBACK:$(HANDOFF_DIR)/work/%.slacks=$(HANDOFF_DIR)/logs/slacks_%.log)
 	ls -l $(HANDOFF_VIEWS)
 
+# COPIES
 $(HANDOFF_DIR)/hap.gds: $(LAYOUT_DIR)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
@@ -44,10 +68,7 @@ $(HANDOFF_DIR)/hap_slow.spef $(HANDOFF_DIR)/hap_fast.spef: $(HANDOFF_DIR)/hap_%.
 	mkdir -p $(@D)
 	cp $(LAYOUT_DIR)/final_$*.spef $@
 
-$(HANDOFF_DIR)/hap_func.sdc $(HANDOFF_DIR)/hap_shift.sdc: $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
+# ABSTRACT AND WIRES
 $(HANDOFF_DIR)/hap.lef: $(LAYOUT_DIR)/final.odb flow/setup.tcl flow/abstract.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
 	ABSTRACT_LEF=$@ $(HANDOFF_RUN) -log $(HANDOFF_DIR)/logs/abstract.log flow/abstract.tcl
@@ -57,9 +78,41 @@ $(HANDOFF_DIR)/hap_typ.spef: $(LAYOUT_DIR)/final.odb flow/setup.tcl flow/extract
 	EXTRACT_RULES=$(RC_RULES).nom.calibre EXTRACT_SPEF=$@ \
 		$(HANDOFF_RUN) -log $(HANDOFF_DIR)/logs/extract_typ.log flow/extract.tcl
 
+# CONSTRAINTS
+# The committed constraints are written out with every port budget, clock
+# reference and kit cell resolved, on the final netlist with the wires of
+# every hand-off corner loaded together.
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(HANDOFF_DIR)/hap.v $(HANDOFF_SPEFS) $(SRAM_LIB) \
+		flow/handoff_sdc.tcl $(SDC_HELPER)
+	mkdir -p $(HANDOFF_DIR)/logs
+	DESIGN_NAME=$(DESIGN_NAME) NETLIST=$(HANDOFF_DIR)/hap.v CLOCK_TREE=1 SDC_CORNERS="$(HANDOFF_CORNERS)" \
+		$(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call corner_libs,$(corner))" SPEF_$(corner)=$(SPEF_$(corner))) \
+		SDC_IN=$< SDC_OUT=$@ sta -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 \
+		|| { tail -5 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
+	grep '^handoff_sdc:' $(HANDOFF_DIR)/logs/sdc_$*.log
+
+# READ-BACK
+# A work file is named MODE.CORNER.committed.slacks or .handoff.slacks. The
+# hand-off session compares its slacks with the committed session's.
+SKY130_SESSION = DESIGN_NAME=$(DESIGN_NAME) CORNER=$(call corner_of,$*) NETLIST=$(HANDOFF_DIR)/hap.v LIBS="$(call corner_libs,$(call corner_of,$*))" \
+	SPEF=$(SPEF_$(call corner_of,$*)) CLOCK_TREE=1 ASYNC_INPUTS="$(ASYNC_INPUTS)" PORT_SLACKS=$@
+
+$(HANDOFF_DIR)/work/%.committed.slacks: $(HANDOFF_DIR)/hap.v $(HANDOFF_SPEFS) $(SRAM_LIB) \
+		constraints/hap_func.sdc constraints/hap_shift.sdc $(SDC_HELPER) flow/read_port_slacks.tcl
+	mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	$(SKY130_SESSION) SDC=constraints/hap_$(call mode_of,$*).sdc \
+		$(READ_SLACKS) > $(HANDOFF_DIR)/logs/slacks_$*.committed.log 2>&1 \
+		|| { tail -5 $(HANDOFF_DIR)/logs/slacks_$*.committed.log; exit 1; }
+
+$(HANDOFF_DIR)/work/%.handoff.slacks: $(HANDOFF_DIR)/work/%.committed.slacks $(HANDOFF_SDCS)
+	$(SKY130_SESSION) SDC=$(HANDOFF_DIR)/hap_$(call mode_of,$*).sdc PLAIN_SDC=1 COMPARE_WITH=$< BOUND_NS=$(READBACK_BOUND) \
+		$(READ_SLACKS) > $(HANDOFF_DIR)/logs/slacks_$*.handoff.log 2>&1 \
+		|| { tail -5 $(HANDOFF_DIR)/logs/slacks_$*.handoff.log; exit 1; }
+
+# TIMING VIEWS
 # The views are timed without the input drivers, which the model would
 # count into every arc. The chip's own drivers take their place.
-$(VIEW_SDC): $(SDC_FILE)
+$(VIEW_SDC): $(HANDOFF_DIR)/hap_func.sdc
 	mkdir -p $(@D)
 	sed '/^ *set_driving_cell /d' $< > $@
 	! grep -n 'set_driving_cell' $@
