@@ -42,15 +42,19 @@ early-ihp: build/hap_ihp/synth.v
 # IHP REFERENCE TIMING
 # Setup, recovery and removal of the reference netlist must be met at slow and
 # fast with ideal clocks. Hold is listed by pin type and left to a layout.
+# The report is part of the hand-off, so it is redone only when its inputs
+# change.
 IHP_TIMING_NETLIST ?= build/hap_ihp/synth.v
 IHP_TIMING_SDC ?= constraints/hap_func.sdc
 IHP_FAST_LIBS = $(IHP_CELLS)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 
-timing-ihp: $(IHP_TIMING_NETLIST)
-	set -o pipefail; NETLIST=$(IHP_TIMING_NETLIST) SDC_FILE=$(IHP_TIMING_SDC) \
-		SLOW_LIBS="$(IHP_LIBS)" FAST_LIBS="$(IHP_FAST_LIBS)" \
-		sta -no_splash -exit flow/time_reference.tcl | tee build/hap_ihp/timing.rpt
+timing-ihp: build/hap_ihp/timing.rpt
+	@cat $<
+
+build/hap_ihp/timing.rpt: $(IHP_TIMING_NETLIST) $(IHP_TIMING_SDC) /opt/signoff/sdc.tcl flow/time_reference.tcl
+	NETLIST=$(IHP_TIMING_NETLIST) SDC_FILE=$(IHP_TIMING_SDC) SLOW_LIBS="$(IHP_LIBS)" FAST_LIBS="$(IHP_FAST_LIBS)" \
+		sta -no_splash -exit flow/time_reference.tcl > $@ || { cat $@; exit 1; }
 
 # CI
 # ci runs every CI step in parallel lanes and sums them up. ci-flow is the

@@ -22,6 +22,16 @@ SPEF_ss_100C_1v60 = $(HANDOFF_DIR)/hap_slow.spef
 SPEF_tt_025C_1v80 = $(HANDOFF_DIR)/hap_typ.spef
 SPEF_ff_n40C_1v95 = $(HANDOFF_DIR)/hap_fast.spef
 
+# IHP reference
+# The reference netlist, its constraints and its timing report go into a
+# folder of their own. The report is the one that make timing-ihp writes.
+IHP_HANDOFF_DIR = $(HANDOFF_DIR)/ihp
+IHP_HANDOFF_SDCS = $(IHP_HANDOFF_DIR)/hap_func.sdc $(IHP_HANDOFF_DIR)/hap_shift.sdc
+IHP_HANDOFF_VIEWS = $(IHP_HANDOFF_DIR)/hap.v $(IHP_HANDOFF_SDCS) $(IHP_HANDOFF_DIR)/hap_timing.rpt
+IHP_CORNERS = slow fast
+IHP_LIBS_slow = $(IHP_LIBS)
+IHP_LIBS_fast = $(IHP_FAST_LIBS)
+
 # read-back
 # The hand-off constraints are read without the helper at every corner, each
 # in a session of its own, and must give every port the setup and hold slack
@@ -31,15 +41,17 @@ READBACK_BOUND = 0.005
 READBACK_CORNERS = $(HANDOFF_CORNERS)
 ASYNC_INPUTS = rst_core_n rst_ring_n
 READBACK = $(foreach mode,func shift,$(READBACK_CORNERS:%=$(HANDOFF_DIR)/work/$(mode).%.handoff.slacks))
-.SECONDARY: $(READBACK:.handoff.slacks=.committed.slacks)
+IHP_READBACK = $(foreach mode,func shift,$(IHP_CORNERS:%=$(IHP_HANDOFF_DIR)/work/$(mode).%.handoff.slacks))
+.SECONDARY: $(READBACK:.handoff.slacks=.committed.slacks) $(IHP_READBACK:.handoff.slacks=.committed.slacks)
 READ_SLACKS = sta -no_splash -exit flow/read_port_slacks.tcl
 mode_of = $(basename $(1))
 corner_of = $(subst .,,$(suffix $(1)))
 
 .PHONY: handoff
 
-handoff: $(HANDOFF_VIEWS) $(READBACK) flow/read_abstract.tcl flow/read_timing_views.tcl flow/compare_abstract.py
-	@empty=""; for view in $(HANDOFF_VIEWS); do [ -s $$view ] || empty="$$empty $$view"; done; \
+handoff: $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS) $(READBACK) $(IHP_READBACK) \
+		flow/read_abstract.tcl flow/read_timing_views.tcl flow/compare_abstract.py flow/read_reference_report.py
+	@empty=""; for view in $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS); do [ -s $$view ] || empty="$$empty $$view"; done; \
 		if [ -n "$$empty" ]; then echo "handoff: missing or empty:$$empty"; exit 1; fi
 	ABSTRACT_LEF=$(HANDOFF_DIR)/hap.lef ABSTRACT_PINS=$(HANDOFF_DIR)/work/abstract_pins.txt \
 		openroad -no_splash -exit flow/read_abstract.tcl > $(HANDOFF_DIR)/logs/read_abstract.log 2>&1 \
@@ -52,8 +64,10 @@ handoff: $(HANDOFF_VIEWS) $(READBACK) flow/read_abstract.tcl flow/read_timing_vi
 		sta -no_splash -exit flow/read_timing_views.tcl > $(HANDOFF_DIR)/logs/read_timing_views.log 2>&1 \
 		|| { tail -5 $(HANDOFF_DIR)/logs/read_timing_views.log; exit 1; }
 	grep '^read_timing_views:' $(HANDOFF_DIR)/logs/read_timing_views.log
-	@grep -h '^read_port_slacks:' $(READBACK:$(HANDOFF_DIR)/work/%.slacks=$(HANDOFF_DIR)/logs/slacks_%.log)
-	ls -l $(HANDOFF_VIEWS)
+	@grep -h '^read_port_slacks:' $(READBACK:$(HANDOFF_DIR)/work/%.slacks=$(HANDOFF_DIR)/logs/slacks_%.log) \
+		$(IHP_READBACK:$(IHP_HANDOFF_DIR)/work/%.slacks=$(IHP_HANDOFF_DIR)/logs/slacks_%.log)
+	$(PYTHON) flow/read_reference_report.py $(IHP_HANDOFF_DIR)/hap_timing.rpt --netlist $(IHP_HANDOFF_DIR)/hap.v
+	ls -l $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS)
 
 # COPIES
 $(HANDOFF_DIR)/hap.gds: $(LAYOUT_DIR)/final.gds
@@ -68,6 +82,14 @@ $(HANDOFF_DIR)/hap_slow.spef $(HANDOFF_DIR)/hap_fast.spef: $(HANDOFF_DIR)/hap_%.
 	mkdir -p $(@D)
 	cp $(LAYOUT_DIR)/final_$*.spef $@
 
+$(IHP_HANDOFF_DIR)/hap.v: build/hap_ihp/synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(IHP_HANDOFF_DIR)/hap_timing.rpt: build/hap_ihp/timing.rpt
+	mkdir -p $(@D)
+	cp $< $@
+
 # ABSTRACT AND WIRES
 $(HANDOFF_DIR)/hap.lef: $(LAYOUT_DIR)/final.odb flow/setup.tcl flow/abstract.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
@@ -81,7 +103,8 @@ $(HANDOFF_DIR)/hap_typ.spef: $(LAYOUT_DIR)/final.odb flow/setup.tcl flow/extract
 # CONSTRAINTS
 # The committed constraints are written out with every port budget, clock
 # reference and kit cell resolved, on the final netlist with the wires of
-# every hand-off corner loaded together.
+# every hand-off corner loaded together. The reference has no clock tree, so
+# its budgets count from the clock edge.
 $(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(HANDOFF_DIR)/hap.v $(HANDOFF_SPEFS) $(SRAM_LIB) \
 		flow/handoff_sdc.tcl $(SDC_HELPER)
 	mkdir -p $(HANDOFF_DIR)/logs
@@ -91,11 +114,21 @@ $(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(HANDOFF_DIR)/hap.v $(
 		|| { tail -5 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
 	grep '^handoff_sdc:' $(HANDOFF_DIR)/logs/sdc_$*.log
 
+$(IHP_HANDOFF_SDCS): $(IHP_HANDOFF_DIR)/%.sdc: constraints/%.sdc $(IHP_HANDOFF_DIR)/hap.v flow/handoff_sdc.tcl $(SDC_HELPER)
+	mkdir -p $(IHP_HANDOFF_DIR)/logs
+	DESIGN_NAME=$(DESIGN_NAME) NETLIST=$(IHP_HANDOFF_DIR)/hap.v CLOCK_TREE=0 SDC_CORNERS="$(IHP_CORNERS)" \
+		$(foreach corner,$(IHP_CORNERS),LIBS_$(corner)="$(IHP_LIBS_$(corner))") \
+		SDC_IN=$< SDC_OUT=$@ sta -no_splash -exit flow/handoff_sdc.tcl > $(IHP_HANDOFF_DIR)/logs/sdc_$*.log 2>&1 \
+		|| { tail -5 $(IHP_HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
+	grep '^handoff_sdc:' $(IHP_HANDOFF_DIR)/logs/sdc_$*.log
+
 # READ-BACK
 # A work file is named MODE.CORNER.committed.slacks or .handoff.slacks. The
 # hand-off session compares its slacks with the committed session's.
 SKY130_SESSION = DESIGN_NAME=$(DESIGN_NAME) CORNER=$(call corner_of,$*) NETLIST=$(HANDOFF_DIR)/hap.v LIBS="$(call corner_libs,$(call corner_of,$*))" \
 	SPEF=$(SPEF_$(call corner_of,$*)) CLOCK_TREE=1 ASYNC_INPUTS="$(ASYNC_INPUTS)" PORT_SLACKS=$@
+IHP_SESSION = DESIGN_NAME=$(DESIGN_NAME) CORNER=$(call corner_of,$*) NETLIST=$(IHP_HANDOFF_DIR)/hap.v LIBS="$(IHP_LIBS_$(call corner_of,$*))" \
+	CLOCK_TREE=0 ASYNC_INPUTS="$(ASYNC_INPUTS)" PORT_SLACKS=$@
 
 $(HANDOFF_DIR)/work/%.committed.slacks: $(HANDOFF_DIR)/hap.v $(HANDOFF_SPEFS) $(SRAM_LIB) \
 		constraints/hap_func.sdc constraints/hap_shift.sdc $(SDC_HELPER) flow/read_port_slacks.tcl
@@ -108,6 +141,18 @@ $(HANDOFF_DIR)/work/%.handoff.slacks: $(HANDOFF_DIR)/work/%.committed.slacks $(H
 	$(SKY130_SESSION) SDC=$(HANDOFF_DIR)/hap_$(call mode_of,$*).sdc PLAIN_SDC=1 COMPARE_WITH=$< BOUND_NS=$(READBACK_BOUND) \
 		$(READ_SLACKS) > $(HANDOFF_DIR)/logs/slacks_$*.handoff.log 2>&1 \
 		|| { tail -5 $(HANDOFF_DIR)/logs/slacks_$*.handoff.log; exit 1; }
+
+$(IHP_HANDOFF_DIR)/work/%.committed.slacks: $(IHP_HANDOFF_DIR)/hap.v constraints/hap_func.sdc constraints/hap_shift.sdc \
+		$(SDC_HELPER) flow/read_port_slacks.tcl
+	mkdir -p $(@D) $(IHP_HANDOFF_DIR)/logs
+	$(IHP_SESSION) SDC=constraints/hap_$(call mode_of,$*).sdc \
+		$(READ_SLACKS) > $(IHP_HANDOFF_DIR)/logs/slacks_$*.committed.log 2>&1 \
+		|| { tail -5 $(IHP_HANDOFF_DIR)/logs/slacks_$*.committed.log; exit 1; }
+
+$(IHP_HANDOFF_DIR)/work/%.handoff.slacks: $(IHP_HANDOFF_DIR)/work/%.committed.slacks $(IHP_HANDOFF_SDCS)
+	$(IHP_SESSION) SDC=$(IHP_HANDOFF_DIR)/hap_$(call mode_of,$*).sdc PLAIN_SDC=1 COMPARE_WITH=$< BOUND_NS=$(READBACK_BOUND) \
+		$(READ_SLACKS) > $(IHP_HANDOFF_DIR)/logs/slacks_$*.handoff.log 2>&1 \
+		|| { tail -5 $(IHP_HANDOFF_DIR)/logs/slacks_$*.handoff.log; exit 1; }
 
 # TIMING VIEWS
 # The views are timed without the input drivers, which the model would
