@@ -99,8 +99,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views that the chip takes from the block into
-``build/hap/handoff/``. It builds the final layout first if its inputs have
-changed, and fails if a view is missing or empty or does not read back.
+``build/hap/handoff/``, and those of the IHP reference into
+``build/hap/handoff/ihp/``. It builds the final layout first if its inputs
+have changed, and fails if a view is missing or empty or does not read back.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +110,9 @@ changed, and fails if a view is missing or empty or does not read back.
      - Contents
      - How it is made
    * - ``hap.gds``
-     - The block's layout with the cells and SRAMs merged
-     - Copy of the final GDS
+     - The block's layout with the cells and SRAMs merged, each met5 strap
+       a pin over its whole length
+     - The final GDS
    * - ``hap.lef``
      - Abstract: 94 signal pins, VPWR and VGND as the 125 met5 straps,
        met1 to met4 obstructed over the whole block
@@ -135,15 +137,28 @@ changed, and fails if a view is missing or empty or does not read back.
      - Parasitics at the nominal rules
      - Extracted from the final database for the typical view
    * - ``hap_func.sdc``, ``hap_shift.sdc``
-     - The constraints that the block was closed with, one file a mode
-     - Copies of the block's constraints
+     - The constraints that the block was closed with, one file a mode, in
+       plain SDC
+     - Generated from the committed constraints on the final netlist and
+       parasitics
+   * - ``ihp/hap.v``
+     - IHP reference netlist, synthesized at 78 MHz
+     - Copy of the synthesized netlist
+   * - ``ihp/hap_func.sdc``, ``ihp/hap_shift.sdc``
+     - The reference's constraints, one file a mode, in plain SDC with IHP
+       cells
+     - Generated from the committed constraints on the reference netlist
+   * - ``ihp/hap_timing.rpt``
+     - Setup, recovery, removal and hold of the reference at slow and fast,
+       with ideal clocks
+     - ``make timing-ihp``
 
 We write each timing view in a session of its own, with that corner's cell
 library, the SRAM's typical view and the corner's parasitics, because with
 several corners loaded every view gets the slow clock-to-output. The final
 stage extracts only the slow and fast corners, so the typical view has an
 extraction of its own. The views are timed in functional mode from the
-functional constraints without their input driving cell, which the views
+hand-off ``hap_func.sdc`` without its input driving cell, which the views
 would otherwise count into every arc. They keep the constraints' derates,
 and their clock pins carry the tree's insertion delay. ``scan_en``,
 ``test_mode`` and ``scan_out`` have no arcs, so scan shift at the chip must
@@ -154,20 +169,71 @@ or ``-through``. The only such exceptions are those between ``clk_core`` and
 ``ring_clk``, and every port in the views is timed against one clock only,
 so they touch no arc of the views.
 
-The abstract makes every met5 strap a supply pin over its whole length,
-while the GDS labels each strap only at its west and east ends. Both are
-the same metal. The constraints source the port-budget helper of the
-sign-off command, which must be installed where they are read.
+Supply pins
+~~~~~~~~~~~
 
-The target reads the views back before it passes:
+The abstract and the GDS pin each met5 strap over its whole length, and the
+GDS labels each strap at its west and east ends. The chip's grid joins the
+straps at those ends, and the labels name the net there for the chip's LVS.
+The chip's router must see each strap as metal of its net along its whole
+length, which a pin gives and an end pin with an unobstructed middle does
+not. The abstract obstructs no met5, so the chip may route met5 over the
+block between the straps.
 
-* the abstract in OpenROAD, which must give a block of 2,576.46 x
-  1,721.76 um, signal pins on met1 to met4 only, a power and a ground pin on
-  met5 only, met1 to met4 closed over the whole block and met5 open;
-* each timing view in OpenSTA, together with the netlist, which must give one
-  cell whose ports are the netlist's and the abstract's, with setup, hold,
-  clock-to-output and insertion arcs, and the same ports timed at every
-  corner.
+Constraints
+~~~~~~~~~~~
 
-Not checked: the abstract against the GDS, and the views' arcs against flat
-timing of the block in the chip.
+The hand-off constraints are plain SDC, with the comments and written
+reasons of the committed files, and need neither the sign-off helper nor
+any other Tcl. Each port budget counts from the clock arrival at one
+register clock pin (``-reference_pin``), the pin whose arrival lies nearest
+the mean of its clock's registers at ss, tt and ff together. Sign-off picks
+such a pin for each corner in a session of its own, and a different one at
+each corner. In the hand-off run, port slacks with the hand-off pin stayed
+within 0.73 ps of the committed constraints' at every corner, so one file a
+mode serves them all, while the pin that sign-off picks at ss alone was
+15 ps off at ff. The IHP reference has no clock tree, so its budgets count
+from the clock edge.
+
+Read-back
+~~~~~~~~~
+
+The target reads the views back before it passes. Each OpenSTA session
+holds one corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views
+     - Read in
+     - Must give
+   * - ``hap.lef``
+     - OpenROAD
+     - a block of 2,576.46 x 1,721.76 um, signal pins on met1 to met4 only,
+       a power and a ground pin on met5 only, met1 to met4 closed over the
+       whole block and met5 open
+   * - ``hap.lef`` and ``hap.gds``
+     - KLayout
+     - the same outline, and every pin with the same name, layers and
+       shapes, each pin shape of the GDS carrying exactly its net's label
+   * - each ``.lib`` with ``hap.v``
+     - OpenSTA
+     - one cell whose ports are the netlist's and the abstract's, with setup,
+       hold, clock-to-output and insertion arcs, and the same ports timed at
+       every corner
+   * - ``hap_func.sdc``, ``hap_shift.sdc`` with ``hap.v`` and the SPEF of
+       ss, tt and ff
+     - OpenSTA, without the helper
+     - plain SDC commands only, every port's worst setup and hold slack
+       within 5 ps of the committed constraints' in a session of their own,
+       and the same check_setup findings (the resets' missing input delay and
+       the SRAMs' tied-off second clock, nothing else)
+   * - ``ihp/hap.v`` and its SDCs at slow and fast
+     - OpenSTA, without the helper
+     - no unresolved cell, and the same as above with equal slacks
+   * - ``ihp/hap_timing.rpt``
+     - Python
+     - the handed-off netlist, a slack for every check at both corners and
+       a pass
+
+Not checked: the views' arcs against flat timing of the block in the chip.
