@@ -25,6 +25,9 @@ proc arrival_words {clock} {
     foreach {key value} [at_mean_arrival $clock] {
         if {$key eq "-reference_pin"} {
             set name [get_full_name $value]
+            if {[llength [get_pins -quiet $name]] != 1} {
+                error "handoff_sdc: the pin name $name does not find exactly that pin"
+            }
             lappend words $key "\[get_pins {$name}\]"
             puts "handoff_sdc: $clock counts from $name"
         } else {

@@ -53,8 +53,9 @@ if {$::env(CLOCK_TREE)} {
     set_propagated_clock [all_clocks]
 }
 
-# The helper reduces each net's parasitics when it measures, before the load
-# on the outputs is set, so the wires are read again as sign-off does.
+# The wires are read again after the constraints, as sign-off does. Once the
+# helper has asked for an arrival, the timer keeps each net's reduced model,
+# which a later load does not reach.
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
 }
