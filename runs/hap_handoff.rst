@@ -1,7 +1,7 @@
 Hand-off views
 ==============
 
-We rebuilt the hand-off with ``make handoff`` at 79166a3 on the current
+We rebuilt the hand-off with ``make handoff`` at acc9f44 on the current
 final layout, the one that the last whole sign-off run judged. The earlier
 views had three gaps: the constraints sourced the sign-off command's
 port-budget helper, the abstract and the GDS pinned the supply straps
