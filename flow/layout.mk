@@ -178,8 +178,9 @@ $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.key
 # GDS
 # KLayout streams the final DEF with the cells' and the SRAM's layouts. The
 # technology file names its LEFs relative to the DEF's folder, so it is
-# written for this one. Pin shapes are copied from datatype 16 to 20, where
-# the kit's decks and a parent's router look for them.
+# written for this one. Each supply strap is then pinned over its whole
+# length, as in the abstract, and pin shapes are copied from datatype 16 to
+# 20, where the kit's decks and a parent's router look for them.
 $(LAYOUT_DIR)/gds/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_LEF)
 	mkdir -p $(@D)
 	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
@@ -190,9 +191,10 @@ $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/gds/klayout.lyt f
 		-rd in_files="$(CELL_GDS) $(SRAM_GDS)" -rd seal_file= -rd out_file=$(LAYOUT_DIR)/gds/merged.gds \
 		-rd tech_file=$(LAYOUT_DIR)/gds/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
-	klayout -zz -rd in_gds=$(LAYOUT_DIR)/gds/merged.gds -rd out_gds=$@ -r flow/pin_shapes.py >> $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	klayout -zz -rd in_gds=$(LAYOUT_DIR)/gds/merged.gds -rd out_gds=$@ -rd tech_file=$(LAYOUT_DIR)/gds/klayout.lyt \
+		-rd supply_layer=$(SUPPLY_LAYER) -r flow/pin_shapes.py >> $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 		|| { tail -20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
-	tail -2 $(LAYOUT_DIR)/logs/gds.log
+	tail -3 $(LAYOUT_DIR)/logs/gds.log
 
 # The final picture adds the signal and clock routing to the placed view,
 # drawn a little smaller to stay a small file.
@@ -203,74 +205,6 @@ doc/hap_layout.png: $(LAYOUT_DIR)/final.odb flow/picture.tcl flow/shrink_png.py
 	$(PYTHON) flow/shrink_png.py $(LAYOUT_DIR)/final_full.png $@ --factor 2
 
 # HAND-OFF VIEWS
-# Each timing view is written in a session of its own, with one corner's
-# libraries and wires. With several corners loaded, every view would get the
-# slow corner's clock-to-output. The final stage extracts no typical wires,
-# so the typical view is timed with its own extraction at the nominal rules.
-HANDOFF_DIR = $(LAYOUT_DIR)/handoff
-HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/hap_%.lib)
-HANDOFF_VIEWS = $(HANDOFF_DIR)/hap.gds $(HANDOFF_DIR)/hap.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/hap.v \
-	$(HANDOFF_DIR)/hap_slow.spef $(HANDOFF_DIR)/hap_typ.spef $(HANDOFF_DIR)/hap_fast.spef \
-	$(HANDOFF_DIR)/hap_func.sdc $(HANDOFF_DIR)/hap_shift.sdc
-HANDOFF_RUN = CORNERS= $(PNR) -threads 1 -no_splash -exit
-CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-VIEW_SDC = $(HANDOFF_DIR)/work/hap_func_view.sdc
-
-.PHONY: handoff
-
-handoff: $(HANDOFF_VIEWS) flow/read_abstract.tcl flow/read_timing_views.tcl
-	@empty=""; for view in $(HANDOFF_VIEWS); do [ -s $$view ] || empty="$$empty $$view"; done; \
-		if [ -n "$$empty" ]; then echo "handoff: missing or empty:$$empty"; exit 1; fi
-	ABSTRACT_LEF=$(HANDOFF_DIR)/hap.lef ABSTRACT_PINS=$(HANDOFF_DIR)/work/abstract_pins.txt \
-		openroad -no_splash -exit flow/read_abstract.tcl > $(HANDOFF_DIR)/logs/read_abstract.log 2>&1 \
-		|| { tail -5 $(HANDOFF_DIR)/logs/read_abstract.log; exit 1; }
-	grep "^read_abstract:" $(HANDOFF_DIR)/logs/read_abstract.log
-	NETLIST=$(HANDOFF_DIR)/hap.v NETLIST_LIBS="$(LIB_FILES)" VIEW_LIBS="$(HANDOFF_LIBS)" \
-		ABSTRACT_PINS=$(HANDOFF_DIR)/work/abstract_pins.txt \
-		sta -no_splash -exit flow/read_timing_views.tcl > $(HANDOFF_DIR)/logs/read_timing_views.log 2>&1 \
-		|| { tail -5 $(HANDOFF_DIR)/logs/read_timing_views.log; exit 1; }
-	grep '^read_timing_views:' $(HANDOFF_DIR)/logs/read_timing_views.log
-	ls -l $(HANDOFF_VIEWS)
-
-$(HANDOFF_DIR)/hap.gds: $(LAYOUT_DIR)/final.gds
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/hap.v: $(LAYOUT_DIR)/final.odb
-	mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/final.v $@
-
-$(HANDOFF_DIR)/hap_slow.spef $(HANDOFF_DIR)/hap_fast.spef: $(HANDOFF_DIR)/hap_%.spef: $(LAYOUT_DIR)/final.odb
-	mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/final_$*.spef $@
-
-$(HANDOFF_DIR)/hap_func.sdc $(HANDOFF_DIR)/hap_shift.sdc: $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/hap.lef: $(LAYOUT_DIR)/final.odb flow/setup.tcl flow/abstract.tcl
-	mkdir -p $(HANDOFF_DIR)/logs
-	ABSTRACT_LEF=$@ $(HANDOFF_RUN) -log $(HANDOFF_DIR)/logs/abstract.log flow/abstract.tcl
-
-$(HANDOFF_DIR)/hap_typ.spef: $(LAYOUT_DIR)/final.odb flow/setup.tcl flow/extract.tcl
-	mkdir -p $(HANDOFF_DIR)/logs
-	EXTRACT_RULES=$(RC_RULES).nom.calibre EXTRACT_SPEF=$@ \
-		$(HANDOFF_RUN) -log $(HANDOFF_DIR)/logs/extract_typ.log flow/extract.tcl
-
-# The views are timed without the input drivers, which the model would
-# count into every arc. The chip's own drivers take their place.
-$(VIEW_SDC): $(SDC_FILE)
-	mkdir -p $(@D)
-	sed '/^ *set_driving_cell /d' $< > $@
-	! grep -n 'set_driving_cell' $@
-
-$(HANDOFF_DIR)/hap_ss_100C_1v60.lib: VIEW_SPEF = $(LAYOUT_DIR)/final_slow.spef
-$(HANDOFF_DIR)/hap_tt_025C_1v80.lib: VIEW_SPEF = $(HANDOFF_DIR)/hap_typ.spef
-$(HANDOFF_DIR)/hap_ff_n40C_1v95.lib: VIEW_SPEF = $(LAYOUT_DIR)/final_fast.spef
-$(HANDOFF_DIR)/hap_tt_025C_1v80.lib: $(HANDOFF_DIR)/hap_typ.spef
-
-$(HANDOFF_DIR)/hap_%.lib: $(LAYOUT_DIR)/final.odb $(VIEW_SDC) $(SRAM_LIB) flow/setup.tcl flow/timing_view.tcl
-	mkdir -p $(HANDOFF_DIR)/logs
-	LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(SRAM_LIB)" VIEW_SDC=$(VIEW_SDC) VIEW_SPEF=$(VIEW_SPEF) \
-		VIEW_CORNER=$* VIEW_LIB=$@ $(HANDOFF_RUN) -log $(HANDOFF_DIR)/logs/view_$*.log flow/timing_view.tcl
+# The hand-off rules stand in a file of their own, because this file is part
+# of the floorplan's key and every change to it redoes the layout.
+include flow/handoff.mk
