@@ -135,3 +135,71 @@ covers it.
      - The interface requires the microphone sources to restart with every
        core reset. The block cannot detect a source that kept running.
      - stated in the interface; not testable at the ports
+
+Mutants that no test can catch
+------------------------------
+
+The sign-off mutant check of the released layout leaves five survivors:
+three of the 30 mutants drawn over all modules and two of the 20 drawn in
+control logic. We worked each one through the RTL and found no sequence at the
+ports that shows it, so none of them has a test. Each changes a register that
+no output, register read or output timing depends on in the cycles where it
+differs from the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 66
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 0
+     - ``u_mem_curve``: ``req`` stuck at 1 in ``read_q <= req & ~we``
+     - CURVE is never written by the datapath, and a ring write holds ``we``
+       high, so the read register is loaded at every edge of the memory's
+       gated clock after a read, not only at the third edge after the request.
+       The gate is open for three edges after a request, so the extra loads
+       take the macro's output at the first two edges of the next request,
+       before its data arrives. The compressor takes the word at the edge
+       after the third one (cycle 93 of a band) and the ring window in the
+       fourth cycle of its access, and CURVE requests are at least 20 cycles
+       apart, so both see the word that the design gives them.
+   * - 10
+     - ``!clear_done`` stuck at 0 in ``fbank_gate_en``
+     - The filterbank's clock stays stopped through the core reset and the
+       memory clear. Every filterbank register that starts an action (state,
+       counters, the valid pipelines, the port requests and ``out_we``) has an
+       asynchronous reset and needs no clock edge. The registers without reset
+       keep their old values instead of idle ones, but each is read only under
+       one of those valid bits, after the next frame has written it. The
+       register file is written only through ``band_wr_en``, which is low in
+       reset and during the clear.
+   * - 29
+     - lane 0's ``active`` flag is never reset
+     - A core reset that meets lane 0 in a slot leaves the flag set, so the
+       lane runs one slot from its reset counter once the reset ends, with
+       its tap update and delay-line re-reads behind it, about 80 cycles in
+       all. This falls inside the 256-cycle clear, where the memories take
+       only the clear's requests (``sel_chain`` is low) and the band chain's
+       schedule is stopped, so no unit takes the lane's reciprocal request or
+       error. The lane then holds the state that every frame leaves it in, and
+       the first ``go`` of the next frame restarts it. A flag that starts high
+       at power-up behaves the same way.
+   * - 95
+     - ``state_q == IDLE`` stuck at 1 in ``take``
+     - The state machine still leaves only IDLE on a request, but the command
+       copies are loaded again in every cycle in which the synchronized
+       request is high and the clear is done. The ring node changes its held
+       command only when it accepts a frame, which needs ``ack`` and
+       ``engaged`` to read low. The core lowers ``engaged`` only in a cycle in
+       which it sees the request low, or in a core reset. In a core reset the
+       node drops its request within three ring cycles, well inside the
+       reset's 320 ns, and accepts nothing until the core is up. The reloads
+       therefore always copy the values that were copied on entry to DECODE.
+   * - 99
+     - lane 1's ``slot_cycle[3]`` cleared instead of held while the lane is
+       idle
+     - Between the last slot of a frame and the next ``go`` the counter reads
+       32 instead of 40. Every use of it in the lane is qualified by
+       ``active``, except the addresses that the tap and delay-line ports
+       present while they make no request, and ``go`` sets it to 0.
