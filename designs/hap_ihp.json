@@ -66,6 +66,7 @@
       "+test=min_reset",
       "+test=burst",
       "+test=reset_access",
+      "+test=adapt",
       "+test=saturate"
     ]
   },
