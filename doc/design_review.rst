@@ -141,10 +141,10 @@ Mutants that no test can catch
 
 The sign-off mutant check of the released layout leaves five survivors:
 three of the 30 mutants drawn over all modules and two of the 20 drawn in
-control logic. We worked each one through the RTL and found no sequence at the
-ports that shows it, so none of them has a test. Each changes a register that
-no output, register read or output timing depends on in the cycles where it
-differs from the design.
+control logic, numbered below as in the check's list. We worked each one
+through the RTL and found no sequence at the ports that shows it, so none of
+them has a test. Each changes a register that no output, register read or
+output timing depends on in the cycles where it differs from the design.
 
 .. list-table::
    :header-rows: 1
@@ -160,10 +160,10 @@ differs from the design.
        gated clock after a read, not only at the third edge after the request.
        The gate is open for three edges after a request, so the extra loads
        take the macro's output at the first two edges of the next request,
-       before its data arrives. The compressor takes the word at the edge
-       after the third one (cycle 93 of a band) and the ring window in the
-       fourth cycle of its access, and CURVE requests are at least 20 cycles
-       apart, so both see the word that the design gives them.
+       before its data arrives. The compressor takes the word in the cycle
+       after the third edge (cycle 93 of its band), and so does the ring
+       window (the fourth cycle of its access). CURVE requests are at least 20
+       cycles apart, so both see the word that the design gives them.
    * - 10
      - ``!clear_done`` stuck at 0 in ``fbank_gate_en``
      - The filterbank's clock stays stopped through the core reset and the
