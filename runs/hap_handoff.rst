@@ -27,7 +27,7 @@ comments stay where a command follows them::
 Sign-off times each corner in a session of its own, where the helper picks a
 different register at each corner (``u_fbank.z1[8]`` at ss,
 ``u_chain.u_fbc.g_lane[0].u_lane.s2_0[24]`` at tt and ``u_chain.u_nr.e_q[0]``
-at ff in the release run). The read-back times the hand-off file and the
+at ff in the sign-off run from a clean checkout of 8cbac31). The read-back times the hand-off file and the
 committed file at each corner in separate sessions on the same netlist and
 parasitics, and compares every port's worst setup and hold slack. One file a
 mode is enough, because the register picked over all corners stays within a
