@@ -137,3 +137,14 @@ macros over the core.
      - 593,472
      - 49.3%
      - `Closure review of route-4 <hap_closure.rst>`_
+   * - release 1.0
+     - 9f012e3
+     - whole sign-off run with --release at b0301ba, SIGNOFF PASS
+     - +1.362
+     - 0
+     - +0.135
+     - 0
+     - 0
+     - 609,736
+     - 49.7%
+     - `Release run 1.0 <hap_release_1.rst>`_
