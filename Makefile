@@ -22,6 +22,7 @@ FORCE:
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/eco.mk
 include checks/checks.mk
 
 # SYNTHESIS AND EQUIVALENCE
@@ -73,17 +74,28 @@ ci-flow: synth synth-ihp $(CI_LAYOUT)
 	$(MAKE) early-ihp
 
 # SIGN-OFF
-# Every level from the committed files to GDS, then the sign-off command on
-# both levels and the project's own checks. Each check runs even when an
-# earlier one fails, and the target fails if any did. It runs outside CI.
+# Every level from the committed files to GDS, the 1.1 ECO on the 1.0
+# layout, then the sign-off command on both levels and both layouts, and the
+# project's own checks. Each check runs even when an earlier one fails, and
+# the target fails if any did. It runs outside CI.
+#
+#   step                 netlist              DEF        SPEF                  GDS
+#   equiv 1.0            final.v              -          -                     -
+#   equiv 1.1            eco.v                -          -                     -
+#   signoff/hap.toml     synth.v (reference)  final.def  its own extraction    final.gds
+#   signoff/hap_eco.toml synth.v (reference)  eco.def    its own extraction    eco.gds
+#   project checks       eco.v                eco.def    eco_slow.spef (power) -
+#   make handoff         eco.v                eco.odb    eco_slow, eco_fast    eco.gds
 signoff:
-	$(MAKE) synth synth-ihp final
+	$(MAKE) synth synth-ihp final eco
 	@failed=""; \
-	$(MAKE) equiv EQUIV_NETLIST=build/hap/final.v || failed="$$failed equiv"; \
+	$(MAKE) equiv EQUIV_NETLIST=build/hap/final.v || failed="$$failed equiv-1.0"; \
+	$(MAKE) equiv EQUIV_NETLIST=build/hap/eco.v || failed="$$failed equiv-1.1"; \
 	$(MAKE) timing-ihp || failed="$$failed timing-ihp"; \
 	signoff run signoff/hap.toml || failed="$$failed hap"; \
+	signoff run signoff/hap_eco.toml || failed="$$failed hap_eco"; \
 	signoff run signoff/hap_ihp.toml --only lock,design,bench,size,coverage,mutants || failed="$$failed hap_ihp"; \
 	signoff run signoff/hap_ihp.toml --early build/hap_ihp/synth.v || failed="$$failed hap_ihp-early"; \
-	$(MAKE) project-checks || failed="$$failed project-checks"; \
+	$(MAKE) project-checks CHECK_STAGE=eco || failed="$$failed project-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -9,9 +9,10 @@ CHECK_HALF_THREADS = $(if $(filter 0 1,$(CHECK_THREADS)),1,$(shell echo $$(( $(C
 CHECK_SIMULATE = env SIMULATOR=$(SIMULATOR) $(PYTHON) tools/simulate.py --threads $(CHECK_THREADS)
 CHECK_SIMULATE_HALF = env SIMULATOR=$(SIMULATOR) $(PYTHON) tools/simulate.py --threads $(CHECK_HALF_THREADS)
 
-# The layout's latest netlist is the final one once routing is done, else
-# the placed one.
-CHECK_STAGE ?= $(if $(wildcard $(LAYOUT_DIR)/final.v),final,placed)
+# The layout's latest netlist is the 1.1 one once the ECO has run, the final
+# one once routing is done, else the placed one. Every check below that reads
+# a layout takes this stage's netlist, DEF and wires.
+CHECK_STAGE ?= $(if $(wildcard $(LAYOUT_DIR)/eco.v),eco,$(if $(wildcard $(LAYOUT_DIR)/final.v),final,placed))
 
 # The SRAM model prints every access unless VERBOSE is 0, so the checks
 # simulate a copy with that default.
@@ -69,7 +70,7 @@ check-reference: $(CHECK_SRAM_MODEL)
 		--ihp $(REFERENCE_IHP) $(foreach model,$(CHECK_IHP_MODELS),--ihp-library $(model)) --ihp-define FUNCTIONAL
 
 # UTILIZATION
-UTILIZATION_DEF ?= $(LAYOUT_DIR)/placed.def
+UTILIZATION_DEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
 UTILIZATION_NETLIST ?= $(SYNTH_NETLIST_FILES)
 
 check-utilization:

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $::env(LAYOUT_DIR)/final.odb
+read_db $::env(LAYOUT_DIR)/$::env(LAYOUT_STAGE).odb
 
 # SUPPLY PINS
 # The layout pins each met5 strap only at its ends. The abstract makes every

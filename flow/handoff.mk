@@ -1,16 +1,19 @@
 # HAND-OFF VIEWS
 # Each timing view is written in a session of its own, with one corner's
 # libraries and wires. With several corners loaded, every view would get the
-# slow corner's clock-to-output. The final stage extracts no typical wires,
-# so the typical view is timed with its own extraction at the nominal rules.
+# slow corner's clock-to-output. The layout extracts no typical wires, so
+# the typical view is timed with its own extraction at the nominal rules.
+# Every view is taken from the 1.1 layout, which the ECO writes as eco.*.
 HANDOFF_DIR = $(LAYOUT_DIR)/handoff
+HANDOFF_STAGE ?= eco
+HANDOFF_ODB = $(LAYOUT_DIR)/$(HANDOFF_STAGE).odb
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/hap_%.lib)
 HANDOFF_SPEFS = $(HANDOFF_DIR)/hap_slow.spef $(HANDOFF_DIR)/hap_typ.spef $(HANDOFF_DIR)/hap_fast.spef
 HANDOFF_SDCS = $(HANDOFF_DIR)/hap_func.sdc $(HANDOFF_DIR)/hap_shift.sdc
 HANDOFF_VIEWS = $(HANDOFF_DIR)/hap.gds $(HANDOFF_DIR)/hap.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/hap.v \
 	$(HANDOFF_SPEFS) $(HANDOFF_SDCS)
-HANDOFF_RUN = CORNERS= $(PNR) -threads 1 -no_splash -exit
+HANDOFF_RUN = CORNERS= LAYOUT_STAGE=$(HANDOFF_STAGE) $(PNR) -threads 1 -no_splash -exit
 HANDOFF_PIN_LAYERS = met1 met2 met3 met4 $(SUPPLY_LAYER)
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 VIEW_SDC = $(HANDOFF_DIR)/work/hap_func_view.sdc
@@ -70,17 +73,17 @@ handoff: $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS) $(READBACK) $(IHP_READBACK) \
 	ls -l $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS)
 
 # COPIES
-$(HANDOFF_DIR)/hap.gds: $(LAYOUT_DIR)/final.gds
+$(HANDOFF_DIR)/hap.gds: $(LAYOUT_DIR)/$(HANDOFF_STAGE).gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/hap.v: $(LAYOUT_DIR)/final.odb
+$(HANDOFF_DIR)/hap.v: $(HANDOFF_ODB)
 	mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/final.v $@
+	cp $(LAYOUT_DIR)/$(HANDOFF_STAGE).v $@
 
-$(HANDOFF_DIR)/hap_slow.spef $(HANDOFF_DIR)/hap_fast.spef: $(HANDOFF_DIR)/hap_%.spef: $(LAYOUT_DIR)/final.odb
+$(HANDOFF_DIR)/hap_slow.spef $(HANDOFF_DIR)/hap_fast.spef: $(HANDOFF_DIR)/hap_%.spef: $(HANDOFF_ODB)
 	mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/final_$*.spef $@
+	cp $(LAYOUT_DIR)/$(HANDOFF_STAGE)_$*.spef $@
 
 $(IHP_HANDOFF_DIR)/hap.v: build/hap_ihp/synth.v
 	mkdir -p $(@D)
@@ -91,11 +94,11 @@ $(IHP_HANDOFF_DIR)/hap_timing.rpt: build/hap_ihp/timing.rpt
 	cp $< $@
 
 # ABSTRACT AND WIRES
-$(HANDOFF_DIR)/hap.lef: $(LAYOUT_DIR)/final.odb flow/setup.tcl flow/abstract.tcl
+$(HANDOFF_DIR)/hap.lef: $(HANDOFF_ODB) flow/setup.tcl flow/abstract.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
 	ABSTRACT_LEF=$@ $(HANDOFF_RUN) -log $(HANDOFF_DIR)/logs/abstract.log flow/abstract.tcl
 
-$(HANDOFF_DIR)/hap_typ.spef: $(LAYOUT_DIR)/final.odb flow/setup.tcl flow/extract.tcl
+$(HANDOFF_DIR)/hap_typ.spef: $(HANDOFF_ODB) flow/setup.tcl flow/extract.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
 	EXTRACT_RULES=$(RC_RULES).nom.calibre EXTRACT_SPEF=$@ \
 		$(HANDOFF_RUN) -log $(HANDOFF_DIR)/logs/extract_typ.log flow/extract.tcl
@@ -162,12 +165,14 @@ $(VIEW_SDC): $(HANDOFF_DIR)/hap_func.sdc
 	sed '/^ *set_driving_cell /d' $< > $@
 	! grep -n 'set_driving_cell' $@
 
-$(HANDOFF_DIR)/hap_ss_100C_1v60.lib: VIEW_SPEF = $(LAYOUT_DIR)/final_slow.spef
+$(HANDOFF_DIR)/hap_ss_100C_1v60.lib: VIEW_SPEF = $(LAYOUT_DIR)/$(HANDOFF_STAGE)_slow.spef
 $(HANDOFF_DIR)/hap_tt_025C_1v80.lib: VIEW_SPEF = $(HANDOFF_DIR)/hap_typ.spef
-$(HANDOFF_DIR)/hap_ff_n40C_1v95.lib: VIEW_SPEF = $(LAYOUT_DIR)/final_fast.spef
+$(HANDOFF_DIR)/hap_ff_n40C_1v95.lib: VIEW_SPEF = $(LAYOUT_DIR)/$(HANDOFF_STAGE)_fast.spef
 $(HANDOFF_DIR)/hap_tt_025C_1v80.lib: $(HANDOFF_DIR)/hap_typ.spef
 
-$(HANDOFF_DIR)/hap_%.lib: $(LAYOUT_DIR)/final.odb $(VIEW_SDC) $(SRAM_LIB) flow/setup.tcl flow/timing_view.tcl
+$(HANDOFF_DIR)/hap_%.lib: $(HANDOFF_ODB) $(VIEW_SDC) $(SRAM_LIB) flow/setup.tcl flow/timing_view.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
 	LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(SRAM_LIB)" VIEW_SDC=$(VIEW_SDC) VIEW_SPEF=$(VIEW_SPEF) \
 		VIEW_CORNER=$* VIEW_LIB=$@ $(HANDOFF_RUN) -log $(HANDOFF_DIR)/logs/view_$*.log flow/timing_view.tcl
+
+include flow/view_compare.mk

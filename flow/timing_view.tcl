@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $::env(LAYOUT_DIR)/final.odb
+read_db $::env(LAYOUT_DIR)/$::env(LAYOUT_STAGE).odb
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
