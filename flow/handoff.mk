@@ -50,9 +50,12 @@ READ_SLACKS = sta -no_splash -exit flow/read_port_slacks.tcl
 mode_of = $(basename $(1))
 corner_of = $(subst .,,$(suffix $(1)))
 
+# The views are compared with flat timing in a wrapper by rules of their own.
+include flow/view_compare.mk
+
 .PHONY: handoff
 
-handoff: $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS) $(READBACK) $(IHP_READBACK) \
+handoff: $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS) $(READBACK) $(IHP_READBACK) $(VIEW_COMPARE_DIR)/view_compare.rpt \
 		flow/read_abstract.tcl flow/read_timing_views.tcl flow/compare_abstract.py flow/read_reference_report.py
 	@empty=""; for view in $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS); do [ -s $$view ] || empty="$$empty $$view"; done; \
 		if [ -n "$$empty" ]; then echo "handoff: missing or empty:$$empty"; exit 1; fi
@@ -70,6 +73,7 @@ handoff: $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS) $(READBACK) $(IHP_READBACK) \
 	@grep -h '^read_port_slacks:' $(READBACK:$(HANDOFF_DIR)/work/%.slacks=$(HANDOFF_DIR)/logs/slacks_%.log) \
 		$(IHP_READBACK:$(IHP_HANDOFF_DIR)/work/%.slacks=$(IHP_HANDOFF_DIR)/logs/slacks_%.log)
 	$(PYTHON) flow/read_reference_report.py $(IHP_HANDOFF_DIR)/hap_timing.rpt --netlist $(IHP_HANDOFF_DIR)/hap.v
+	tail -12 $(VIEW_COMPARE_DIR)/view_compare.rpt
 	ls -l $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS)
 
 # COPIES
@@ -175,4 +179,3 @@ $(HANDOFF_DIR)/hap_%.lib: $(HANDOFF_ODB) $(VIEW_SDC) $(SRAM_LIB) flow/setup.tcl 
 	LIB_FILES="$(CELL_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(SRAM_LIB)" VIEW_SDC=$(VIEW_SDC) VIEW_SPEF=$(VIEW_SPEF) \
 		VIEW_CORNER=$* VIEW_LIB=$@ $(HANDOFF_RUN) -log $(HANDOFF_DIR)/logs/view_$*.log flow/timing_view.tcl
 
-include flow/view_compare.mk
