@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements before the RTL was written,
-and a second set of cases was worked through later against the plan. Each
+and a second set of cases was worked through later against the plan. The
+plan of the 1.1 ECO, which adds spare cells and decap to the routed 1.0
+layout and compares the timing views with flat timing, was reviewed in the
+same way (DR-17 to DR-21). Each
 finding below was shown with a failing case. The fix is in the specification
 (the plan and the interface), and the last column names the test or run that
 covers it.
@@ -149,6 +152,63 @@ covers it.
      - ``make timing-ihp`` (``runs/ihp_reference_timing.txt``, 33
        ``sg13g2_dfrbpq_1/D`` at fast); sign-off timing of route-4 at ff for
        sky130
+   * - DR-17
+     - The 1.1 ECO's sign-off configuration, copied from the 1.0 one, still
+       names ``final.def`` and ``final.gds``, and the scan, four-state, idle
+       power and utilization checks and the hand-off still take
+       ``final.v``, ``placed.def`` and ``final.odb``. Every check passes on
+       the 1.0 layout while the spares and decap are never judged.
+     - high
+     - ``signoff/hap_eco.toml`` names ``eco.def`` and ``eco.gds``, and its
+       frozen table compares them with ``final.def``. ``make signoff`` runs
+       the project checks with ``CHECK_STAGE=eco``, and the hand-off takes
+       ``HANDOFF_STAGE=eco``. A missing 1.1 file fails the step. The
+       Makefile lists the netlist, DEF, SPEF and GDS of each step.
+     - sign-off of ``hap_eco`` (``cells_added`` 928 from the 1.1 DEF);
+       ``make signoff``, ``make handoff``
+   * - DR-18
+     - The timing views time functional mode only, and ``scan_en``,
+       ``test_mode`` and ``scan_out`` have no arcs in them. A comparison
+       that walks the views' arcs skips those ports and passes, and shift
+       mode is never compared.
+     - medium
+     - The comparison takes its port list from both sides, and a port timed
+       on one side only fails it. Shift is timed flat only, and the
+       integration notes say so.
+     - ``make handoff`` (view comparison)
+   * - DR-19
+     - A wrapper that reuses the block's constraints derates the views'
+       arcs a second time, since the views already carry the 5% OCV, and
+       counts its budgets from an inner register clock pin that a view does
+       not have. The comparison then differs by the derate and by the
+       clock's insertion delay.
+     - medium
+     - One plain wrapper SDC for both runs, with budgets counted from the
+       wrapper's own clock ports and the derates set on the kit's cells
+       and the SRAM only, which the view's cell is not.
+     - ``make handoff`` (view comparison)
+   * - DR-20
+     - With the 1.0 cells locked, a spare tie cell legalized beside an
+       ``o21ai_0`` or ``and3_1`` breaks npc.2, and a cluster whose centre
+       falls in an SRAM fence either joins no group and cannot be placed
+       there, or joins the fence and crowds the memory's port registers.
+     - medium
+     - The tie cells keep a free site on each side during legalization, as
+       in the main flow. Spares join no fence and are placed at the fences'
+       edges. The padding check flags 26 diodes of 1.0 beside its own tie
+       cells, so the check after legalization runs without the padding.
+     - ECO stage (``check_placement``); sign-off of ``hap_eco``
+       (``placement``, ``drc``, ``frozen``)
+   * - DR-21
+     - A spare flip-flop under ``dont_touch`` stops the tree builder and a
+       reconnection, and one with its clock pin open floats, or is taken as
+       a sink that changes the 1.0 tree.
+     - medium
+     - Only the logic spares and the tie cells are ``dont_touch``. Every
+       flip-flop input, the clock pin included, is tied low, so it is no
+       sink. A fix that uses a logic spare first clears its ``dont_touch``.
+     - sign-off of ``hap_eco`` (``frozen`` ``clock_tree`` with the spare
+       flip-flops listed, ``clocks``)
 
 Mutants that no test can catch
 ------------------------------

@@ -19,3 +19,23 @@ hap,setup_slack_ns,1.36225
 hap,synth_cells,41037
 hap,timed_endpoints,44463
 hap,wire_length_um,2.69664e+06
+hap_eco,bench_busy_end_ns,6.29972e+06
+hap_eco,bench_busy_start_ns,6.28179e+06
+hap_eco,bench_cycles,1390
+hap_eco,bench_frame_latency_cycles,1390
+hap_eco,bench_idle_end_ns,6.61498e+06
+hap_eco,bench_idle_start_ns,6.29984e+06
+hap_eco,bench_queued_frame_latency_cycles,2770
+hap_eco,cell_area_um2,618476
+hap_eco,core_area_um2,4.3907e+06
+hap_eco,die_area_um2,4.43605e+06
+hap_eco,excepted_endpoints,336
+hap_eco,exceptions,15
+hap_eco,hold_slack_ns,0.135295
+hap_eco,max_delays_ns,12.8
+hap_eco,period_ns,12.82
+hap_eco,power_mw,71.0045
+hap_eco,setup_slack_ns,1.36043
+hap_eco,synth_cells,41037
+hap_eco,timed_endpoints,44463
+hap_eco,wire_length_um,2.70105e+06
