@@ -164,7 +164,7 @@ covers it.
        the project checks with ``CHECK_STAGE=eco``, and the hand-off takes
        ``HANDOFF_STAGE=eco``. A missing 1.1 file fails the step. The
        Makefile lists the netlist, DEF, SPEF and GDS of each step.
-     - sign-off of ``hap_eco`` (``cells_added`` 928 from the 1.1 DEF);
+     - sign-off of ``hap_eco`` (``cells_added`` 880 from the 1.1 DEF);
        ``make signoff``, ``make handoff``
    * - DR-18
      - The timing views time functional mode only, and ``scan_en``,
