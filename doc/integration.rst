@@ -6,6 +6,11 @@ pins on met2 and met3 along its edges and its supply on met5. These notes
 list what the chip around it must provide. The ports, the ring protocol and
 the registers are specified in the interface document.
 
+Release 1.1 is the routed layout of 1.0 (route-4) with spare cells and decap
+added by an ECO that moved no cell. Figures named after route-4 are those of
+1.0. The 1.1 sign-off moved the worst setup slack by 2 ps and hold by less
+than 1 ps, and left power, IR drop and every pin where they were.
+
 Pins and floorplan
 ------------------
 
@@ -255,6 +260,8 @@ route-4.
 
 In shift every port has a 10 ns budget of the 50 ns period. The reset pins
 act directly in test mode, so a reset during shift clears the chains.
+The 165 spare flip-flops of 1.1 are in no chain. Their scan inputs, scan
+enables, data and clock pins are tied low.
 Every clock gate is open while ``scan_en`` is high, and ``scan_out`` is low
 whenever ``scan_en`` is low. A capture cycle (``scan_en = 0``,
 ``test_mode = 1``) is not a constrained mode. ``scan_en`` presents 40.2 fF
@@ -294,12 +301,66 @@ the macros is an estimate:
 The IHP reference has slow and fast views of its SRAM, so its figures are not
 estimates, but it is timed with ideal clocks and no parasitics.
 
+Spare cells
+-----------
+
+The 1.1 layout holds 55 clusters of spare cells, 880 cells in all. Each
+cluster has two scan flip-flops without reset (``sdfxtp_1``), one with
+asynchronous reset (``sdfrtp_1``), ``mux2_1``, ``nand2_1``, ``nor2_1``,
+``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``, ``a21oi_1``, ``o21ai_1``, two
+``inv_1``, a ``buf_2`` and a tie cell (``conb_1``). Every input of a cluster,
+the flip-flops' clock pins included, is on the tie cell's low output
+(``spare_cNN_lo``), and every output is open. Names are ``spare_cNN_TYPE``.
+
+Fifty-two clusters sit at the centres of the registers of a 14 by 9 grid over
+the core, one at each of the register block, the ring node and the frame
+sequencer. The cluster by the ring node (``spare_c53_*``) is the one for a
+``ring_clk`` register. Half of the registers have a spare flip-flop within
+70 um and 99% within 157 um. The microphone 1 capture registers are the
+farthest, at up to 343 um. The spares join no SRAM fence, so the memories'
+port and read registers use the spares at their fences' edges.
+
+A metal-only fix takes these steps:
+
+1. Find the spares with ``flow/nearest_spares.py --def build/hap/eco.def
+   --lef ... --instance NAME`` (or ``--point X Y``). It lists the nearest
+   unused spare of each type and, for the flip-flops, the nearest clock leaf
+   net with its root and the clock gate ahead of it.
+2. Clear ``dont_touch`` on the logic spares that the fix uses
+   (``set_dont_touch`` is set on them and on the tie cells in ``eco.odb``).
+   The flip-flops carry none.
+3. Disconnect the used pins from the tie net and connect them to the fix's
+   nets. A flip-flop's clock pin joins a leaf net of its register's clock.
+   The nearest leaf is behind a clock gate at 51 of 55 clusters, so a
+   register that must see every edge needs an ungated leaf.
+4. Route the changed nets incrementally (global route in incremental mode,
+   then the detailed router) and run sign-off with a frozen table against
+   ``eco.def`` that keeps the base layers.
+
+A fix that needs more than a cluster holds, or a cell that no cluster has,
+needs a new placement.
+
+Decoupling capacitance
+----------------------
+
+The whitespace of 1.1 holds 175,324 decap cells (``decap_3`` to
+``decap_12``) and 23,319 fill cells in the gaps of one and two sites. From
+the kit's cell netlists and the oxide of its transistor models, the decap
+is 7.25 nF of gate oxide, and it leaks 0.57 uW at the typical corner. One
+cycle of a busy frame draws about 187 pC from the rails, so the decap alone
+would give it with a 26 mV (1.4%) drop. The decap lies wherever the
+whitespace is. Around the clock gates and the canceller lanes it is about
+half the block's average, because the logic there is densest. The
+arithmetic is in the ECO's run record. The decap leaves no room for antenna
+diodes, so a metal-only fix repairs an antenna miss with a jumper to a
+higher layer.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views that the chip takes from the block into
 ``build/hap/handoff/``, and those of the IHP reference into
-``build/hap/handoff/ihp/``. It builds the final layout first if its inputs
+``build/hap/handoff/ihp/``. It builds the 1.1 layout first if its inputs
 have changed, and fails if a view is missing or empty or does not read back.
 
 .. list-table::
@@ -311,11 +372,11 @@ have changed, and fails if a view is missing or empty or does not read back.
    * - ``hap.gds``
      - The block's layout with the cells and SRAMs merged, each met5 strap
        a pin over its whole length
-     - The final GDS
+     - The 1.1 GDS
    * - ``hap.lef``
      - Abstract: 94 signal pins, VPWR and VGND as the 125 met5 straps,
        met1 to met4 obstructed over the whole block
-     - Written from the final database, with each met5 strap made a pin over
+     - Written from the 1.1 database, with each met5 strap made a pin over
        its whole length
    * - ``hap_ss_100C_1v60.lib``
      - Timing view at ss, 1.60 V, 100 C
@@ -327,18 +388,18 @@ have changed, and fails if a view is missing or empty or does not read back.
      - Timing view at ff, 1.95 V, -40 C
      - Fast cells and fast extraction
    * - ``hap.v``
-     - Final netlist, without taps and fill
-     - Copy of the final netlist
+     - 1.1 netlist, without taps, decap and fill
+     - Copy of the 1.1 netlist
    * - ``hap_slow.spef``, ``hap_fast.spef``
      - Parasitics at the maximum and minimum extraction rules
-     - Copies of the final stage's extraction
+     - Copies of the 1.1 layout's extraction
    * - ``hap_typ.spef``
      - Parasitics at the nominal rules
-     - Extracted from the final database for the typical view
+     - Extracted from the 1.1 database for the typical view
    * - ``hap_func.sdc``, ``hap_shift.sdc``
      - The constraints that the block was closed with, one file a mode, in
        plain SDC
-     - Generated from the committed constraints on the final netlist and
+     - Generated from the committed constraints on the 1.1 netlist and
        parasitics
    * - ``ihp/hap.v``
      - IHP reference netlist, synthesized at 78 MHz
@@ -354,12 +415,15 @@ have changed, and fails if a view is missing or empty or does not read back.
 
 We write each timing view in a session of its own, with that corner's cell
 library, the SRAM's typical view and the corner's parasitics, because with
-several corners loaded every view gets the slow clock-to-output. The final
-stage extracts only the slow and fast corners, so the typical view has an
+several corners loaded every view gets the slow clock-to-output. The layout
+is extracted only at the slow and fast corners, so the typical view has an
 extraction of its own. The views are timed in functional mode from the
 hand-off ``hap_func.sdc`` without its input driving cell, which the views
-would otherwise count into every arc. They keep the constraints' derates,
-and their clock pins carry the tree's insertion delay. ``scan_en``,
+would otherwise count into every arc. Their setup and hold arcs hold the
+block's paths with the constraints' 5% OCV, but the clock-to-output arcs are
+written at nominal delay. The chip must therefore derate the block's cell
+with its own cell delay derate, as for any other cell, and give it no
+check derate. The clock pins carry the tree's insertion delay. ``scan_en``,
 ``test_mode`` and ``scan_out`` have no arcs, so scan shift at the chip must
 be timed flat from the netlist, the parasitics and ``hap_shift.sdc``.
 
@@ -435,4 +499,33 @@ holds one corner.
      - the handed-off netlist, a slack for every check at both corners and
        a pass
 
-Not checked: the views' arcs against flat timing of the block in the chip.
+Views against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` also times the block inside a wrapper (``hap_wrap``) that
+holds ``hap`` as ``u_hap`` and brings every port out under its own name,
+once with the timing view of a corner and once flat from ``hap.v`` and that
+corner's parasitics. Both sessions read one plain SDC
+(``constraints/hap_wrap_func.sdc``). We made two choices there:
+
+* The port budgets count from the clock edge at the wrapper's own clock
+  ports. The block's constraints count from a register clock pin inside it,
+  which a view does not have, and which would shift the flat side by the
+  insertion delay (3.95 ns on ``clk_core`` at ss).
+* The 5% OCV derates are set once and globally, as in the block's own
+  constraints. A cell delay derate reaches the view's clock-to-output arcs,
+  which are nominal, and never its setup and hold arcs, which already hold
+  the derated paths. No check derate is set, so no arc is derated twice.
+
+The reset bounds keep the clock latency, since a view's reset arc holds the
+insertion delay to the synchronizers. Every port's setup and hold slack must
+agree within 20 ps at ss, tt and ff, and a port timed on one side only fails.
+The bound covers the view model's own error (its ``clk_core``
+clock-to-output arcs come out up to 13 ps late at ss, also with slew and
+load on table points), and stays well below a lost or doubled derate (about
+45 ps on the ring outputs at ff). In the hand-off of 1.1 all 82 timed ports
+agreed within 12.9 ps at ss, 4.2 ps at tt and 3.1 ps at ff. Shift mode has
+no views and is timed flat only. The hold slacks of both sides are negative
+(-2.88 ns at ss), because a 0 ns minimum budget counted from the wrapper's
+clock port lies ahead of the block's clock tree. The block's own constraints
+give +0.135 ns.
