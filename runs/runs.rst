@@ -148,3 +148,15 @@ macros over the core.
      - 609,736
      - 49.7%
      - `Release run 1.0 <hap_release_1.rst>`_
+   * - eco-1 (1.1)
+     - 9f012e3
+     - ECO on route-4 at d7acc18: 880 spare cells and decap, whole sign-off
+       run, SIGNOFF PASS
+     - +1.360
+     - 0
+     - +0.135
+     - none reported by the incremental route
+     - 0
+     - 618,476
+     - 49.9%
+     - `ECO 1.1 <hap_eco_1_1.rst>`_
