@@ -87,21 +87,19 @@ ci-flow: synth synth-ihp $(CI_LAYOUT)
 #   project checks       eco.v                eco.def    eco_slow.spef (power) -
 #   make handoff         eco.v                eco.odb    eco_slow, eco_fast    eco.gds
 #
-# The 1.1 sign-off is the longest step, so it runs in the background beside
-# the others, and its output follows theirs.
+# The sign-off runs go one at a time. Run side by side, with other work on the
+# machine, the gate-level workload simulation of each ran past its 20-minute
+# limit.
 signoff:
 	$(MAKE) synth synth-ihp final eco
 	@failed=""; \
-	mkdir -p build/signoff; \
-	signoff run signoff/hap_eco.toml > build/signoff/hap_eco.log 2>&1 & eco_run=$$!; \
 	$(MAKE) equiv EQUIV_NETLIST=build/hap/final.v || failed="$$failed equiv-1.0"; \
 	$(MAKE) equiv EQUIV_NETLIST=build/hap/eco.v || failed="$$failed equiv-1.1"; \
 	$(MAKE) timing-ihp || failed="$$failed timing-ihp"; \
 	signoff run signoff/hap.toml || failed="$$failed hap"; \
+	signoff run signoff/hap_eco.toml || failed="$$failed hap_eco"; \
 	signoff run signoff/hap_ihp.toml --only lock,design,bench,size,coverage,mutants || failed="$$failed hap_ihp"; \
 	signoff run signoff/hap_ihp.toml --early build/hap_ihp/synth.v || failed="$$failed hap_ihp-early"; \
 	$(MAKE) project-checks CHECK_STAGE=eco || failed="$$failed project-checks"; \
-	wait $$eco_run || failed="$$failed hap_eco"; \
-	cat build/signoff/hap_eco.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
