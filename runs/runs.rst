@@ -160,3 +160,15 @@ macros over the core.
      - 618,476
      - 49.9%
      - `ECO 1.1 <hap_eco_1_1.rst>`_
+   * - release 1.1
+     - 9f012e3
+     - whole sign-off run with --release at e7fe490, eco-1 rebuilt
+       unchanged, SIGNOFF PASS
+     - +1.360
+     - 0
+     - +0.135
+     - none reported by the incremental route
+     - 0
+     - 618,476
+     - 49.9%
+     - `Release run 1.1 <hap_release_1_1.rst>`_
