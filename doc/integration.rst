@@ -11,6 +11,9 @@ added by an ECO that moved no cell. Figures named after route-4 are those of
 1.0. The 1.1 sign-off moved the worst setup slack by 2 ps and hold by less
 than 1 ps, and left power, IR drop and every pin where they were.
 
+Release 1.2 adds a receiver clip flag (``STATUS`` bit 2) to the 1.1 layout.
+It is made in the metal layers on 1.1's spare cells.
+
 Pins and floorplan
 ------------------
 
@@ -154,7 +157,8 @@ them by sample count. The microphone sources must restart with every
 reset are from the same sampling instant. A source that keeps running
 through a core reset can leave the streams one sample apart (41.7 us, about
 14 mm of sound path) until the next reset, with nothing in the streams to
-show it.
+show it. The block cannot detect a source that kept running, so the chip
+must restart the sources itself.
 
 After ``rst_core_n`` rises, ``mic0_ready`` and ``mic1_ready`` stay low for
 260 ``clk_core`` cycles (3.3 us): two for the synchronizer and 256 for the
@@ -180,6 +184,20 @@ frame until it is answered done. After a core reset, the registers return to
 their defaults and COEF and CURVE keep their contents. A frame started within
 three ``ring_clk`` edges after the ring reset's release may get no answer,
 and the master must then repeat it.
+
+The firmware cannot read the receiver samples, so it learns that the
+receiver stream saturated from ``rcv_clipped`` (``STATUS`` bit 2). It polls
+``STATUS`` over the ring, and when the bit is set it lowers the compressor's
+gain curves in CURVE and writes ``STATUS`` with bit 2 set (0x00000004) to
+clear it. A clip between the read and the clear is cleared with the one
+that was read. The flag keeps its value through a ring reset and is cleared
+by a core reset. Releases 1.0 and 1.1 have no flag, and bit 2 reads 0.
+
+A clear is the one register write that cannot simply be repeated. If the
+ring is reset before a clear is answered done, the core may already have
+performed it, and a repeat would also remove a clip that came since. After
+a ring reset the master must read ``STATUS`` first, and repeat the clear
+only if bit 2 is still set.
 
 Outside the block, every ring port has 36 ns of the 80 ns ``ring_clk``
 period, with a minimum delay of 0 ns. The constraints drive every

@@ -138,6 +138,7 @@ therefore held back by ``ready``, and no sample is lost or repeated.
 
 The microphone sources must restart with every core reset, so that the first
 samples offered on both streams after the reset are from the same instant.
+The block cannot detect a source that kept running.
 
 Receiver stream
 ---------------
@@ -285,9 +286,10 @@ answered done.
      - 0x00000041
    * - 0x06
      - ``STATUS``
-     - read
-     - 0 clear done, 1 frame in progress, 15:8 frames processed (low 8 bits)
-     -
+     - read, bit 2 write one to clear
+     - 0 clear done, 1 frame in progress, 2 ``rcv_clipped``, 15:8 frames
+       processed (low 8 bits)
+     - bit 2 is 0
    * - 0x07
      - ``FRAMES``
      - read
@@ -295,6 +297,34 @@ answered done.
      - 0
 
 Unused bits read as zero.
+
+``rcv_clipped`` is set when a receiver sample leaves the synthesis
+filterbank saturated, as the specification defines under Receiver clip
+flag. A write to ``STATUS`` with bit 2 set clears it, and the other bits of
+``STATUS`` ignore writes. The write is answered done like any other. A clip
+in the cycle of a clear leaves the flag set. The core reset clears the flag,
+and the ring reset leaves it as it is. In releases 1.0 and 1.1 bit 2 reads 0
+and a write to ``STATUS`` changes nothing.
+
+A frame's clip is set in its synthesis, so after the later microphone's
+eighth sample of the frame has been accepted and while bit 1 is high. It is
+in ``STATUS`` before bits 15:8 count the frame and before the first
+``rcv_valid`` of that frame's samples. A read of ``STATUS`` returns all its
+bits as they were in one ``clk_core`` cycle, which comes after the node has
+accepted the read and before it answers done. Whether a read must show a
+frame's clip therefore follows from its own bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - The read shows
+     - The frame's clip in bit 2
+   * - bits 15:8 counting the frame
+     - shown, unless a clear was taken after it
+   * - bit 1 high, bits 15:8 one short of the frame (it is in progress)
+     - shown or not
+   * - any other value
+     - not shown
 
 Memory window
 ~~~~~~~~~~~~~
@@ -332,6 +362,27 @@ Where requests meet
      - The core completes the access with the values loaded before the reset,
        and the result is dropped. The node accepts the next access only after
        the core's side is idle.
+   * - A clip and a clear of ``rcv_clipped`` in the same ``clk_core`` cycle
+     - The flag stays set.
+   * - Clear of ``rcv_clipped`` in mid-frame
+     - Takes effect at once, since ``STATUS`` has no shadow. A clip of the
+       running frame that is formed after the clear sets the flag again. A
+       clear answered done before the later microphone's eighth sample of
+       the frame is accepted leaves that frame's clip to be shown, and one
+       accepted after the first ``rcv_valid`` of the frame's samples removes
+       it. A clear between the two may do either.
+   * - Core reset with ``rcv_clipped`` set
+     - The flag is cleared. The first read after the reset and clear returns
+       bit 2 as 0, unless a frame has clipped since.
+   * - Ring reset during a read of ``STATUS``
+     - The core completes the read and the answer is dropped. The flag is
+       unchanged, and a repeat returns it as it is then.
+   * - Ring reset during a write of ``STATUS`` with bit 2 set
+     - Once the request has reached the core, the core completes the clear
+       and the answer is dropped. A repeat is a new access and clears the
+       flag again, losing a clip that came between the two. After a ring
+       reset the master must read ``STATUS`` before it repeats a clear, and
+       repeat it only if bit 2 is still set.
    * - Both microphones against back-pressure
      - Each stream stops on its own ``ready``; samples are neither lost nor repeated.
    * - Receiver stalled for longer than two frames

@@ -16,7 +16,9 @@ synthesized only, as the reference. Only the memory wrapper and the clock-gate
 wrapper differ between the kits.
 
 The bit-exact reference model in ``model/`` follows this document. Where the
-two disagree, this document is right and the model is corrected.
+two disagree, this document is right and the model is corrected. The
+document describes release 1.2, and its change record says what 1.0 and 1.1
+lack.
 
 Data flow
 ---------
@@ -333,6 +335,44 @@ signed 32-bit words. For ``n = 0..127``, with ``a = 128 + (8f + n) mod 128``::
 
 The eight output samples of frame ``f`` go to the receiver in order.
 
+Receiver clip flag
+~~~~~~~~~~~~~~~~~~
+
+``STATUS`` bit 2, ``rcv_clipped``, is a sticky flag that is set when a
+receiver sample leaves synthesis saturated. For an output sample
+(``n < 8``) it is set when ``ola[a] + c`` lies outside -32,768 to 32,767,
+that is when ``sat(acc, 16)`` differs from ``acc``. A sum of exactly 32,767
+or -32,768 does not set it, and 32,768 or -32,769 does. The sums of
+``n >= 8`` are written back as overlap-add state and never set it, whatever
+their value.
+
+The overlap-add starts in the cycle after the inverse transform issues its
+last butterfly. It issues sample ``n`` in its cycle ``2n`` and forms the sum in cycle ``2n + 8``, and
+the flag is set at the ``clk_core`` edge that ends that cycle. The same edge
+loads the sample into the filterbank's output register, and the output
+buffer takes it one edge later. Synthesis ends at least 240 cycles after the
+last output sample's edge, and only then is the frame counted and its
+samples offered to the receiver. A clip is therefore in ``STATUS`` before
+the frame is counted and before the first ``rcv_valid`` of that frame's
+samples. A read of ``STATUS`` while that frame's synthesis runs may show it
+or not.
+
+The flag is cleared by a ring write to ``STATUS`` with bit 2 set (write one
+to clear) and by the core reset. The other bits of ``STATUS`` ignore
+writes, and the write is answered done as before. A clip in the cycle of a
+clear wins, so that no clipped sample goes unreported. After a clear the
+flag therefore shows whether a clipped sum has been formed since the
+clear's own cycle, that cycle included. The ring reset alone leaves the
+flag as it is, and the flag changes neither stream.
+
+We clear the flag by a write and not by a read, because a ring reset during
+a read drops its answer (interface, Where requests meet), and a flag cleared
+by that read would be lost. A clear is not idempotent either. If the ring
+is reset during a write of ``STATUS``, the core completes the clear and the
+answer is dropped, and a repeat of the write clears the flag again and
+loses a clip that came between the two. After a ring reset the master must
+therefore read ``STATUS`` before it repeats a clear.
+
 Frame sequence and cycle budget
 -------------------------------
 
@@ -609,3 +649,27 @@ The RTL is frozen at commit 9f012e3 with ``LANES = 2``. The outline above is
 sized from its synthesized netlist. A later change to the RTL needs a reason
 from a report, a review or a failing test, and gets the same review as the
 plan.
+
+The receiver clip flag of release 1.2 is the one change to the RTL since the
+freeze. Its reason is a need of the system's firmware, which must learn that
+the receiver stream saturated and cannot read the samples. Its plan was
+reviewed as the plan of the block was (design review, DR-22 to DR-26). The
+frozen RTL in ``rtl/`` stays as it is, so that make still rebuilds the 1.0
+and 1.1 layouts bit for bit. The change is a patch, ``eco/rtl_1_2.patch``,
+which make applies to a copy of the RTL in the build folder, and it is made
+on the spare cells of the 1.1 layout by an ECO in the metal layers.
+
+Change record
+-------------
+
+Release 1.0 is the routed layout of the frozen RTL. Release 1.1 adds spare
+cells and decap to that layout and changes no function.
+
+Release 1.2 adds ``rcv_clipped`` in ``STATUS`` bit 2 (see Receiver clip
+flag). The system's firmware had no way to learn that the receiver stream
+saturated, since it cannot read the samples. It now polls the flag over the
+ring and lowers the compressor's gain curves when it is set. Both streams,
+every other register and the ring protocol are as in 1.1.
+
+In 1.0 and 1.1, ``STATUS`` bit 2 reads 0, and a write to ``STATUS`` changes
+nothing and is answered done.

@@ -33,3 +33,11 @@ Two cell counts were taken before ``LANES`` was set, on the RTL of a574748:
 41,069 cells with two lanes and 32,349 with one. Two lanes are nearest the
 planned 38,000 cells, and one lane would break the 4,000-cycle limit for a
 queued frame, so ``LANES`` stays at 2.
+
+Release 1.2 changes the RTL after the freeze: it adds the receiver clip flag
+in ``STATUS`` bit 2, which the system's firmware needs because it cannot
+read the receiver samples. ``rtl/`` stays at 9f012e3, so that the 1.0 and
+1.1 layouts still rebuild bit for bit. The change is ``eco/rtl_1_2.patch``,
+which make applies to a copy under the build folder, and it is made on the
+spare cells of 1.1 by an ECO in the metal layers. The figures above are
+those of the frozen RTL.
