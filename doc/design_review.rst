@@ -5,10 +5,11 @@ The plan was reviewed against the requirements before the RTL was written,
 and a second set of cases was worked through later against the plan. The
 plan of the 1.1 ECO, which adds spare cells and decap to the routed 1.0
 layout and compares the timing views with flat timing, was reviewed in the
-same way (DR-17 to DR-21). Each
+same way (DR-17 to DR-21), and so was the plan of the 1.2 ECO, which adds
+the receiver clip flag on the spare cells of 1.1 (DR-22 to DR-26). Each
 finding below was shown with a failing case. The fix is in the specification
-(the plan and the interface), and the last column names the test or run that
-covers it.
+(the plan and the interface) or, for the ECOs, in their flow, and the last
+column names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -135,9 +136,11 @@ covers it.
        leaves the streams one sample apart until the next reset, with nothing
        in the streams to show it.
      - medium
-     - The interface requires the microphone sources to restart with every
-       core reset. The block cannot detect a source that kept running.
-     - stated in the interface; not testable at the ports
+     - The specification, the interface and the integration notes require
+       the microphone sources to restart with every core reset. The block
+       cannot detect a source that kept running.
+     - No test at the ports, since the block cannot detect a source that
+       kept running. Listed here as untested.
    * - DR-16
      - In the IHP reference the 32 microphone data capture registers
        (``u_in_buf.g_mic[0,1].cap_data_q``) and ``u_ring_node.out_sof`` take
@@ -209,6 +212,74 @@ covers it.
        sink. A fix that uses a logic spare first clears its ``dont_touch``.
      - sign-off of ``hap_eco`` (``frozen`` ``clock_tree`` with the spare
        flip-flops listed, ``clocks``)
+   * - DR-22
+     - The 1.2 change is written into ``rtl/hap_regs.sv`` and
+       ``rtl/hap_fbank.sv`` in place. ``make final`` then synthesizes the
+       1.2 RTL and no longer rebuilds the 1.0 layout bit for bit, ``make
+       eco`` no longer rebuilds 1.1, and CI goes on running the testbench and
+       model of 1.1, which know no flag.
+     - high
+     - ``rtl/`` stays at the frozen RTL. The RTL, testbench and model
+       changes of 1.2 are a patch in ``eco/`` that make applies to a copy in
+       the build folder, and CI runs the bench, coverage and mutants of the
+       1.2 configuration.
+     - ``make final`` and ``make eco`` against the recorded checksums of
+       ``final.def`` and ``eco.def``; CI on the 1.2 configuration
+   * - DR-23
+     - A patch mapped from a new synthesis of the 1.2 RTL names gates and
+       nets that 1.1 does not have, since the new netlist shares no gate
+       names with 1.1. A tap on 1.1's saturation selects can be wrong at the limits: at
+       a sum of 32,767 (or -32,768) the clamped and unclamped outputs are
+       equal, so synthesis may select the clamp there, and the flag would
+       be set by a sum that did not clip.
+     - high
+     - The patch taps 1.1's own nets, found by query. A select net is used
+       only once it is shown exact at 32,767 and -32,768, and otherwise the
+       overflow is built from bits 32 to 15 of the sum (about 40 gates). The
+       tap points, the gate budget and the slow-corner slack of the tapped
+       paths are stated before any mapping.
+     - ``equiv`` and ``rtl`` of the 1.2 sign-off configuration; bench
+       ``test=rcv_clip`` of 1.2 (both limits and one beyond each)
+   * - DR-24
+     - A flag in which a clear wins over a clip in the same cycle loses that
+       clip. The clear follows the ring's request synchronizer, so no
+       sequence at the ports can aim it at a clip's cycle, and the top-level
+       bench cannot show the fault. Without a stated time at which a clip
+       becomes visible, the bench also cannot judge a read taken during
+       synthesis.
+     - medium
+     - The set wins. A unit bench of the register block drives a clip and a
+       clear in one cycle, and fails a block in which the clear wins. The
+       specification states that a clip is in ``STATUS`` before its frame is
+       counted and before the first ``rcv_valid`` of its samples, and that a
+       read while its synthesis runs may show it or not.
+     - unit bench of the register block in the 1.2 configuration; bench
+       ``test=rcv_clip`` of 1.2 (every ``STATUS`` read against the model)
+   * - DR-25
+     - The flag's flip-flop is a spare of 1.1, whose scan input and scan
+       enable are tied low, so no chain holds it. The shift simulation
+       passes through all eight chains, and no check reports a functional
+       flip-flop outside them, so full scan is lost without a miss.
+     - medium
+     - The flip-flop joins the nearest ``clk_core`` chain by a metal change:
+       one Q-to-scan-input link beside its cluster is broken and the flag
+       put between, with its scan enable joined. Shift-mode hold at ff is
+       met on both new links. The scan check fails on a functional
+       flip-flop outside every chain (the spares excepted).
+     - scan check on the 1.2 layout; sign-off timing of the 1.2 layout in
+       shift mode at ff
+   * - DR-26
+     - The master writes ``STATUS`` with bit 2 set, and the ring is reset
+       before the answer. The core completes the clear and the answer is
+       dropped. A new clip then sets the flag, and the master's repeat of
+       the write clears it again, so that clip is never reported.
+     - medium
+     - The interface lists the case among the places where requests meet,
+       and the master reads ``STATUS`` after a ring reset before it repeats
+       a clear. The integration notes give the rule.
+     - bench ``test=ring_reset`` for the block's side (a write completed
+       and its answer dropped). The master's rule cannot be tested at the
+       ports.
 
 Mutants that no test can catch
 ------------------------------
