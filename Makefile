@@ -23,6 +23,7 @@ FORCE:
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/eco.mk
+-include flow/eco12.mk
 include checks/checks.mk
 
 # SYNTHESIS AND EQUIVALENCE
