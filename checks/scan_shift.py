@@ -13,6 +13,8 @@ RING_CHAIN = 7
 RESULT = re.compile(r"^SCAN CHAIN (\d+) length (\d+) checked (\d+) wrong (\d+) unknown (\d+) "
                     r"first_wrong (-?\d+) known_early (\d+)$")
 INSTANCE = re.compile(r"^\s*\w+\s+(\\\S+|[\w$.\[\]]+)\s*\(", re.M)
+FLIP_FLOP = re.compile(r"^\s*(\w+__\w*df\w*_\d+)\s+(\\\S+|[\w$.\[\]]+)\s*\((.*?)\);", re.M | re.S)
+SPARE_TIE = re.compile(r"\.D\(\s*spare_c\d+_lo\s*\)")
 
 
 def fail(message):
@@ -60,7 +62,8 @@ def main():
     problems = []
     if sorted(chains) != list(range(CHAINS)):
         fail(f"{args.chains} lists chains {sorted(chains)}, expected 0 to {CHAINS - 1}")
-    netlist_instances = {name.lstrip("\\") for name in INSTANCE.findall(open(args.netlist, errors="replace").read())}
+    netlist_text = open(args.netlist, errors="replace").read()
+    netlist_instances = {name.lstrip("\\") for name in INSTANCE.findall(netlist_text)}
     lengths = {}
     for chain, rows in sorted(chains.items()):
         positions = sorted(position for position, _, _ in rows)
@@ -74,6 +77,28 @@ def main():
         if absent:
             problems.append(f"chain {chain}: {len(absent)} instances not in {args.netlist}, such as {absent[0]}")
         lengths[chain] = len(rows)
+
+    # COVERAGE
+    # Every flip-flop of the netlist must be in a chain, except a spare whose
+    # data input is still on its cluster's tie.
+    chained = {name for rows in chains.values() for _, name, _ in rows}
+    flip_flops = 0
+    spares = 0
+    outside = []
+    for cell, name, pins in FLIP_FLOP.findall(netlist_text):
+        name = name.lstrip("\\")
+        flip_flops += 1
+        if name in chained:
+            continue
+        if name.startswith("spare_") and SPARE_TIE.search(pins):
+            spares += 1
+            continue
+        outside.append(f"{name} ({cell})")
+    print(f"  {flip_flops} flip-flops in the netlist, {len(chained)} in chains, {spares} unused spares")
+    if flip_flops == 0:
+        problems.append(f"no flip-flop found in {args.netlist}")
+    if outside:
+        problems.append(f"{len(outside)} functional flip-flops in no chain: {', '.join(outside[:5])}")
     if problems:
         for problem in problems:
             print(f"  {problem}")
