@@ -25,15 +25,22 @@ list_sources = $(foreach word,$(shell sed -e 's#//.*##' $(1)),\
 
 SKY130_LIST = rtl/files_sky130.f
 IHP_LIST = rtl/files_ihp.f
-SKY130_SOURCES = $(if $(wildcard $(SKY130_LIST)),$(call list_sources,$(SKY130_LIST)))
-IHP_SOURCES = $(if $(wildcard $(IHP_LIST)),$(call list_sources,$(IHP_LIST)))
+
+# Each build folder takes its own file list. The 1.2 lists name the patched
+# copy of the RTL (eco/patch.mk).
+SKY130_SYNTH_DIRS = build/hap build/hap12
+IHP_SYNTH_DIRS = build/hap_ihp build/hap12_ihp
+
+build/hap/%: SYNTH_LIST = $(SKY130_LIST)
+build/hap_ihp/%: SYNTH_LIST = $(IHP_LIST)
+build/hap12/%: SYNTH_LIST = $(PATCHED_SKY130_LIST)
+build/hap12_ihp/%: SYNTH_LIST = $(PATCHED_IHP_LIST)
 
 # SYNTHESIS
 # Each stage runs again when the content of its inputs, the tool's version or
 # its command changes. The key file is rewritten only then.
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
-SYNTH_SKY130 = $(SYNTH) tools/synth.tcl sky130 $(SKY130_LIST) build/hap
-SYNTH_IHP = $(SYNTH) tools/synth.tcl ihp $(IHP_LIST) build/hap_ihp
+synth_command = $(SYNTH) tools/synth.tcl $(1) $(SYNTH_LIST) $(2)
 SYNTH_COMMON = tools/synth.tcl tools/gate_test_enable.py constraints/hap_func.sdc /opt/signoff/sdc.tcl
 
 # LAYOUT
@@ -44,29 +51,29 @@ CTS_ARGS = -max_skew 0.25
 # The IHP reference is never laid out, so the trees that synthesis leaves to
 # layout are buffered on its netlist (tools/buffer_reference.tcl).
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
-BUFFER_IHP = REFERENCE_LEFS="$(IHP_LEFS)" REFERENCE_LIBS="$(IHP_LIBS)" REFERENCE_DONT_USE="$(IHP_DONT_USE)" \
-	REFERENCE_SDC=constraints/hap_func.sdc REFERENCE_IN=build/hap_ihp/synth_unbuffered.v REFERENCE_OUT=build/hap_ihp/synth.v \
+buffer_ihp = REFERENCE_LEFS="$(IHP_LEFS)" REFERENCE_LIBS="$(IHP_LIBS)" REFERENCE_DONT_USE="$(IHP_DONT_USE)" \
+	REFERENCE_SDC=constraints/hap_func.sdc REFERENCE_IN=$(1)/synth_unbuffered.v REFERENCE_OUT=$(1)/synth.v \
 	$(PNR) -threads 4 -no_splash -exit tools/buffer_reference.tcl
 
-build/hap/synth.key: FORCE
-	$(call content_key,$@,$(SYNTH_VERSION) $(SYNTH_SKY130),$(SKY130_LIST) $(SKY130_SOURCES) $(SYNTH_COMMON) $(SKY130_LIBS))
+$(SKY130_SYNTH_DIRS:%=%/synth.key): %/synth.key: FORCE
+	$(call content_key,$@,$(SYNTH_VERSION) $(call synth_command,sky130,$*),$(SYNTH_LIST) $(call list_sources,$(SYNTH_LIST)) $(SYNTH_COMMON) $(SKY130_LIBS))
 
-build/hap_ihp/synth.key: FORCE
-	$(call content_key,$@,$(SYNTH_VERSION) $(SYNTH_IHP) $(PNR_VERSION) $(BUFFER_IHP),$(IHP_LIST) $(IHP_SOURCES) $(SYNTH_COMMON) $(IHP_LIBS) $(IHP_LEFS) tools/buffer_reference.tcl)
+$(IHP_SYNTH_DIRS:%=%/synth.key): %/synth.key: FORCE
+	$(call content_key,$@,$(SYNTH_VERSION) $(call synth_command,ihp,$*) $(PNR_VERSION) $(call buffer_ihp,$*),$(SYNTH_LIST) $(call list_sources,$(SYNTH_LIST)) $(SYNTH_COMMON) $(IHP_LIBS) $(IHP_LEFS) tools/buffer_reference.tcl)
 
-build/hap/synth.v: build/hap/synth.key
-	rm -rf build/hap/stages
-	$(SYNTH_SKY130) > build/hap/synth.log 2>&1 || { tail -20 build/hap/synth.log; exit 1; }
-	$(PYTHON) tools/gate_test_enable.py build/hap/synth_raw.v $@ --gate $(SKY130_GATE) >> build/hap/synth.log
-	tail -1 build/hap/synth.log
+$(SKY130_SYNTH_DIRS:%=%/synth.v): %/synth.v: %/synth.key
+	rm -rf $*/stages
+	$(call synth_command,sky130,$*) > $*/synth.log 2>&1 || { tail -20 $*/synth.log; exit 1; }
+	$(PYTHON) tools/gate_test_enable.py $*/synth_raw.v $@ --gate $(SKY130_GATE) >> $*/synth.log
+	tail -1 $*/synth.log
 
-build/hap_ihp/synth.v: build/hap_ihp/synth.key
-	rm -rf build/hap_ihp/stages
-	$(SYNTH_IHP) > build/hap_ihp/synth.log 2>&1 || { tail -20 build/hap_ihp/synth.log; exit 1; }
-	$(PYTHON) tools/gate_test_enable.py build/hap_ihp/synth_raw.v build/hap_ihp/synth_unbuffered.v --gate $(IHP_GATE) >> build/hap_ihp/synth.log
-	tail -1 build/hap_ihp/synth.log
-	$(BUFFER_IHP) > build/hap_ihp/buffer.log 2>&1 || { tail -20 build/hap_ihp/buffer.log; exit 1; }
-	grep 'RSZ-0038' build/hap_ihp/buffer.log
+$(IHP_SYNTH_DIRS:%=%/synth.v): %/synth.v: %/synth.key
+	rm -rf $*/stages
+	$(call synth_command,ihp,$*) > $*/synth.log 2>&1 || { tail -20 $*/synth.log; exit 1; }
+	$(PYTHON) tools/gate_test_enable.py $*/synth_raw.v $*/synth_unbuffered.v --gate $(IHP_GATE) >> $*/synth.log
+	tail -1 $*/synth.log
+	$(call buffer_ihp,$*) > $*/buffer.log 2>&1 || { tail -20 $*/buffer.log; exit 1; }
+	grep 'RSZ-0038' $*/buffer.log
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its working folder,
@@ -75,6 +82,8 @@ build/hap_ihp/synth.v: build/hap_ihp/synth.key
 # drives them low.
 EQUIV_NETLIST ?= build/hap/synth.v
 EQUIV_IHP_NETLIST ?= build/hap_ihp/synth.v
+EQUIV12_NETLIST ?= build/hap12/synth.v
+EQUIV12_IHP_NETLIST ?= build/hap12_ihp/synth.v
 EQCHECK_COMMON = tools/eqcheck/job.yaml tools/drop_outputs.py
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -1)
 
@@ -96,20 +105,28 @@ define eqcheck
 		status=$$?; tail -3 eqcheck.log; exit $$status
 endef
 
-build/hap/eqcheck.key: FORCE $(EQUIV_NETLIST)
-	$(call content_key,$@,$(EQUIV_VERSION) $(SYNTH_VERSION) $(EQUIV_NETLIST),$(EQUIV_NETLIST) $(SKY130_LIST) $(SKY130_SOURCES) $(EQCHECK_COMMON))
+# Each folder proves its own netlist against its own file list, guided by the
+# stages of its own synthesis.
+EQUIV_DIRS = $(SKY130_SYNTH_DIRS) $(IHP_SYNTH_DIRS)
 
-build/hap_ihp/eqcheck.key: FORCE $(EQUIV_IHP_NETLIST)
-	$(call content_key,$@,$(EQUIV_VERSION) $(SYNTH_VERSION) $(EQUIV_IHP_NETLIST),$(EQUIV_IHP_NETLIST) $(IHP_LIST) $(IHP_SOURCES) $(EQCHECK_COMMON))
+build/hap/%: EQUIV_INPUT = $(EQUIV_NETLIST)
+build/hap_ihp/%: EQUIV_INPUT = $(EQUIV_IHP_NETLIST)
+build/hap12/%: EQUIV_INPUT = $(EQUIV12_NETLIST)
+build/hap12_ihp/%: EQUIV_INPUT = $(EQUIV12_IHP_NETLIST)
+build/hap/% build/hap12/%: EQUIV_LIBS = $(SKY130_LIBS)
+build/hap_ihp/% build/hap12_ihp/%: EQUIV_LIBS = $(IHP_LIBS)
 
-build/hap/eqcheck.pass: build/hap/eqcheck.key
+build/hap/eqcheck.key: $(EQUIV_NETLIST)
+build/hap_ihp/eqcheck.key: $(EQUIV_IHP_NETLIST)
+build/hap12/eqcheck.key: $(EQUIV12_NETLIST) build/hap12/synth.v
+build/hap12_ihp/eqcheck.key: $(EQUIV12_IHP_NETLIST) build/hap12_ihp/synth.v
+
+$(EQUIV_DIRS:%=%/eqcheck.key): %/eqcheck.key: FORCE
+	$(call content_key,$@,$(EQUIV_VERSION) $(SYNTH_VERSION) $(EQUIV_INPUT),$(EQUIV_INPUT) $(SYNTH_LIST) $(call list_sources,$(SYNTH_LIST)) $(EQCHECK_COMMON))
+
+$(EQUIV_DIRS:%=%/eqcheck.pass): %/eqcheck.pass: %/eqcheck.key
 	rm -f $@
-	$(call eqcheck,build/hap/eqcheck,$(SKY130_LIST),$(SKY130_LIBS),$(EQUIV_NETLIST),build/hap/stages)
-	touch $@
-
-build/hap_ihp/eqcheck.pass: build/hap_ihp/eqcheck.key
-	rm -f $@
-	$(call eqcheck,build/hap_ihp/eqcheck,$(IHP_LIST),$(IHP_LIBS),$(EQUIV_IHP_NETLIST),build/hap_ihp/stages)
+	$(call eqcheck,$*/eqcheck,$(SYNTH_LIST),$(EQUIV_LIBS),$(EQUIV_INPUT),$*/stages)
 	touch $@
 
 # SIMULATION
