@@ -57,6 +57,11 @@ build/hap_ihp/timing.rpt: $(IHP_TIMING_NETLIST) $(IHP_TIMING_SDC) /opt/signoff/s
 	NETLIST=$(IHP_TIMING_NETLIST) SDC_FILE=$(IHP_TIMING_SDC) SLOW_LIBS="$(IHP_LIBS)" FAST_LIBS="$(IHP_FAST_LIBS)" \
 		sta -no_splash -exit flow/time_reference.tcl > $@ || { cat $@; exit 1; }
 
+# RELEASE 1.2
+# The patched copy of the sources and its synthesis, equivalence and IHP
+# reference timing.
+include eco/patch.mk
+
 # CI
 # ci runs every CI step in parallel lanes and sums them up. ci-flow is the
 # same flow in one sequence: the layout's make include names the last stage
