@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # These read what synthesis and layout left in build/ and fail when it is
 # missing, so they run after the stages that they judge.
-.PHONY: project-checks check-four-state check-reference check-idle-power check-scan check-utilization
+.PHONY: project-checks check-four-state check-reference check-reference-1.2 check-idle-power check-scan check-utilization
 
 CHECKS_DIR = build/checks
 CHECK_THREADS ?= 4
@@ -62,12 +62,23 @@ CHECK_IHP_MODELS = $(IHP_CELLS)/verilog/sg13g2_udp.v $(IHP_CELLS)/verilog/sg13g2
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 
+# $(call reference_match,OUT,SKY130_NETLIST,IHP_NETLIST,BENCH)
+reference_match = $(PYTHON) checks/reference_match.py --out $(1) --bench $(4) \
+	--simulate "$(CHECK_SIMULATE_HALF)" \
+	--sky130 $(2) $(foreach model,$(CHECK_SKY130_MODELS),--sky130-library $(model)) \
+	--sky130-define FUNCTIONAL --sky130-define UNIT_DELAY= \
+	--ihp $(3) $(foreach model,$(CHECK_IHP_MODELS),--ihp-library $(model)) --ihp-define FUNCTIONAL
+
 check-reference: $(CHECK_SRAM_MODEL)
-	$(PYTHON) checks/reference_match.py --out $(CHECKS_DIR)/reference \
-		--simulate "$(CHECK_SIMULATE_HALF)" \
-		--sky130 $(REFERENCE_SKY130) $(foreach model,$(CHECK_SKY130_MODELS),--sky130-library $(model)) \
-		--sky130-define FUNCTIONAL --sky130-define UNIT_DELAY= \
-		--ihp $(REFERENCE_IHP) $(foreach model,$(CHECK_IHP_MODELS),--ihp-library $(model)) --ihp-define FUNCTIONAL
+	$(call reference_match,$(CHECKS_DIR)/reference,$(REFERENCE_SKY130),$(REFERENCE_IHP),tb/hap_tb.sv)
+
+# The 1.2 reference runs the patched testbench against the 1.2 synthesis, or
+# against the netlist that REFERENCE12_SKY130 names, such as the 1.2 layout's.
+REFERENCE12_SKY130 ?= build/hap12/synth.v
+REFERENCE12_IHP ?= build/hap12_ihp/synth.v
+
+check-reference-1.2: $(CHECK_SRAM_MODEL)
+	$(call reference_match,$(CHECKS_DIR)/reference_1_2,$(REFERENCE12_SKY130),$(REFERENCE12_IHP),build/hap12/src/tb/hap_tb.sv)
 
 # UTILIZATION
 UTILIZATION_DEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
