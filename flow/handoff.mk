@@ -3,9 +3,9 @@
 # libraries and wires. With several corners loaded, every view would get the
 # slow corner's clock-to-output. The layout extracts no typical wires, so
 # the typical view is timed with its own extraction at the nominal rules.
-# Every view is taken from the 1.1 layout, which the ECO writes as eco.*.
+# Every view is taken from the 1.2 layout, which its ECO writes as eco12.*.
 HANDOFF_DIR = $(LAYOUT_DIR)/handoff
-HANDOFF_STAGE ?= eco
+HANDOFF_STAGE ?= eco12
 HANDOFF_ODB = $(LAYOUT_DIR)/$(HANDOFF_STAGE).odb
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/hap_%.lib)
@@ -29,6 +29,7 @@ SPEF_ff_n40C_1v95 = $(HANDOFF_DIR)/hap_fast.spef
 # The reference netlist, its constraints and its timing report go into a
 # folder of their own. The report is the one that make timing-ihp writes.
 IHP_HANDOFF_DIR = $(HANDOFF_DIR)/ihp
+IHP_HANDOFF_SOURCE ?= build/hap12_ihp
 IHP_HANDOFF_SDCS = $(IHP_HANDOFF_DIR)/hap_func.sdc $(IHP_HANDOFF_DIR)/hap_shift.sdc
 IHP_HANDOFF_VIEWS = $(IHP_HANDOFF_DIR)/hap.v $(IHP_HANDOFF_SDCS) $(IHP_HANDOFF_DIR)/hap_timing.rpt
 IHP_CORNERS = slow fast
@@ -56,6 +57,7 @@ include flow/view_compare.mk
 .PHONY: handoff
 
 handoff: $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS) $(READBACK) $(IHP_READBACK) $(VIEW_COMPARE_DIR)/view_compare.rpt \
+		$(HANDOFF_DIR)/work/hap_1_1.lef \
 		flow/read_abstract.tcl flow/read_timing_views.tcl flow/compare_abstract.py flow/read_reference_report.py
 	@empty=""; for view in $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS); do [ -s $$view ] || empty="$$empty $$view"; done; \
 		if [ -n "$$empty" ]; then echo "handoff: missing or empty:$$empty"; exit 1; fi
@@ -63,6 +65,8 @@ handoff: $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS) $(READBACK) $(IHP_READBACK) $(VIE
 		openroad -no_splash -exit flow/read_abstract.tcl > $(HANDOFF_DIR)/logs/read_abstract.log 2>&1 \
 		|| { tail -5 $(HANDOFF_DIR)/logs/read_abstract.log; exit 1; }
 	grep "^read_abstract:" $(HANDOFF_DIR)/logs/read_abstract.log
+	cmp $(HANDOFF_DIR)/work/hap_1_1.lef $(HANDOFF_DIR)/hap.lef
+	@echo "handoff: the abstract equals the one written from the 1.1 layout"
 	$(PYTHON) flow/compare_abstract.py $(HANDOFF_DIR)/hap.lef $(HANDOFF_DIR)/hap.gds --macro $(DESIGN_NAME) \
 		--tech $(LAYOUT_DIR)/gds/klayout.lyt --layers $(HANDOFF_PIN_LAYERS)
 	NETLIST=$(HANDOFF_DIR)/hap.v NETLIST_LIBS="$(LIB_FILES)" VIEW_LIBS="$(HANDOFF_LIBS)" \
@@ -89,11 +93,11 @@ $(HANDOFF_DIR)/hap_slow.spef $(HANDOFF_DIR)/hap_fast.spef: $(HANDOFF_DIR)/hap_%.
 	mkdir -p $(@D)
 	cp $(LAYOUT_DIR)/$(HANDOFF_STAGE)_$*.spef $@
 
-$(IHP_HANDOFF_DIR)/hap.v: build/hap_ihp/synth.v
+$(IHP_HANDOFF_DIR)/hap.v: $(IHP_HANDOFF_SOURCE)/synth.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(IHP_HANDOFF_DIR)/hap_timing.rpt: build/hap_ihp/timing.rpt
+$(IHP_HANDOFF_DIR)/hap_timing.rpt: $(IHP_HANDOFF_SOURCE)/timing.rpt
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -101,6 +105,13 @@ $(IHP_HANDOFF_DIR)/hap_timing.rpt: build/hap_ihp/timing.rpt
 $(HANDOFF_DIR)/hap.lef: $(HANDOFF_ODB) flow/setup.tcl flow/abstract.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
 	ABSTRACT_LEF=$@ $(HANDOFF_RUN) -log $(HANDOFF_DIR)/logs/abstract.log flow/abstract.tcl
+
+# A metal-only ECO keeps the pins and the obstructions, so the abstract of
+# the 1.1 layout is written too and must equal the delivered one.
+$(HANDOFF_DIR)/work/hap_1_1.lef: $(LAYOUT_DIR)/eco.odb flow/setup.tcl flow/abstract.tcl
+	mkdir -p $(HANDOFF_DIR)/logs $(@D)
+	ABSTRACT_LEF=$@ CORNERS= LAYOUT_STAGE=eco $(PNR) -threads 1 -no_splash -exit \
+		-log $(HANDOFF_DIR)/logs/abstract_1_1.log flow/abstract.tcl
 
 $(HANDOFF_DIR)/hap_typ.spef: $(HANDOFF_ODB) flow/setup.tcl flow/extract.tcl
 	mkdir -p $(HANDOFF_DIR)/logs

@@ -11,23 +11,29 @@ def = "build/hap/eco12.def"
 gds = "build/hap/eco12.gds"
 
 # ECO
+# The 1.2 layout is the 1.1 layout with new wiring only: the flag and its
+# logic are spares of 1.1, so every cell keeps its place and orientation.
 [frozen]
-start = "build/hap/final.def"
-keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["spare_c*_sdfrtp", "spare_c*_sdfxtp_*"]
-reason = "The spare flip-flops are new registers, so logic and clock_tree count them as added. Every input, the clock pin included, is tied low and the output has no load, so they belong to no function and no tree until a metal fix connects one."
+start = "build/hap/eco.def"
+keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["met5", "via4"]
+except = ["spare_c21_sdfrtp"]
+reason = "The receiver-clip flag is the spare flip-flop spare_c21_sdfrtp, which 1.1 left with its clock pin tied low. Its clock pin now joins an ungated clk_core leaf, so the tree gains it as a sink; no clock cell is added, moved or resized."
 
 [[goal]]
 figure = "cells_added"
-min = 880
-max = 880                           # 55 clusters of 15 spares and a tie cell; decap and fill are not counted
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_removed"
+figure = "cells_resized"
 max = 0
 
 # MODES
