@@ -80,32 +80,30 @@ ci-flow: synth synth-ihp $(CI_LAYOUT)
 	$(MAKE) early-ihp
 
 # SIGN-OFF
-# Every level from the committed files to GDS, the 1.1 ECO on the 1.0
-# layout, then the sign-off command on both levels and both layouts, and the
-# project's own checks. Each check runs even when an earlier one fails, and
-# the target fails if any did. It runs outside CI.
+# Every level from the committed files to GDS: the 1.0 layout, the 1.1 ECO
+# on it and the 1.2 metal-only ECO on 1.1, then the sign-off command on the
+# 1.2 layout and the 1.2 IHP reference, and the project's own checks on 1.2.
+# Each check runs even when an earlier one fails, and the target fails if
+# any did. It runs outside CI. The 1.0 and 1.1 configurations are run by
+# hand (signoff run signoff/hap.toml, signoff/hap_eco.toml).
 #
-#   step                 netlist              DEF        SPEF                  GDS
-#   equiv 1.0            final.v              -          -                     -
-#   equiv 1.1            eco.v                -          -                     -
-#   signoff/hap.toml     synth.v (reference)  final.def  its own extraction    final.gds
-#   signoff/hap_eco.toml synth.v (reference)  eco.def    its own extraction    eco.gds
-#   project checks       eco.v                eco.def    eco_slow.spef (power) -
-#   make handoff         eco.v                eco.odb    eco_slow, eco_fast    eco.gds
+#   step                  netlist               DEF        SPEF                    GDS
+#   equiv 1.2             eco12.v               -          -                       -
+#   signoff/hap12.toml    hap12/synth.v (ref.)  eco12.def  its own extraction      eco12.gds
+#   project checks 1.2    eco12.v               eco12.def  eco12_slow.spef (power) -
+#   make handoff          eco12.v               eco12.odb  eco12_slow, eco12_fast  eco12.gds
 #
 # The sign-off runs go one at a time. Run side by side, with other work on the
 # machine, the gate-level workload simulation of each ran past its 20-minute
 # limit.
 signoff:
-	$(MAKE) synth synth-ihp final eco
+	$(MAKE) synth synth-ihp final eco synth-1.2 synth-ihp-1.2 eco12
 	@failed=""; \
-	$(MAKE) equiv EQUIV_NETLIST=build/hap/final.v || failed="$$failed equiv-1.0"; \
-	$(MAKE) equiv EQUIV_NETLIST=build/hap/eco.v || failed="$$failed equiv-1.1"; \
-	$(MAKE) timing-ihp || failed="$$failed timing-ihp"; \
-	signoff run signoff/hap.toml || failed="$$failed hap"; \
-	signoff run signoff/hap_eco.toml || failed="$$failed hap_eco"; \
-	signoff run signoff/hap_ihp.toml --only lock,design,bench,size,coverage,mutants || failed="$$failed hap_ihp"; \
-	signoff run signoff/hap_ihp.toml --early build/hap_ihp/synth.v || failed="$$failed hap_ihp-early"; \
-	$(MAKE) project-checks CHECK_STAGE=eco || failed="$$failed project-checks"; \
+	$(MAKE) equiv-1.2 EQUIV12_NETLIST=build/hap/eco12.v || failed="$$failed equiv-1.2"; \
+	$(MAKE) timing-ihp-1.2 || failed="$$failed timing-ihp-1.2"; \
+	signoff run signoff/hap12.toml || failed="$$failed hap12"; \
+	signoff run signoff/hap12_ihp.toml --only lock,design,bench,size,coverage,mutants || failed="$$failed hap12_ihp"; \
+	signoff run signoff/hap12_ihp.toml --early build/hap12_ihp/synth.v || failed="$$failed hap12_ihp-early"; \
+	$(MAKE) project-checks-1.2 || failed="$$failed project-checks-1.2"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

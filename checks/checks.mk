@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # These read what synthesis and layout left in build/ and fail when it is
 # missing, so they run after the stages that they judge.
-.PHONY: project-checks check-four-state check-reference check-reference-1.2 check-idle-power check-scan check-utilization
+.PHONY: project-checks project-checks-1.2 check-four-state check-reference check-reference-1.2 check-idle-power check-scan check-utilization
 
 CHECKS_DIR = build/checks
 CHECK_THREADS ?= 4
@@ -28,6 +28,20 @@ $(CHECK_SRAM_MODEL): $(SKY130_SRAM_MODEL)
 
 PROJECT_CHECKS = check-four-state check-reference check-idle-power check-scan check-utilization
 
+# The 1.2 checks run on the 1.2 layout with the patched RTL and testbench,
+# the 1.2 scan chains and the 1.2 IHP reference.
+PROJECT_CHECKS_1_2 = CHECK_STAGE=eco12 CHECK_BENCH=build/hap12/src/tb/hap_tb.sv \
+	FOUR_STATE_LIST=build/hap12/files_sky130.f FOUR_STATE_NETLIST=build/hap12/synth.v \
+	SCAN_CHAINS=$(LAYOUT_DIR)/reports/eco12_scan_chains.tsv UTILIZATION_NETLIST=build/hap12/synth.v \
+	REFERENCE12_SKY130=$(LAYOUT_DIR)/eco12.v
+
+project-checks-1.2: build/hap12/src.done
+	status=0; \
+	for target in $(subst check-reference,check-reference-1.2,$(PROJECT_CHECKS)); do \
+		$(MAKE) --no-print-directory $$target $(PROJECT_CHECKS_1_2) || status=1; \
+	done; \
+	exit $$status
+
 project-checks:
 	status=0; \
 	for target in $(PROJECT_CHECKS); do \
@@ -39,7 +53,8 @@ project-checks:
 FOUR_STATE_LIST ?= $(SKY130_LIST)
 FOUR_STATE_NETLIST ?= build/hap/synth.v
 FOUR_STATE_TESTS = --test burst --test ring --test core_reset
-FOUR_STATE = $(PYTHON) checks/four_state.py --simulate "$(CHECK_SIMULATE)" $(FOUR_STATE_TESTS) \
+CHECK_BENCH ?= tb/hap_tb.sv
+FOUR_STATE = $(PYTHON) checks/four_state.py --bench $(CHECK_BENCH) --simulate "$(CHECK_SIMULATE)" $(FOUR_STATE_TESTS) \
 	$(CHECK_SKY130_DEFINES) $(foreach model,$(CHECK_SKY130_MODELS),--library $(model))
 
 # The stitched netlist runs too, because its scan outputs come from the
@@ -100,7 +115,7 @@ POWER_LIBS = $(SKY130_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
 check-idle-power: $(CHECK_SRAM_MODEL)
-	POWER_LIBS="$(POWER_LIBS)" $(PYTHON) checks/idle_power.py --out $(CHECKS_DIR)/idle_power \
+	POWER_LIBS="$(POWER_LIBS)" $(PYTHON) checks/idle_power.py --out $(CHECKS_DIR)/idle_power --bench $(CHECK_BENCH) \
 		--simulate "$(CHECK_SIMULATE_HALF)" \
 		--power "$(PNR) -threads $(CHECK_THREADS) -no_splash -exit" \
 		--netlist $(POWER_NETLIST) --def $(POWER_DEF) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
