@@ -17,11 +17,11 @@ logs=build/ci/logs
 rm -rf build/ci
 mkdir -p "$logs"
 
-# Mutants take longest, so the sky130 sign-off runs get half of the cores,
-# and the layout and the IHP reference a quarter each.
-function_cores=$(( cores / 2 > 0 ? cores / 2 : 1 ))
-flow_cores=$(( cores / 4 > 0 ? cores / 4 : 1 ))
-ihp_cores=$(( cores / 4 > 0 ? cores / 4 : 1 ))
+# Mutants take longest, so the sign-off runs of 1.0 and 1.2 get a third of
+# the cores each, and the layout and the IHP reference a fifth each.
+function_cores=$(( cores / 3 > 0 ? cores / 3 : 1 ))
+flow_cores=$(( cores / 5 > 0 ? cores / 5 : 1 ))
+ihp_cores=$(( cores / 5 > 0 ? cores / 5 : 1 ))
 
 make_value() {
     make -s --no-print-directory -f Makefile -f ci/vars.mk "print-$1"
@@ -67,6 +67,30 @@ sky130_function() {
     fi
 }
 
+# RELEASE 1.2 FUNCTION
+# The 1.2 sources are the patched copy, so the bench and its checks wait
+# for it.
+release12_function() {
+    local blocked=""
+    step patch-1.2 make patch-1.2 || blocked="the 1.2 sources cannot be patched"
+    if [ -z "$blocked" ]; then
+        step hap12-design-files python3 ci/design_files.py designs/hap12.json=build/hap12/files_sky130.f \
+            designs/hap12_ihp.json=build/hap12/files_ihp.f
+        step hap12-bench signoff run signoff/hap12.toml --only lock,design,bench -j "$function_cores" --out build/signoff/ci-hap12 \
+            || blocked="the bench fails"
+    else
+        skip hap12-design-files "$blocked"
+        skip hap12-bench "$blocked"
+    fi
+    if [ -z "$blocked" ]; then
+        step hap12-coverage signoff run signoff/hap12.toml --only coverage -j "$function_cores" --out build/signoff/ci-hap12-coverage
+        step hap12-mutants signoff run signoff/hap12.toml --only mutants -j "$function_cores" --out build/signoff/ci-hap12-mutants
+    else
+        skip hap12-coverage "$blocked"
+        skip hap12-mutants "$blocked"
+    fi
+}
+
 # IHP REFERENCE
 ihp_reference() {
     step hap_ihp-bench signoff run signoff/hap_ihp.toml --only lock,design,bench -j "$ihp_cores" --out build/signoff/ci-hap_ihp
@@ -104,6 +128,7 @@ sky130_flow() {
 
 step design-files python3 ci/design_files.py
 sky130_function &
+release12_function &
 ihp_reference &
 sky130_flow &
 wait
@@ -115,4 +140,4 @@ for log in $(awk -F '\t' '$2 == "fail" && $4 == "" {print $1}' "$results"); do
     tail -n 20 "$logs/$log.log"
 done
 echo
-python3 ci/summary.py "$results" --expect 13
+python3 ci/summary.py "$results" --expect 18
