@@ -84,13 +84,7 @@ EQUIV_NETLIST ?= build/hap/synth.v
 EQUIV_IHP_NETLIST ?= build/hap_ihp/synth.v
 EQUIV12_NETLIST ?= build/hap12/synth.v
 EQUIV12_IHP_NETLIST ?= build/hap12_ihp/synth.v
-EQCHECK_COMMON = tools/eqcheck/job.yaml tools/eqcheck/job_from_reset.yaml tools/drop_outputs.py
-
-# The 1.2 netlists are compared from the core and ring resets. Without them
-# eqcheck finds no partner for the receiver-clip flag (INCONCLUSIVE, exit 2),
-# and from them it proves every register.
-EQCHECK_JOB = tools/eqcheck/job.yaml
-build/hap12/% build/hap12_ihp/%: EQCHECK_JOB = tools/eqcheck/job_from_reset.yaml
+EQCHECK_COMMON = tools/eqcheck/job.yaml tools/drop_outputs.py
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -1)
 
 comma = ,
@@ -106,7 +100,7 @@ define eqcheck
 		|| { tail -20 $(1)/ref.log; exit 1; }
 	$(PYTHON) tools/drop_outputs.py $(4) $(1)/in/net.v scan_out
 	cp -r $(5) $(1)/in/stages
-	sed -e "s#@LIBERTY@#$(call yaml_list,$(3))#" $(EQCHECK_JOB) > $(1)/job.yaml
+	sed -e "s#@LIBERTY@#$(call yaml_list,$(3))#" tools/eqcheck/job.yaml > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
 		status=$$?; tail -3 eqcheck.log; exit $$status
 endef
