@@ -58,6 +58,15 @@ proc driver {net} {
     return [lindex $found 0]
 }
 
+proc driver_or_port {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -189,8 +198,12 @@ proc nearest_copy {net inst} {
 }
 
 set clear_bit [nearest_copy $clear_bit [instance spare_c52_nand2]]
-note [format "tap %-15s net %-28s driver %s (the copy nearest the register block's cluster)" clear_bit \
-    [$clear_bit getName] [pin_name [driver $clear_bit]]]
+
+foreach {name net} [list sum_high $sum_high sum_low $sum_low out_strobe $out_strobe write_n $write_n \
+        status_address $status_address clear_bit $clear_bit register_read $register_read \
+        readback_old $readback_old] {
+    note [format "tap %-15s net %-24s driver %s" $name [$net getName] [pin_name [driver $net]]]
+}
 
 # PRESENT SLACK
 # The 1.1 parasitics give the slow-corner slack of the paths through each
@@ -422,10 +435,21 @@ foreach row $rows {
 }
 close $handle
 
+# Each spare is listed with the 1.1 nets that it joins and its distance to
+# their drivers, as flow/nearest_spares.py measures it (centre to centre).
 note "spares used: [llength $used_spares]"
 foreach inst $used_spares {
     lassign [centre $inst] x y
-    note [format "  %-22s %-26s (%.1f, %.1f)" [$inst getName] [[$inst getMaster] getName] $x $y]
+    set joined {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
+        if {[string match rcv_clip* [$net getName]] || [string match spare_* [$net getName]]} continue
+        set source [driver_or_port $net]
+        lappend joined [format "%s %s (%.1f um)" [[$iterm getMTerm] getName] [$net getName] \
+            [expr {$source eq "" ? 0.0 : [distance $inst $source]}]]
+    }
+    note [format "  %-22s %-26s (%.1f, %.1f)  %s" [$inst getName] [[$inst getMaster] getName] $x $y [join $joined ", "]]
 }
 
 # ROUTING
