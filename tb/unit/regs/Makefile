@@ -24,6 +24,7 @@ $(BUILD)/clear_wins/hap_regs.sv: $(RTL12)/hap_regs.sv
 	grep -q 'rcv_clip && !clip_clear' $@
 
 $(BUILD)/%/tb_regs_clip: tb_regs_clip.sv
+	mkdir -p $(@D)
 	verilator $(VERILATOR_FLAGS) -Mdir $(@D) --top-module tb_regs_clip -o tb_regs_clip $^
 
 $(BUILD)/patched/tb_regs_clip: $(RTL12)/hap_regs.sv $(RTL12)/hap_sync.sv
