@@ -6,8 +6,9 @@
 CHECKS_DIR = build/checks
 CHECK_THREADS ?= 4
 CHECK_HALF_THREADS = $(if $(filter 0 1,$(CHECK_THREADS)),1,$(shell echo $$(( $(CHECK_THREADS) / 2 ))))
-CHECK_SIMULATE = env SIMULATOR=$(SIMULATOR) $(PYTHON) tools/simulate.py --threads $(CHECK_THREADS)
-CHECK_SIMULATE_HALF = env SIMULATOR=$(SIMULATOR) $(PYTHON) tools/simulate.py --threads $(CHECK_HALF_THREADS)
+CHECK_PLUSARGS ?=
+CHECK_SIMULATE = env SIMULATOR=$(SIMULATOR) $(PYTHON) tools/simulate.py --threads $(CHECK_THREADS) $(CHECK_PLUSARGS)
+CHECK_SIMULATE_HALF = env SIMULATOR=$(SIMULATOR) $(PYTHON) tools/simulate.py --threads $(CHECK_HALF_THREADS) $(CHECK_PLUSARGS)
 
 # The layout's latest netlist is the 1.1 one once the ECO has run, the final
 # one once routing is done, else the placed one. Every check below that reads
@@ -28,9 +29,10 @@ $(CHECK_SRAM_MODEL): $(SKY130_SRAM_MODEL)
 
 PROJECT_CHECKS = check-four-state check-reference check-idle-power check-scan check-utilization
 
-# The 1.2 checks run on the 1.2 layout with the patched RTL and testbench,
-# the 1.2 scan chains and the 1.2 IHP reference.
+# The 1.2 checks run on the 1.2 layout with the patched RTL, testbench and
+# cases, the 1.2 scan chains and the 1.2 IHP reference.
 PROJECT_CHECKS_1_2 = CHECK_STAGE=eco12 CHECK_BENCH=build/hap12/src/tb/hap_tb.sv \
+	CHECK_PLUSARGS="--plusarg +cases=build/hap12/src/tests/cases" \
 	FOUR_STATE_LIST=build/hap12/files_sky130.f FOUR_STATE_NETLIST=build/hap12/synth.v \
 	SCAN_CHAINS=$(LAYOUT_DIR)/reports/eco12_scan_chains.tsv UTILIZATION_NETLIST=build/hap12/synth.v \
 	REFERENCE12_SKY130=$(LAYOUT_DIR)/eco12.v

@@ -84,6 +84,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Flip-flops are swapped for scan flip-flops after the floorplan and stitched into eight chains after global placement, so scan exists only in the layout."
 
+# REGISTER BLOCK
+# A clip and a clear in one cycle cannot be aimed at from the ports, since
+# the clear follows the ring's request synchronizer, so the register block
+# has a bench of its own that puts them in the same cycle.
+[[extra_bench]]
+top = "tb_regs_clip"
+files = ["tb/unit/regs/tb_regs_clip.sv"]
+plusargs = ["+test=clip_orders"]
+
 # POWER
 [power]
 workload = "test=workload"
