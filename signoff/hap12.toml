@@ -1,6 +1,11 @@
 include = "signoff/hap.limits.toml"
 design = "designs/hap12.json"
 
+# The gate-level workload run took 17 of its 20 minutes in the release run
+# of 1.1, and the 1.2 bench adds a run and checks every STATUS read, so every
+# time-out is raised by half rather than any run shortened.
+patience = 1.5
+
 [limits]
 # The specification plans about 38,000 cells, so synthesis is held to 1.5 times that.
 size_ratio = 0.75
