@@ -12,7 +12,9 @@ added by an ECO that moved no cell. Figures named after route-4 are those of
 than 1 ps, and left power, IR drop and every pin where they were.
 
 Release 1.2 adds a receiver clip flag (``STATUS`` bit 2) to the 1.1 layout.
-It is made in the metal layers on 1.1's spare cells.
+It is made in the metal layers on 18 of 1.1's spare cells, so every cell
+keeps its place and the abstract is the same as 1.1's. The views below are
+those of 1.2.
 
 Pins and floorplan
 ------------------
@@ -237,9 +239,9 @@ ss and 0.153 ns of hold slack at ff beyond the budget, and the ring outputs
 Scan
 ----
 
-Full scan uses eight chains. Each chain holds the flip-flops of one clock,
-and the chain lengths below are traced through the routed netlist of
-route-4.
+Full scan uses eight chains. Each chain holds the flip-flops of one clock.
+The chain lengths below are traced through the routed netlist of route-4,
+and in 1.2 the receiver clip flag joins chain 0 at position 1175.
 
 .. list-table::
    :header-rows: 1
@@ -248,8 +250,12 @@ route-4.
      - Ports
      - Clock
      - Flip-flops
-   * - 0 to 6
-     - ``scan_in[0]`` to ``scan_in[6]``, ``scan_out[0]`` to ``scan_out[6]``
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk_core``
+     - 1,451
+   * - 1 to 6
+     - ``scan_in[1]`` to ``scan_in[6]``, ``scan_out[1]`` to ``scan_out[6]``
      - ``clk_core``
      - 1,450 each
    * - 7
@@ -278,8 +284,10 @@ route-4.
 
 In shift every port has a 10 ns budget of the 50 ns period. The reset pins
 act directly in test mode, so a reset during shift clears the chains.
-The 165 spare flip-flops of 1.1 are in no chain. Their scan inputs, scan
-enables, data and clock pins are tied low.
+The 164 unused spare flip-flops are in no chain. Their scan inputs, scan
+enables, data and clock pins are tied low. A spare flip-flop that a fix
+uses must join a chain, and the scan check fails on a functional flip-flop
+that is in none.
 Every clock gate is open while ``scan_en`` is high, and ``scan_out`` is low
 whenever ``scan_en`` is low. A capture cycle (``scan_en = 0``,
 ``test_mode = 1``) is not a constrained mode. ``scan_en`` presents 40.2 fF
@@ -358,6 +366,15 @@ A metal-only fix takes these steps:
 A fix that needs more than a cluster holds, or a cell that no cluster has,
 needs a new placement.
 
+The 1.2 flag used this procedure (``flow/eco12.tcl``). It took the flip-flop
+and six gates of cluster c21 beside the filterbank's adder, six gates of
+cluster c52 by the register block, and five buffers and inverters of
+clusters c22, c23, c24 and c54 as repeaters between them. Its flip-flop is
+on ``clknet_leaf_22_clk_core``, an ungated leaf, and its taps were proved
+equal to the 1.2 function on the 1.1 netlist (``flow/find_nets.py``). The
+49 clusters not named here are untouched, and c21, c22, c23, c24, c52 and
+c54 keep their other spares.
+
 Decoupling capacitance
 ----------------------
 
@@ -378,7 +395,7 @@ Hand-off views
 
 ``make handoff`` writes the views that the chip takes from the block into
 ``build/hap/handoff/``, and those of the IHP reference into
-``build/hap/handoff/ihp/``. It builds the 1.1 layout first if its inputs
+``build/hap/handoff/ihp/``. It builds the 1.2 layout first if its inputs
 have changed, and fails if a view is missing or empty or does not read back.
 
 .. list-table::
@@ -390,11 +407,11 @@ have changed, and fails if a view is missing or empty or does not read back.
    * - ``hap.gds``
      - The block's layout with the cells and SRAMs merged, each met5 strap
        a pin over its whole length
-     - The 1.1 GDS
+     - The 1.2 GDS
    * - ``hap.lef``
      - Abstract: 94 signal pins, VPWR and VGND as the 125 met5 straps,
        met1 to met4 obstructed over the whole block
-     - Written from the 1.1 database, with each met5 strap made a pin over
+     - Written from the 1.2 database, with each met5 strap made a pin over
        its whole length
    * - ``hap_ss_100C_1v60.lib``
      - Timing view at ss, 1.60 V, 100 C
@@ -406,18 +423,18 @@ have changed, and fails if a view is missing or empty or does not read back.
      - Timing view at ff, 1.95 V, -40 C
      - Fast cells and fast extraction
    * - ``hap.v``
-     - 1.1 netlist, without taps, decap and fill
-     - Copy of the 1.1 netlist
+     - 1.2 netlist, without taps, decap and fill
+     - Copy of the 1.2 netlist
    * - ``hap_slow.spef``, ``hap_fast.spef``
      - Parasitics at the maximum and minimum extraction rules
-     - Copies of the 1.1 layout's extraction
+     - Copies of the 1.2 layout's extraction
    * - ``hap_typ.spef``
      - Parasitics at the nominal rules
-     - Extracted from the 1.1 database for the typical view
+     - Extracted from the 1.2 database for the typical view
    * - ``hap_func.sdc``, ``hap_shift.sdc``
      - The constraints that the block was closed with, one file a mode, in
        plain SDC
-     - Generated from the committed constraints on the 1.1 netlist and
+     - Generated from the committed constraints on the 1.2 netlist and
        parasitics
    * - ``ihp/hap.v``
      - IHP reference netlist, synthesized at 78 MHz
