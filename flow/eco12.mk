@@ -2,7 +2,7 @@
 # The receiver-clip flag is wired from the spares of the 1.1 layout
 # (eco.odb), in metal only. The stage writes the 1.2 layout under names of
 # its own (eco12.*).
-.PHONY: eco12 eco12-reports
+.PHONY: eco12 eco12-taps
 
 eco12: $(LAYOUT_DIR)/eco12.gds doc/hap_layout_1_2.png doc/hap_eco12_region.png $(LAYOUT_DIR)/reports/eco12_layers.txt
 
@@ -44,3 +44,17 @@ $(LAYOUT_DIR)/reports/eco12_layers.txt: $(LAYOUT_DIR)/eco12.odb flow/compare_wir
 	$(PYTHON) flow/compare_wiring.py $(LAYOUT_DIR)/eco.def $(LAYOUT_DIR)/eco12.def --lef $(TECH_LEF) > $@.tmp
 	mv $@.tmp $@
 	cat $@
+
+# TAP POINTS
+# The nets that the 1.2 ECO taps, found again on the 1.1 netlist and proved
+# equal to their functions. The read-back's old term and the clear bit's
+# buffer are taken by pin and need no proof.
+ECO12_PROOFS = _33871_=sum_high _33866_=sum_low _27625_=out_strobe _01340_=~reg_write \
+	_18218_=addr_is_status _01354_=reg_read
+
+eco12-taps: $(LAYOUT_DIR)/eco.odb flow/find_nets.py flow/eco12_targets.py
+	mkdir -p $(LAYOUT_DIR)/reports
+	$(PYTHON) flow/find_nets.py $(LAYOUT_DIR)/eco.v --targets flow/eco12_targets.py \
+		--workdir $(LAYOUT_DIR)/eco12_taps $(foreach proof,$(ECO12_PROOFS),--prove $(proof)) \
+		> $(LAYOUT_DIR)/reports/eco12_taps.txt
+	tail -12 $(LAYOUT_DIR)/reports/eco12_taps.txt
