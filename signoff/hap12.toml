@@ -100,6 +100,6 @@ plusargs = ["+test=clip_orders"]
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
