@@ -224,7 +224,8 @@ column names the test or run that covers it.
        the build folder, and CI runs the bench, coverage and mutants of the
        1.2 configuration.
      - ``make final`` and ``make eco`` against the recorded checksums of
-       ``final.def`` and ``eco.def``; CI on the 1.2 configuration
+       ``final.def`` and ``eco.def`` in the release run of 1.2; the 1.2 lane
+       of CI (bench, coverage and mutants of ``signoff/hap12.toml``)
    * - DR-23
      - A patch mapped from a new synthesis of the 1.2 RTL names gates and
        nets that 1.1 does not have, since the new netlist shares no gate
@@ -238,8 +239,11 @@ column names the test or run that covers it.
        overflow is built from bits 32 to 15 of the sum (about 40 gates). The
        tap points, the gate budget and the slow-corner slack of the tapped
        paths are stated before any mapping.
-     - ``equiv`` and ``rtl`` of the 1.2 sign-off configuration; bench
-       ``test=rcv_clip`` of 1.2 (both limits and one beyond each)
+     - ``make eco12-taps`` (6 of 6 taps proved, and the inclusive forms of
+       both selects refuted at 32,767 and -32,768); ``equiv`` and ``rtl`` of
+       the whole sign-off run of ``hap12`` (``runs/hap_eco_1_2.rst``); bench
+       ``test=rcv_clip`` of 1.2 (both limits and one beyond each), which
+       fails on the 1.1 netlist
    * - DR-24
      - A flag in which a clear wins over a clip in the same cycle loses that
        clip. The clear follows the ring's request synchronizer, so no
@@ -253,8 +257,10 @@ column names the test or run that covers it.
        specification states that a clip is in ``STATUS`` before its frame is
        counted and before the first ``rcv_valid`` of its samples, and that a
        read while its synthesis runs may show it or not.
-     - unit bench of the register block in the 1.2 configuration; bench
-       ``test=rcv_clip`` of 1.2 (every ``STATUS`` read against the model)
+     - unit bench of the register block (``tb/unit/regs``, an extra bench of
+       ``signoff/hap12.toml``), which fails on a copy in which the clear wins
+       (``make -C tb/unit/regs``); bench ``test=rcv_clip`` of 1.2 and every
+       ``STATUS`` read of every run against the model
    * - DR-25
      - The flag's flip-flop is a spare of 1.1, whose scan input and scan
        enable are tied low, so no chain holds it. The shift simulation
@@ -266,8 +272,10 @@ column names the test or run that covers it.
        put between, with its scan enable joined. Shift-mode hold at ff is
        met on both new links. The scan check fails on a functional
        flip-flop outside every chain (the spares excepted).
-     - scan check on the 1.2 layout; sign-off timing of the 1.2 layout in
-       shift mode at ff
+     - scan check on the 1.2 layout, which fails on the patched netlist
+       before stitching (``runs/hap_eco_1_2.rst``); shift-mode hold at ff in
+       the whole sign-off run of ``hap12``, +0.107 ns on the flag's scan
+       output
    * - DR-26
      - The master writes ``STATUS`` with bit 2 set, and the ring is reset
        before the answer. The core completes the clear and the answer is
@@ -277,8 +285,9 @@ column names the test or run that covers it.
      - The interface lists the case among the places where requests meet,
        and the master reads ``STATUS`` after a ring reset before it repeats
        a clear. The integration notes give the rule.
-     - bench ``test=ring_reset`` for the block's side (a write completed
-       and its answer dropped). The master's rule cannot be tested at the
+     - bench ``test=ring_reset`` for the block's side, with a memory write
+       completed and its answer dropped. No test aims a ring reset at a
+       write of ``STATUS``, and the master's rule cannot be tested at the
        ports.
 
 Mutants that no test can catch

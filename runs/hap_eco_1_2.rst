@@ -334,3 +334,102 @@ The stage's router ended with 0 violations, ``check_antennas`` found none,
 so no jumper was needed, and ``check_placement`` passed. The hand-off's
 abstract written from the 1.2 layout equals the one written from 1.1, and
 the timing views agree with flat timing within 20 ps at every corner.
+
+The layout netlist ``eco12.v`` was proved equal to the 1.2 RTL by the
+project's equivalence check (``make equiv-1.2 EQUIV12_NETLIST=build/hap/eco12.v``),
+EQUIVALENT in 17 minutes with the job of 1.0, registers free and no reset
+named. A first try that named the resets was based on a misread log (that
+of the 1.0 netlist against the 1.2 RTL, which ends INCONCLUSIVE, exit 2)
+and was taken back.
+
+Bench
+-----
+
+``eco/bench_1_2.patch`` changes the model, the cases and the bench. Every
+``STATUS`` read of every run is now held to the model, with bit 2 free only
+while the read itself shows the clipping frame in progress. The new case
+``rcv_clip`` preloads overlap-state words over the ring so that output sums
+of exactly 32,767 and -32,768 and of 32,768 and -32,769 occur, and the same
+four values on overlap-state words, which must not set the flag. The test
+reads, clears, clears in mid-frame, resets the ring alone and then the
+core. On the 1.1 netlist (``eco.v``), where bit 2 reads 0, it fails with 15
+errors and every receiver sample still right::
+
+    BENCH FAIL after frame 1, an output sum of 32768: STATUS 00000201, receiver clip flag clear, expected set (time 727633.40 ns, cycle 56758)
+    BENCH FAIL after frame 3, an output sum of -32769: STATUS 00000401, receiver clip flag clear, expected set (time 776033.40 ns, cycle 60533)
+    BENCH FAIL 15 errors
+
+A clip and a clear in one cycle cannot be aimed at from the ports, so the
+register block has a unit bench (``tb/unit/regs``) that puts them in the
+same cycle, with the flag at 0 and at 1. ``make -C tb/unit/regs`` runs it
+on the 1.2 block and on a copy in which the clear wins, which must fail::
+
+    BENCH FAIL clip at edge 317, clear at edge 317, flag 0 before: STATUS 00000001, flag 0, expected 1 (edge 328)
+    BENCH FAIL clip at edge 770, clear at edge 770, flag 1 before: STATUS 00000001, flag 0, expected 1 (edge 781)
+    BENCH FAIL 2 errors
+
+Sign-off
+--------
+
+A whole run of ``signoff run signoff/hap12.toml --record`` on the 1.2
+layout ended in ``SIGNOFF PASS hap12`` (30 checks passed, 31.5 minutes).
+Its frozen table against ``eco.def`` kept the ports, base layers,
+placement, clock tree (the flag's flip-flop excepted), pins, pin order,
+outline, met5 and via4, and its goals were met::
+
+    PASS  frozen       10 of 10 items passed, 283 s
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS hap12: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (release run)
+     - 1.2
+   * - cells added, removed, moved, resized
+     - 880, 0, 0, 0 against 1.0
+     - 0, 0, 0, 0 against 1.1
+   * - nets rerouted
+     - 378
+     - 44
+   * - setup slack, ss
+     - +1.360 ns
+     - +1.129 ns
+   * - hold slack, ff and ss
+     - +0.135 ns, +0.552 ns
+     - +0.107 ns, +0.531 ns
+   * - power, busy window
+     - 71.0 mW
+     - 71.0 mW
+   * - static IR drop
+     - 0.21%
+     - 0.21% (3.7 mV)
+   * - DRC, LVS, antenna
+     - clean
+     - clean
+   * - line and branch coverage
+     - 99.3%, 99.1%
+     - 99.3%, 99.1%
+   * - mutants caught, all and control
+     - 90%, 90%
+     - 90%, 90%
+
+The bench ran 11 runs of the design's own bench and the register block's
+unit bench. The gate-level check ran every run on the synthesized and the
+final netlist from three random starts and from all ones. Its longest
+single run was the workload from random start 3 on the final netlist, at
+676 s against its limit of 30 minutes (20 minutes with ``patience = 1.5``,
+raised because the same run took 17 of 20 minutes in 1.1); ``test=rcv_clip``
+took at most 72 s. The mutant draw of 1.2 is that of 1.0 and puts no mutant
+in the flag's logic, which the unit bench and ``test=rcv_clip`` test. Its
+five survivors are those of 1.0, discussed in the design review.
+
+Not checked
+-----------
+
+* No mutant was drawn in the new logic, and no other seed was run.
+* No test aims a ring reset at a write of ``STATUS``.
+* The figures through the SRAM macros rest on its typical view only.
+* The changed region has no dynamic drop analysis, as in 1.1.

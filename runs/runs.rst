@@ -172,3 +172,15 @@ macros over the core.
      - 618,476
      - 49.9%
      - `Release run 1.1 <hap_release_1_1.rst>`_
+   * - eco12-1 (1.2)
+     - 1.2 patch
+     - metal-only ECO on eco-1: receiver clip flag on 18 spares, whole
+       sign-off run of ``hap12``, SIGNOFF PASS
+     - +1.129
+     - 0
+     - +0.107
+     - none reported by the incremental route
+     - 0
+     - 618,476
+     - 49.9%
+     - `ECO 1.2 <hap_eco_1_2.rst>`_

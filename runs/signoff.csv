@@ -19,6 +19,26 @@ hap,setup_slack_ns,1.36225
 hap,synth_cells,41037
 hap,timed_endpoints,44463
 hap,wire_length_um,2.69664e+06
+hap12,bench_busy_end_ns,6.29972e+06
+hap12,bench_busy_start_ns,6.28179e+06
+hap12,bench_cycles,1390
+hap12,bench_frame_latency_cycles,1390
+hap12,bench_idle_end_ns,6.61498e+06
+hap12,bench_idle_start_ns,6.29984e+06
+hap12,bench_queued_frame_latency_cycles,2770
+hap12,cell_area_um2,618476
+hap12,core_area_um2,4.3907e+06
+hap12,die_area_um2,4.43605e+06
+hap12,excepted_endpoints,336
+hap12,exceptions,15
+hap12,hold_slack_ns,0.107426
+hap12,max_delays_ns,12.8
+hap12,period_ns,12.82
+hap12,power_mw,71.0191
+hap12,setup_slack_ns,1.12888
+hap12,synth_cells,40965
+hap12,timed_endpoints,44468
+hap12,wire_length_um,2.70428e+06
 hap_eco,bench_busy_end_ns,6.29972e+06
 hap_eco,bench_busy_start_ns,6.28179e+06
 hap_eco,bench_cycles,1390
