@@ -426,8 +426,28 @@ took at most 72 s. The mutant draw of 1.2 is that of 1.0 and puts no mutant
 in the flag's logic, which the unit bench and ``test=rcv_clip`` test. Its
 five survivors are those of 1.0, discussed in the design review.
 
+Project checks
+--------------
+
+``make project-checks-1.2`` on the 1.2 layout, with the patched testbench
+and cases, passed every check::
+
+    PASS four-state: stitched netlist (build/hap/eco12.v): 0 unknown of 401272 control output samples after reset in 3 runs
+    PASS reference: 256 receiver samples (237 distinct values) of the workload run bit-identical between the sky130 and IHP netlists
+    PASS idle power: idle 3.006 mW against busy 27.740 mW, 10.8% against 15% (eco12.def, extracted parasitics, typical corner)
+    PASS scan: 8 of 8 chains shift 256 bits through exactly their length (10300 flip-flops)
+    PASS utilization: placed 49.9% of the core, 45.0% at the start against 45%, aspect 1.50:1
+
+The reference match compares the 1.2 IHP reference (setup +3.332 ns at
+slow by ``make timing-ihp-1.2``) with the 1.2 layout's netlist.
+
 Not checked
 -----------
+
+* The release run of 1.2 (``make signoff``, ``make handoff`` and
+  ``--release`` from a clean clone) has not been made. ``make signoff``
+  with its 1.2 steps has not run end to end; its steps were run one by one
+  as recorded here.
 
 * No mutant was drawn in the new logic, and no other seed was run.
 * No test aims a ring reset at a write of ``STATUS``.
