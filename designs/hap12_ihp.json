@@ -58,16 +58,17 @@
       "build/hap12/src/tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=stalls",
-      "+test=ring",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=min_reset",
-      "+test=burst",
-      "+test=reset_access",
-      "+test=adapt",
-      "+test=saturate"
+      "+test=workload +cases=build/hap12/src/tests/cases",
+      "+test=stalls +cases=build/hap12/src/tests/cases",
+      "+test=ring +cases=build/hap12/src/tests/cases",
+      "+test=core_reset +cases=build/hap12/src/tests/cases",
+      "+test=ring_reset +cases=build/hap12/src/tests/cases",
+      "+test=min_reset +cases=build/hap12/src/tests/cases",
+      "+test=burst +cases=build/hap12/src/tests/cases",
+      "+test=reset_access +cases=build/hap12/src/tests/cases",
+      "+test=adapt +cases=build/hap12/src/tests/cases",
+      "+test=saturate +cases=build/hap12/src/tests/cases",
+      "+test=rcv_clip +cases=build/hap12/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

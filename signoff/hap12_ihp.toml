@@ -54,6 +54,6 @@ reason = "Scan flip-flops and chains are added by the layout, which the referenc
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
