@@ -223,8 +223,9 @@ column names the test or run that covers it.
        changes of 1.2 are a patch in ``eco/`` that make applies to a copy in
        the build folder, and CI runs the bench, coverage and mutants of the
        1.2 configuration.
-     - ``make final`` and ``make eco`` against the recorded checksums of
-       ``final.def`` and ``eco.def`` in the release run of 1.2; the 1.2 lane
+     - ``make final`` and ``make eco`` in the release run of 1.2 at
+       31124f0, which rebuilt ``final.def`` (b7657959...) and ``eco.def``
+       (57f0952a...) with their recorded checksums; the 1.2 lane
        of CI (bench, coverage and mutants of ``signoff/hap12.toml``)
    * - DR-23
      - A patch mapped from a new synthesis of the 1.2 RTL names gates and

@@ -444,11 +444,11 @@ slow by ``make timing-ihp-1.2``) with the 1.2 layout's netlist.
 Not checked
 -----------
 
-* The release run of 1.2 (``make signoff``, ``make handoff`` and
-  ``--release`` from a clean clone) has not been made. ``make signoff``
-  with its 1.2 steps has not run end to end; its steps were run one by one
-  as recorded here.
-
+* When this record was written, ``make signoff`` with its 1.2 steps had
+  not run end to end; its steps were run one by one as recorded here. The
+  release run of 1.2 at 31124f0 later ran it end to end from a clean clone
+  (Release run 1.2, in ``runs/hap_release_1_2.rst``), and found that the
+  IHP design description of 1.2 lacked the folder of the patched cases.
 * No mutant was drawn in the new logic, and no other seed was run.
 * No test aims a ring reset at a write of ``STATUS``.
 * The figures through the SRAM macros rest on its typical view only.

@@ -184,3 +184,15 @@ macros over the core.
      - 618,476
      - 49.9%
      - `ECO 1.2 <hap_eco_1_2.rst>`_
+   * - release 1.2
+     - 1.2 patch
+     - whole sign-off run of ``hap12`` with --release at 31124f0, eco-1 and
+       eco12-1 rebuilt unchanged, SIGNOFF PASS
+     - +1.129
+     - 0
+     - +0.107
+     - none reported by the incremental route
+     - 0
+     - 618,476
+     - 49.9%
+     - `Release run 1.2 <hap_release_1_2.rst>`_
