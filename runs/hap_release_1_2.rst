@@ -157,11 +157,14 @@ file was not recorded again.
      - 90%, 90%; 99.3%, 99.1%
 
 The report's figure of clock skew over all registers is 0.490 ns, against
-0.279 ns in the release run of 1.1; no limit applies to it, and it was not
-traced to its registers here. The flag's flip-flop, whose leaf wire was
-extended to it and which has the block's worst clock slew, is the likely
-end, and its hold (+0.107 ns at ff, on its scan output) is the block's
-worst.
+0.279 ns in the release run of 1.1; no limit applies to it. The clock report
+that ``make eco12`` writes (``reports/eco12_clocks.rpt``, read from this
+run's build folder) names its new early end: at the slow corner the flag's
+flip-flop ``spare_c21_sdfrtp`` gets ``clk_core`` at 3.239 ns, the earliest of
+all registers (1.1: 3.430 ns at ``u_mem_coef.req_d1``), since its leaf has
+no clock gate; the latest is unchanged at 4.117 ns. The flip-flop also has
+the block's worst clock slew, and its scan output the worst hold
+(+0.107 ns at ff).
 
 The gate-level check's longest single run in this run was the workload from
 all ones on ``eco12.v``, 888 s against its limit of 30 minutes;
