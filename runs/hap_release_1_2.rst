@@ -161,8 +161,9 @@ The report's figure of clock skew over all registers is 0.490 ns, against
 that ``make eco12`` writes (``reports/eco12_clocks.rpt``, read from this
 run's build folder) names its new early end: at the slow corner the flag's
 flip-flop ``spare_c21_sdfrtp`` gets ``clk_core`` at 3.239 ns, the earliest of
-all registers (1.1: 3.430 ns at ``u_mem_coef.req_d1``), since its leaf has
-no clock gate; the latest is unchanged at 4.117 ns. The flip-flop also has
+all registers (1.1: 3.430 ns at ``u_mem_coef.req_d1``); the latest is
+unchanged at 4.117 ns. Why its leaf is that early (it has no clock gate,
+but neither may the 1.1 register) was not traced. The flip-flop also has
 the block's worst clock slew, and its scan output the worst hold
 (+0.107 ns at ff).
 
