@@ -106,22 +106,34 @@ check-utilization:
 		--lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # IDLE POWER
-# Activity comes from the workload on the layout's latest netlist, and power
-# is read with the typical cells. Extraction is written at the slow and fast
-# corners only, so the slow one stands in, which raises the wire power of
-# both windows alike. Before routing the wires are estimated from placement.
+# Activity comes from the workload on each layout's netlist, and power is read
+# with the typical cells. Extraction is written at the slow and fast corners
+# only, so the slow one stands in, which raises the wire power of both windows
+# alike. The check fails without a SPEF. Before routing, POWER_ESTIMATE=1
+# estimates the wires from placement instead, and the result is marked as an
+# estimate.
+POWER_NAME ?= $(CHECK_STAGE)
 POWER_NETLIST ?= $(LAYOUT_DIR)/$(CHECK_STAGE).v
 POWER_DEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE).def
-POWER_SPEF ?= $(wildcard $(LAYOUT_DIR)/$(CHECK_STAGE)_slow.spef)
+POWER_SPEF ?= $(LAYOUT_DIR)/$(CHECK_STAGE)_slow.spef
+POWER_CHAINS ?= $(SCAN_CHAINS)
+POWER_ESTIMATE ?=
 POWER_LIBS = $(SKY130_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
-check-idle-power: $(CHECK_SRAM_MODEL)
-	POWER_LIBS="$(POWER_LIBS)" $(PYTHON) checks/idle_power.py --out $(CHECKS_DIR)/idle_power --bench $(CHECK_BENCH) \
-		--simulate "$(CHECK_SIMULATE_HALF)" \
-		--power "$(PNR) -threads $(CHECK_THREADS) -no_splash -exit" \
-		--netlist $(POWER_NETLIST) --def $(POWER_DEF) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-		$(foreach model,$(CHECK_SKY130_MODELS),--library $(model)) $(CHECK_SKY130_DEFINES)
+# $(call power_layout,NAME,NETLIST,DEF,SPEF,CHAINS[,BENCH])
+power_layout = --layout name=$(1) netlist=$(2) def=$(3) $(if $(POWER_ESTIMATE),,spef=$(4)) chains=$(5) $(if $(6),bench=$(6))
+
+# $(call idle_power,OUT,LAYOUTS,LIMITS)
+idle_power = $(PYTHON) checks/idle_power.py --out $(1) --bench $(CHECK_BENCH) \
+	--simulate "$(CHECK_SIMULATE_HALF)" --parallel $(if $(filter 0 1,$(CHECK_THREADS)),1,2) \
+	--power "$(PNR) -threads $(CHECK_THREADS) -no_splash -exit" $(foreach lib,$(POWER_LIBS),--power-library $(lib)) \
+	$(if $(POWER_ESTIMATE),--estimate-placement) $(2) $(3) \
+	$(foreach model,$(CHECK_SKY130_MODELS),--library $(model)) $(CHECK_SKY130_DEFINES)
+
+check-idle-power: $(CHECK_SRAM_MODEL) $(SRAM_LEF)
+	$(call idle_power,$(CHECKS_DIR)/idle_power,\
+		$(call power_layout,$(POWER_NAME),$(POWER_NETLIST),$(POWER_DEF),$(POWER_SPEF),$(POWER_CHAINS)))
 
 # SCAN SHIFT
 # Chains are stitched at placement, so every netlist from then on has them.

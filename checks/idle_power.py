@@ -8,11 +8,20 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 LIMIT_PCT = 15.0
+WINDOWS = ["busy", "idle"]
 WINDOW_FIGURES = ["busy_start_ns", "busy_end_ns", "idle_start_ns", "idle_end_ns"]
 FIGURE = re.compile(r"^FIGURE (\w+) (\S+)$")
 POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
+ACTIVITY = re.compile(r"^ACTIVITY (\w+) nets (\d+) pins (\d+) missing (\d+)$")
 STANDARD_GROUPS = ["Sequential", "Combinational", "Clock"]
+LAYOUT_KEYS = {"name", "netlist", "def", "spef", "chains", "bench", "busy_activity", "idle_activity"}
+LAYOUT_FILES = ["netlist", "def", "spef", "chains", "bench", "busy_activity", "idle_activity"]
+TOOL_FILES = ["TECH_LEF", "SC_LEF", "SDC_FILE"]
 PS_PER_NS = 1000
+
+
+class LayoutFailure(Exception):
+    pass
 
 
 def fail(message):
@@ -20,8 +29,59 @@ def fail(message):
     sys.exit(1)
 
 
-def simulate(args, name, plusargs, window=None):
-    log = os.path.join(args.out, f"{name}.log")
+def read_layouts(args):
+    layouts = []
+    for words in args.layout:
+        layout = {}
+        for word in words:
+            key, equals, value = word.partition("=")
+            if not equals or key not in LAYOUT_KEYS or key in layout or not value:
+                fail(f"--layout takes KEY=VALUE with KEY one of {', '.join(sorted(LAYOUT_KEYS))}, once each: {word}")
+            layout[key] = value
+        absent = [key for key in ("name", "netlist", "def", "chains") if key not in layout]
+        if absent:
+            fail(f"--layout {' '.join(words)} names no {', '.join(absent)}")
+        if ("busy_activity" in layout) != ("idle_activity" in layout):
+            fail(f"layout {layout['name']} gives one activity table of two")
+        if args.estimate_placement and "spef" in layout:
+            fail(f"layout {layout['name']} names a SPEF, but --estimate-placement estimates the wires")
+        if not args.estimate_placement and "spef" not in layout:
+            fail(f"no extraction for layout {layout['name']}: name its SPEF (spef=), or ask for an estimate "
+                 f"with --estimate-placement, which is never a release figure")
+        layout.setdefault("bench", args.bench)
+        layout["out"] = os.path.join(args.out, layout["name"])
+        layouts.append(layout)
+    names = [layout["name"] for layout in layouts]
+    if len(set(names)) != len(names) or any("/" in name or name.startswith(".") for name in names):
+        fail(f"layout names must differ and be plain folder names: {', '.join(names)}")
+    limited = args.idle_limit_mw is not None or args.busy_limit_mw is not None
+    if limited and args.limit_layout not in names:
+        fail(f"--idle-limit-mw and --busy-limit-mw apply to the layout that --limit-layout names, one of {', '.join(names)}")
+    if args.limit_layout and not limited:
+        fail("--limit-layout without --idle-limit-mw or --busy-limit-mw")
+    return layouts
+
+
+def list_inputs(args, layouts):
+    groups = [
+        ("scripts", [args.script, args.classes]),
+        ("power libraries", args.power_library),
+        ("LEF", [os.environ.get("TECH_LEF", "TECH_LEF unset"), os.environ.get("SC_LEF", "SC_LEF unset")]
+         + os.environ.get("ADDITIONAL_LEFS", "").split()),
+        ("constraints", [os.environ.get("SDC_FILE", "SDC_FILE unset")]),
+        ("simulation", [args.probe] + args.library),
+    ]
+    if args.estimate_placement:
+        groups.append(("wire estimate", [os.path.join(os.environ.get("PLATFORM_DIR", "PLATFORM_DIR unset"), "setRC.tcl")]))
+    for layout in layouts:
+        for key in LAYOUT_FILES:
+            if key in layout:
+                groups.append((f"{layout['name']} {key.replace('_', ' ')}", [layout[key]]))
+    return groups
+
+
+def simulate(args, layout, name, window=None):
+    log = os.path.join(layout["out"], f"{name}.log")
     command = shlex.split(args.simulate) + ["--top", "hap_probe", "--log", log, "--netlist",
                                            "--wall-limit", str(args.wall_limit)]
     for library in args.library:
@@ -33,23 +93,23 @@ def simulate(args, name, plusargs, window=None):
     # the whole workload.
     command += ["--plusarg", "+test=workload", "--plusarg", f"+period_ns={args.period_ns}",
                 "--plusarg", "+max_errors=100000000"]
-    for plusarg in plusargs:
-        command += ["--plusarg", plusarg]
     vcd = None
     if window:
-        vcd = os.path.join(args.out, f"{name}.vcd")
+        vcd = os.path.join(layout["out"], f"{name}.vcd")
         command += ["--plusarg", f"+probe_vcd={vcd}", "--plusarg", f"+probe_vcd_from_ns={window[0]}",
                     "--plusarg", f"+probe_stop_ns={window[1]}"]
-    command += [args.netlist, args.bench, args.probe]
+    command += [layout["netlist"], layout["bench"], args.probe]
     try:
         status = subprocess.call(command)
     except OSError as error:
-        fail(f"cannot start the simulation: {error}")
-    return status, log, vcd
+        return None, log, vcd, f"cannot start the simulation: {error}"
+    return status, log, vcd, None
 
 
 def read_figures(log):
     figures = {}
+    if not os.path.exists(log):
+        return figures
     for line in open(log, errors="replace"):
         match = FIGURE.match(line.strip())
         if match:
@@ -59,7 +119,7 @@ def read_figures(log):
 
 def vcd_table(vcd, window, table):
     if not vcd or not os.path.exists(vcd):
-        fail(f"no activity file {vcd}")
+        raise LayoutFailure(f"no activity file {vcd}")
     names = {}
     depth = 0
     timescale_ps = None
@@ -92,9 +152,9 @@ def vcd_table(vcd, window, table):
                     step = -1 if high >= low else 1
                     names.setdefault(code, []).extend(f"{name}[{bit}]" for bit in range(high, low + step, step))
                 else:
-                    fail(f"unparsed variable in {vcd}: {' '.join(words)}")
+                    raise LayoutFailure(f"unparsed variable in {vcd}: {' '.join(words)}")
         if timescale_ps is None or not names:
-            fail(f"{vcd} has no timescale or no nets in its header")
+            raise LayoutFailure(f"{vcd} has no timescale or no nets in its header")
 
         # VALUE CHANGES
         value = {code: ["x"] * len(nets) for code, nets in names.items()}
@@ -142,11 +202,11 @@ def vcd_table(vcd, window, table):
                 if code in value:
                     change(code, bits.lower(), now)
     if start is None:
-        fail(f"{vcd} holds no value changes")
+        raise LayoutFailure(f"{vcd} holds no value changes")
     first = round(window[0] * PS_PER_NS / timescale_ps)
     end = round(window[1] * PS_PER_NS / timescale_ps)
     if abs(start - first) * timescale_ps > PS_PER_NS or now > end:
-        fail(f"{vcd} runs from {start} to {now}, the window from {first} to {end} ({timescale_ps} ps steps)")
+        raise LayoutFailure(f"{vcd} runs from {start} to {now}, the window from {first} to {end} ({timescale_ps} ps steps)")
     for code in value:
         for position, bit in enumerate(value[code]):
             held = end - since[code][position]
@@ -163,7 +223,7 @@ def vcd_table(vcd, window, table):
         for code, nets in names.items():
             for position, name in enumerate(nets):
                 if any(c in name for c in "{}\t"):
-                    fail(f"net name that the power script cannot take: {name}")
+                    raise LayoutFailure(f"net name that the power script cannot take: {name}")
                 known = (end - start) - unknown_time[code][position]
                 duty = high_time[code][position] / known if known > 0 else 0.0
                 density = toggles[code][position] * PS_PER_NS / duration
@@ -183,8 +243,14 @@ def read_power(log):
             current = text.split()[1]
             windows.setdefault(current, {})
         elif text.startswith("ACTIVITY "):
+            match = ACTIVITY.match(text)
+            if not match:
+                raise LayoutFailure(f"unparsed line in {log}: {text}")
+            windows.setdefault(match.group(1), {})["activity"] = text
+            windows[match.group(1)]["missing"] = int(match.group(4))
+        elif text.startswith("UNMATCHED "):
             words = text.split()
-            windows.setdefault(words[1], {})["activity"] = text
+            windows.setdefault(words[1], {}).setdefault("unmatched", []).append(" ".join(words[2:]))
         elif current:
             match = POWER_ROW.match(text)
             if match:
@@ -192,84 +258,227 @@ def read_power(log):
     return windows
 
 
+# STAGES
+def run_windows(args, layout, pool):
+    status, log, _, error = pool.submit(simulate, args, layout, "workload").result()
+    if error:
+        raise LayoutFailure(error)
+    figures = read_figures(log)
+    absent = [name for name in WINDOW_FIGURES if name not in figures]
+    if absent:
+        raise LayoutFailure(f"the workload run printed no {', '.join(absent)} (simulator status {status}, {log})")
+    busy = (figures["busy_start_ns"], figures["busy_end_ns"])
+    idle = (figures["idle_start_ns"], figures["idle_end_ns"])
+    if not (busy[0] < busy[1] <= idle[0] < idle[1]):
+        raise LayoutFailure(f"windows out of order: busy {busy}, idle {idle}")
+    print(f"  {layout['name']}: busy window {busy[0]:.0f} to {busy[1]:.0f} ns, idle window {idle[0]:.0f} to {idle[1]:.0f} ns")
+    return {"busy": busy, "idle": idle}
+
+
+def run_activity(args, layout, windows, pool):
+    futures = {name: pool.submit(simulate, args, layout, name, window) for name, window in windows.items()}
+    tables = {}
+    for name, future in futures.items():
+        status, log, vcd, error = future.result()
+        if error:
+            raise LayoutFailure(error)
+        text = open(log, errors="replace").read() if os.path.exists(log) else ""
+        if "PROBE STOP" not in text:
+            raise LayoutFailure(f"the {name} run ended before its window did (simulator status {status}, {log})")
+        tables[name] = os.path.join(layout["out"], f"{name}.activity")
+        nets, unknown_nets, duration = vcd_table(vcd, windows[name], tables[name])
+        print(f"  {layout['name']} {name}: activity of {nets} nets over {duration / PS_PER_NS:.0f} ns, "
+              f"{unknown_nets} of them unknown for a while")
+    return tables
+
+
+def run_power(args, layout, tables):
+    environment = dict(os.environ, POWER_DEF=layout["def"], POWER_SPEF=layout.get("spef", ""),
+                       POWER_WIRES="estimate-placement" if args.estimate_placement else "extracted",
+                       POWER_LIBS=" ".join(args.power_library), POWER_OUT=layout["out"],
+                       POWER_ACTIVITY_BUSY=tables["busy"], POWER_ACTIVITY_IDLE=tables["idle"])
+    power_log = os.path.join(layout["out"], "power.log")
+    with open(power_log, "w") as out:
+        try:
+            status = subprocess.call(shlex.split(args.power) + [args.script], stdout=out, stderr=subprocess.STDOUT,
+                                     env=environment, timeout=args.wall_limit)
+        except subprocess.TimeoutExpired:
+            raise LayoutFailure(f"the power run took more than {args.wall_limit} s ({power_log})")
+        except OSError as error:
+            raise LayoutFailure(f"cannot start the power run: {error}")
+    results = read_power(power_log)
+    for name in WINDOWS:
+        window = results.get(name, {})
+        if window.get("missing"):
+            unmatched = window.get("unmatched", [])
+            raise LayoutFailure(f"the {name} activity table ({tables[name]}) has nets that are not in the design "
+                                f"({window['missing']}): {', '.join(unmatched)}"
+                                f"{' ..' if window['missing'] > len(unmatched) else ''}")
+    if status != 0 or any(group not in results.get(name, {}) for name in WINDOWS for group in STANDARD_GROUPS + ["activity"]):
+        raise LayoutFailure(f"no power report for both windows (status {status}, {power_log})")
+    power = {}
+    for name in WINDOWS:
+        print(f"  {layout['name']} {results[name]['activity']}")
+        power[name] = sum(results[name][group] for group in STANDARD_GROUPS)
+        parts = ", ".join(f"{group.lower()} {results[name][group] * 1e3:.3f}" for group in STANDARD_GROUPS)
+        print(f"  {layout['name']} {name}: standard cells {power[name] * 1e3:.3f} mW ({parts}), "
+              f"macros {results[name].get('Macro', 0) * 1e3:.3f} mW left out")
+    if power["busy"] <= 0.0:
+        raise LayoutFailure(f"no busy power in {power_log}")
+    return power
+
+
+def run_classes(args, layout, power):
+    command = [sys.executable, args.classes, "--name", layout["name"], "--netlist", layout["netlist"],
+               "--chains", layout["chains"], "--cells", os.path.join(layout["out"], "cells.tsv"),
+               "--out", layout["out"]]
+    for library in args.power_library:
+        command += ["--liberty", library]
+    for name in ("idle", "busy"):
+        command += ["--window", name, os.path.join(layout["out"], f"{name}.instances"), repr(power[name])]
+    try:
+        status = subprocess.call(command, timeout=args.wall_limit)
+    except subprocess.TimeoutExpired:
+        raise LayoutFailure(f"the power breakdown took more than {args.wall_limit} s")
+    if status != 0:
+        raise LayoutFailure(f"no power breakdown by class (status {status})")
+
+
+def verdict(args, layout, power):
+    ratio = 100.0 * power["idle"] / power["busy"]
+    if args.estimate_placement:
+        wires = "wires estimated from placement"
+    else:
+        wires = f"extracted parasitics {os.path.basename(layout['spef'])}"
+    if "busy_activity" in layout:
+        wires += ", activity from given tables"
+    figure = (f"idle {power['idle'] * 1e3:.3f} mW against busy {power['busy'] * 1e3:.3f} mW, {ratio:.1f}% "
+              f"against {LIMIT_PCT:.0f}%")
+    over = [f"ratio {ratio:.1f}% over {LIMIT_PCT:.0f}%"] if ratio > LIMIT_PCT else []
+    if layout["name"] == args.limit_layout:
+        for window, limit in (("idle", args.idle_limit_mw), ("busy", args.busy_limit_mw)):
+            if limit is None:
+                continue
+            figure += f", {window} at most {limit:.2f} mW"
+            if power[window] * 1e3 > limit:
+                over.append(f"{window} {power[window] * 1e3:.3f} mW over {limit:.2f} mW")
+    figure += f" ({os.path.basename(layout['def'])}, {wires}, typical corner)"
+    if over:
+        figure = f"{'; '.join(over)}; {figure}"
+    return bool(over), figure
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Standard-cell power between frames against full load.")
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--spef", default="", help="extracted parasitics; without them wires are estimated from placement")
+    parser = argparse.ArgumentParser(description="Standard-cell power between frames against full load, by layout.")
+    parser.add_argument("--layout", nargs="+", action="append", required=True, metavar="KEY=VALUE",
+                        help="one layout: name=, netlist=, def=, spef=, chains= (scan chain table), and optionally "
+                             "bench=, or busy_activity= and idle_activity= to take activity tables instead of runs")
+    parser.add_argument("--estimate-placement", action="store_true",
+                        help="estimate the wires from placement instead of reading a SPEF; never a release figure")
+    parser.add_argument("--idle-limit-mw", type=float)
+    parser.add_argument("--busy-limit-mw", type=float)
+    parser.add_argument("--limit-layout", help="the layout that the limits in mW apply to")
     parser.add_argument("--library", action="append", default=[], help="simulation model")
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--bench", default="tb/hap_tb.sv")
     parser.add_argument("--probe", default="checks/hap_probe.sv")
     parser.add_argument("--period-ns", default="12.82")
     parser.add_argument("--simulate", required=True, help="command that compiles and runs one simulation")
+    parser.add_argument("--parallel", type=int, default=2, help="simulations at a time")
     parser.add_argument("--power", required=True, help="command that runs the power script")
+    parser.add_argument("--power-library", action="append", required=True, help="Liberty of the power run")
     parser.add_argument("--script", default="checks/idle_power.tcl")
+    parser.add_argument("--classes", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "power_classes.py"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--wall-limit", type=int, default=1800)
     args = parser.parse_args()
+    layouts = read_layouts(args)
 
-    inputs = [args.netlist, args.def_file, args.bench, args.probe, args.script] + args.library
-    if args.spef:
-        inputs.append(args.spef)
-    missing = [path for path in inputs if not os.path.exists(path)]
+    # INPUTS
+    print("idle power: files read")
+    inputs = list_inputs(args, layouts)
+    for label, paths in inputs:
+        print(f"  {label}: {' '.join(paths)}")
+    for layout in layouts:
+        if "busy_activity" not in layout:
+            tables = " ".join(os.path.join(layout["out"], f"{window}.activity") for window in WINDOWS)
+            print(f"  {layout['name']} activity: {tables} (written by its runs below)")
+    if args.estimate_placement:
+        print("idle power: ESTIMATE, wires from placement; the figures below are not release figures")
+    missing = [path for label, paths in inputs for path in paths if not os.path.exists(path)]
+    missing += [name for name in TOOL_FILES + ["ADDITIONAL_LEFS"] if not os.environ.get(name)]
+    spefs = [layout["spef"] for layout in layouts if "spef" in layout and not os.path.isfile(layout["spef"])]
+    if spefs:
+        fail(f"no extraction: {', '.join(spefs)} is missing; the figure is never taken from estimated wires "
+             f"unless --estimate-placement asks for an estimate")
     if missing:
         fail(f"missing {', '.join(missing)}")
-    os.makedirs(args.out, exist_ok=True)
+    for layout in layouts:
+        os.makedirs(layout["out"], exist_ok=True)
 
-    # WINDOWS
-    status, log, _ = simulate(args, "workload", [])
-    figures = read_figures(log)
-    absent = [name for name in WINDOW_FIGURES if name not in figures]
-    if absent:
-        fail(f"the workload run printed no {', '.join(absent)} (simulator status {status}, {log})")
-    busy = (figures["busy_start_ns"], figures["busy_end_ns"])
-    idle = (figures["idle_start_ns"], figures["idle_end_ns"])
-    if not (busy[0] < busy[1] <= idle[0] < idle[1]):
-        fail(f"windows out of order: busy {busy}, idle {idle}")
-    print(f"  busy window {busy[0]:.0f} to {busy[1]:.0f} ns, idle window {idle[0]:.0f} to {idle[1]:.0f} ns")
-
-    # ACTIVITY
-    windows = {"busy": busy, "idle": idle}
-    with ThreadPoolExecutor(max_workers=2) as pool:
-        futures = {name: pool.submit(simulate, args, name, [], window) for name, window in windows.items()}
-        runs = {name: future.result() for name, future in futures.items()}
+    # SIMULATION
+    # Each layout's netlist runs the workload for its own windows and then
+    # once for each window's activity.
+    failures = {}
+    windows = {}
     tables = {}
-    for name, (status, log, vcd) in runs.items():
-        text = open(log, errors="replace").read() if os.path.exists(log) else ""
-        if "PROBE STOP" not in text:
-            fail(f"the {name} run ended before its window did (simulator status {status}, {log})")
-        tables[name] = os.path.join(args.out, f"{name}.activity")
-        nets, unknown_nets, duration = vcd_table(vcd, windows[name], tables[name])
-        print(f"  {name}: activity of {nets} nets over {duration / PS_PER_NS:.0f} ns, {unknown_nets} of them unknown for a while")
+    simulated = [layout for layout in layouts if "busy_activity" not in layout]
+    for layout in layouts:
+        if layout not in simulated:
+            tables[layout["name"]] = {window: layout[f"{window}_activity"] for window in WINDOWS}
+            print(f"  {layout['name']}: activity read from {', '.join(tables[layout['name']].values())}, not simulated")
+    with ThreadPoolExecutor(max_workers=max(1, args.parallel)) as pool, \
+            ThreadPoolExecutor(max_workers=max(1, len(simulated))) as stages:
+        futures = {layout["name"]: stages.submit(run_windows, args, layout, pool) for layout in simulated}
+        for name, future in futures.items():
+            try:
+                windows[name] = future.result()
+            except LayoutFailure as error:
+                failures[name] = str(error)
+        futures = {layout["name"]: stages.submit(run_activity, args, layout, windows[layout["name"]], pool)
+                   for layout in simulated if layout["name"] in windows}
+        for name, future in futures.items():
+            try:
+                tables[name] = future.result()
+            except LayoutFailure as error:
+                failures[name] = str(error)
 
-    # POWER
-    environment = dict(os.environ, POWER_DEF=args.def_file, POWER_SPEF=args.spef,
-                       POWER_ACTIVITY_BUSY=tables["busy"], POWER_ACTIVITY_IDLE=tables["idle"])
-    power_log = os.path.join(args.out, "power.log")
-    with open(power_log, "w") as out:
-        status = subprocess.call(shlex.split(args.power) + [args.script], stdout=out, stderr=subprocess.STDOUT,
-                                 env=environment)
-    results = read_power(power_log)
-    if status != 0 or any(group not in results.get(name, {}) for name in windows for group in STANDARD_GROUPS):
-        fail(f"no power report for both windows (status {status}, {power_log})")
-    power = {}
-    for name in windows:
-        print(f"  {results[name].get('activity', name)}")
-        power[name] = sum(results[name][group] for group in STANDARD_GROUPS)
-        parts = ", ".join(f"{group.lower()} {results[name][group] * 1e3:.3f}" for group in STANDARD_GROUPS)
-        print(f"  {name}: standard cells {power[name] * 1e3:.3f} mW ({parts}), macros {results[name].get('Macro', 0) * 1e3:.3f} mW left out")
-    if power["busy"] <= 0.0:
-        fail(f"no busy power in {power_log}")
+    # POWER AND CLASSES
+    results = {}
+    for layout in layouts:
+        name = layout["name"]
+        if name in failures:
+            continue
+        try:
+            power = run_power(args, layout, tables[name])
+            run_classes(args, layout, power)
+            results[name] = power
+        except LayoutFailure as error:
+            failures[name] = str(error)
 
     # VERDICT
-    ratio = 100.0 * power["idle"] / power["busy"]
-    wires = "extracted parasitics" if args.spef else "wires estimated from placement"
-    figure = (f"idle {power['idle'] * 1e3:.3f} mW against busy {power['busy'] * 1e3:.3f} mW, {ratio:.1f}% "
-              f"against {LIMIT_PCT:.0f}% ({os.path.basename(args.def_file)}, {wires}, typical corner)")
-    if ratio > LIMIT_PCT:
-        fail(figure)
-    print(f"PASS idle power: {figure}")
+    names = [layout["name"] for layout in layouts]
+    for layout in layouts:
+        name = layout["name"]
+        if name in failures:
+            print(f"FAIL idle power {name}: {failures[name]}")
+            continue
+        failed, figure = verdict(args, layout, results[name])
+        if failed:
+            failures[name] = figure
+            print(f"FAIL idle power {name}: {figure}")
+        elif args.estimate_placement:
+            print(f"ESTIMATE idle power {name}: {figure}")
+        else:
+            print(f"PASS idle power {name}: {figure}")
+    within = "within the limits" if args.estimate_placement else "passed"
+    outcome = ", ".join(f"{name} {'failed' if name in failures else within}" for name in names)
+    if failures:
+        fail(outcome)
+    if args.estimate_placement:
+        print(f"ESTIMATE idle power: {outcome} on wires estimated from placement, which is never a release figure")
+        return
+    print(f"PASS idle power: {outcome}")
 
 
 if __name__ == "__main__":

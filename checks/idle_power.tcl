@@ -10,12 +10,26 @@ read_def $::env(POWER_DEF)
 read_sdc $::env(SDC_FILE)
 
 # PARASITICS
-if {$::env(POWER_SPEF) ne ""} {
-    read_spef $::env(POWER_SPEF)
-} else {
+# Wires are estimated only when asked for by name. A missing SPEF stops the
+# run here, so that an estimate is never taken for the extracted figure.
+if {$::env(POWER_WIRES) eq "estimate-placement"} {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
+    puts "PARASITICS estimated from placement"
+} elseif {$::env(POWER_WIRES) eq "extracted" && [file isfile $::env(POWER_SPEF)]} {
+    read_spef $::env(POWER_SPEF)
+    puts "PARASITICS $::env(POWER_SPEF)"
+} else {
+    puts "no extraction: POWER_WIRES $::env(POWER_WIRES), POWER_SPEF '$::env(POWER_SPEF)'"
+    exit 1
 }
+
+# CELLS
+set cells [open $::env(POWER_OUT)/cells.tsv w]
+foreach cell [get_cells *] {
+    puts $cells "[get_full_name $cell]\t[get_property $cell ref_name]"
+}
+close $cells
 
 # WINDOWS
 # The simulator records activity by net, so each net's figures are set on
@@ -30,6 +44,9 @@ foreach window {busy idle} {
         set net [get_nets -quiet $name]
         if {[llength $net] != 1} {
             incr missing
+            if {$missing <= 10} {
+                puts "UNMATCHED $window $name"
+            }
             continue
         }
         set net_pins [get_pins -quiet -of_objects $net]
@@ -46,5 +63,6 @@ foreach window {busy idle} {
     close $table
     puts "ACTIVITY $window nets $nets pins $pins missing $missing"
     puts "WINDOW $window"
-    report_power
+    report_power -digits 6
+    report_power -instances [get_cells *] -digits 6 > $::env(POWER_OUT)/$window.instances
 }
