@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # These read what synthesis and layout left in build/ and fail when it is
 # missing, so they run after the stages that they judge.
-.PHONY: project-checks project-checks-1.2 check-four-state check-reference check-reference-1.2 check-idle-power check-scan check-utilization
+.PHONY: project-checks project-checks-1.2 check-four-state check-reference check-reference-1.2 check-idle-power check-idle-power-2.0 check-scan check-utilization
 
 CHECKS_DIR = build/checks
 CHECK_THREADS ?= 4
@@ -134,6 +134,31 @@ idle_power = $(PYTHON) checks/idle_power.py --out $(1) --bench $(CHECK_BENCH) \
 check-idle-power: $(CHECK_SRAM_MODEL) $(SRAM_LEF)
 	$(call idle_power,$(CHECKS_DIR)/idle_power,\
 		$(call power_layout,$(POWER_NAME),$(POWER_NETLIST),$(POWER_DEF),$(POWER_SPEF),$(POWER_CHAINS)))
+
+# Release 2.0 is measured beside 1.2, each on its own workload run with the
+# 1.2 testbench and cases. Both are held to the ratio, and 2.0 also to its
+# own limits in mW.
+POWER12_NETLIST ?= $(LAYOUT_DIR)/eco12.v
+POWER12_DEF ?= $(LAYOUT_DIR)/eco12.def
+POWER12_SPEF ?= $(LAYOUT_DIR)/eco12_slow.spef
+POWER12_CHAINS ?= $(LAYOUT_DIR)/reports/eco12_scan_chains.tsv
+POWER20_DIR ?= build/hap2
+POWER20_NETLIST ?= $(POWER20_DIR)/final.v
+POWER20_DEF ?= $(POWER20_DIR)/final.def
+POWER20_SPEF ?= $(POWER20_DIR)/final_slow.spef
+POWER20_CHAINS ?= $(POWER20_DIR)/reports/scan_chains.tsv
+POWER20_BENCH ?= build/hap12/src/tb/hap_tb.sv
+POWER20_IDLE_LIMIT_MW ?= 2.00
+POWER20_BUSY_LIMIT_MW ?= 27.74
+
+check-idle-power-2.0: CHECK_BENCH = build/hap12/src/tb/hap_tb.sv
+check-idle-power-2.0: CHECK_PLUSARGS = --plusarg +cases=build/hap12/src/tests/cases
+
+check-idle-power-2.0: build/hap12/src.done $(CHECK_SRAM_MODEL) $(SRAM_LEF)
+	$(call idle_power,$(CHECKS_DIR)/idle_power_2_0,\
+		$(call power_layout,1.2,$(POWER12_NETLIST),$(POWER12_DEF),$(POWER12_SPEF),$(POWER12_CHAINS)) \
+		$(call power_layout,2.0,$(POWER20_NETLIST),$(POWER20_DEF),$(POWER20_SPEF),$(POWER20_CHAINS),$(POWER20_BENCH)),\
+		--limit-layout 2.0 --idle-limit-mw $(POWER20_IDLE_LIMIT_MW) --busy-limit-mw $(POWER20_BUSY_LIMIT_MW))
 
 # SCAN SHIFT
 # Chains are stitched at placement, so every netlist from then on has them.
