@@ -48,6 +48,9 @@ SYNTH_COMMON = tools/synth.tcl tools/gate_test_enable.py constraints/hap_func.sd
 # bound is an option of the router's own.
 CTS_ARGS = -max_skew 0.25
 
+# Release 2.0 fills each leaf cluster of the tree with up to 30 sinks.
+export HAP2_CTS_ARGS = -max_skew 0.25 -sink_clustering_size 30
+
 # The IHP reference is never laid out, so the trees that synthesis leaves to
 # layout are buffered on its netlist (tools/buffer_reference.tcl).
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
