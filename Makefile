@@ -24,6 +24,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/eco.mk
 -include flow/eco12.mk
+-include flow/hap2.mk
 include checks/checks.mk
 
 # SYNTHESIS AND EQUIVALENCE
