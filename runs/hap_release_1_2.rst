@@ -162,10 +162,77 @@ that ``make eco12`` writes (``reports/eco12_clocks.rpt``, read from this
 run's build folder) names its new early end: at the slow corner the flag's
 flip-flop ``spare_c21_sdfrtp`` gets ``clk_core`` at 3.239 ns, the earliest of
 all registers (1.1: 3.430 ns at ``u_mem_coef.req_d1``); the latest is
-unchanged at 4.117 ns. Why its leaf is that early (it has no clock gate,
-but neither may the 1.1 register) was not traced. The flip-flop also has
-the block's worst clock slew, and its scan output the worst hold
-(+0.107 ns at ff).
+unchanged at 4.117 ns::
+
+    3.239         network latency spare_c21_sdfrtp/CLK
+            4.117 network latency u_chain.u_cmp.linear_gain[14]$_DFFE_PP_/CLK
+
+The flip-flop also has the block's worst clock slew, and its scan output
+the worst hold (+0.107 ns at ff).
+
+We traced the early arrival on the same build folder. In ``eco12.v`` the
+flag's net ``clknet_leaf_22_clk_core`` drives six clock gates
+(``sky130_fd_sc_hd__sdlclkp_4``, ``clockgate$_52`` to ``_55``, ``_68`` and
+``_82``), one ``clkbuf_16`` (``clkbuf_leaf_32_clk_core``) and the flag. The
+gates are those of the microphone 1 input buffer, not of the filterbank,
+and are placed 186 to 243 um west of the flag. Each drives the eight
+flip-flops of half an entry of ``u_in_buf.g_mic[1].entry_q`` (entries 0, 1,
+8 and 15) with no buffer between. The buffer drives the nine ungated
+control flip-flops of the same input buffer (write pointer, count, ready,
+capture valid). The arrivals were read with OpenSTA
+(``sta -threads 4``) after ``read_liberty`` of the slow cell library and
+the layout's copy of the SRAM view, with one ``report_arrival`` for each
+load pin::
+
+    read_verilog eco12.v
+    link_design hap
+    read_sdc constraints/hap_func.sdc
+    read_spef eco12_slow.spef
+    set_propagated_clock [all_clocks]
+    report_arrival -digits 3 spare_c21_sdfrtp/CLK
+
+This session gives the flag 3.237 ns, 2 ps below the clock report, which
+the layout's session wrote with both corners loaded. That difference was
+not traced. Rising ``clk_core`` at ss, early and late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Count
+     - Early (ns)
+     - Late (ns)
+   * - flag's clock pin (``sdfrtp_1``)
+     - 1
+     - 3.237
+     - 3.578
+   * - clock gates' clock pins, on the same net
+     - 6
+     - 3.234 to 3.236
+     - 3.575 to 3.577
+   * - flip-flops behind those gates
+     - 48
+     - 3.630 to 3.641
+     - 4.012 to 4.025
+   * - flip-flops behind ``clkbuf_leaf_32_clk_core``
+     - 9
+     - 3.533 to 3.534
+     - 3.905 to 3.906
+
+The flag is early because it joins the tree at the gates' clock pins. The
+tree balances the flip-flops behind each gate, so it sets the gates' clock
+pins ahead of them by the gate's own delay (0.40 ns early, 0.44 ns late),
+and the flag, wired to the gates' net, arrives with those pins to within
+3 ps. The gates have no subtree, so the lead is the gate's delay alone.
+Across the block the 136 gates on the ungated tree get ``clk_core`` at
+2.974 ns on average (early figures), the 10,065 gated flip-flops at
+3.578 ns on average, and the other 85 ungated flip-flops at 3.430 to
+3.669 ns. Of the 58 leaf nets of ``clk_core`` in ``eco12.v``, only
+``clknet_leaf_22_clk_core`` joins gate clock pins and a flip-flop's clock
+pin, and in ``eco.v`` none did. ``ring_clk`` has no clock gates. The 1.1
+earliest register, ``u_mem_coef.req_d1`` (3.430 ns in both layouts), sits
+one clock buffer below ``clknet_leaf_24_clk_core``, whose five gates get
+the clock at 3.185 to 3.187 ns.
 
 The gate-level check's longest single run in this run was the workload from
 all ones on ``eco12.v``, 888 s against its limit of 30 minutes;
