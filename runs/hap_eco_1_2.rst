@@ -148,8 +148,9 @@ The clear bit is taken from the buffer of ``cmd_wdata_q[2]`` nearest c52:
 the first trial tapped the flip-flop's own output, whose net then had a
 slew of 0.86 ns against the 0.75 ns limit at five pins.
 
-The flag's flip-flop takes ``clknet_leaf_22_clk_core``, the leaf that
-feeds the clock gates beside the adder. It reaches the flip-flop through
+The flag's flip-flop takes ``clknet_leaf_22_clk_core``, the ungated leaf
+nearest to it, which also feeds six clock gates of the microphone 1 input
+buffer (see the 1.2 release record for its early arrival). It reaches the flip-flop through
 clock buffers alone, so the flag sees every ``clk_core`` edge, which the
 clear needs. The set comes from the filterbank, whose clock is gated, so
 the patched RTL asserts that a clip is seen only while the filterbank's
