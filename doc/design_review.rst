@@ -6,7 +6,9 @@ and a second set of cases was worked through later against the plan. The
 plan of the 1.1 ECO, which adds spare cells and decap to the routed 1.0
 layout and compares the timing views with flat timing, was reviewed in the
 same way (DR-17 to DR-21), and so was the plan of the 1.2 ECO, which adds
-the receiver clip flag on the spare cells of 1.1 (DR-22 to DR-26). Each
+the receiver clip flag on the spare cells of 1.1 (DR-22 to DR-26), and the
+plan of 2.0, a new layout of 1.2 with less power between frames (DR-27 to
+DR-31). Each
 finding below was shown with a failing case. The fix is in the specification
 (the plan and the interface) or, for the ECOs, in their flow, and the last
 column names the test or run that covers it.
@@ -290,6 +292,63 @@ column names the test or run that covers it.
        completed and its answer dropped. No test aims a ring reset at a
        write of ``STATUS``, and the master's rule cannot be tested at the
        ports.
+
+   * - DR-27
+     - The free branch of the tree is unpadded as a whole. The port
+       registers and the scan chain ends then reach their clock about
+       1.07 ns before a mean arrival that moves only about 0.13 ns, beyond
+       sign-off's bound of 500 ps, and the port budgets no longer hold.
+     - high
+     - The port registers and chain ends keep their padding and the mean
+       arrival. Only free flip-flops that no port path or chain end reaches
+       may go unpadded, and the chip's latency is stated for the new tree.
+     - the clocks group of ``signoff run signoff/hap2.toml`` on the first
+       2.0 layout (16 of 16 passed); the unpadded trial of
+       ``runs/hap2_trials.rst``, which lost setup on hundreds of paths and
+       was not taken
+   * - DR-28
+     - The spare flip-flops of 1.1 have tied clock pins, so they save
+       nothing between frames. Their cost is later: a fix by ECO on an early,
+       slew-limited leaf starts its scan hop near -0.2 ns of hold at ff,
+       beyond what a cluster's two inverters and one buffer repair.
+     - medium
+     - The spares are placed by the flow in the same clusters and types as
+       in 1.1, and the spare report of 2.0 gives each cluster's nearest free
+       leaf with its latency and slew, so that a cluster with only an early
+       or slew-limited leaf shows.
+     - the spare report of the 2.0 layout (``runs/hap2_trials.rst``)
+   * - DR-29
+     - The idle figure comes from the project's own check, which falls back
+       to wires estimated from placement when no extraction is given and
+       ignores nets that it cannot match. On the 1.2 activity an estimate
+       from placement reads 2.056 mW against 3.005 mW extracted, so a
+       missing SPEF alone would meet the 2.00 mW target.
+     - medium
+     - The check fails without an extraction and on an unmatched net, lists
+       the files that it read, and measures 1.2 again in the same run by the
+       same script. An estimate is given only on request and never passes.
+       The list of open items holds only 2.0's items and the two ``tool:``
+       rows.
+     - the idle check failing on a missing SPEF and on an activity table
+       with one unknown net, and passing 1.2 at 3.005 mW
+       (``runs/hap2_breakdown.rst``); ``make check-idle-power-2.0``
+   * - DR-30
+     - The SRAM wrappers' request pipelines and ``ring_clk`` draw power
+       between frames that no layout change reaches. Counted in with the
+       tree, they would be promised a saving that no change can give.
+     - medium
+     - Both are classes of their own in the breakdown, booked at zero
+       saving.
+     - the breakdown of 1.2 (``runs/hap2_breakdown.rst``): 0.060 and
+       0.153 mW
+   * - DR-31
+     - A second lane of placement and proof in CI, for 2.0 beside 1.0,
+       takes CI past its 20-minute aim.
+     - medium
+     - 2.0's lane replaces 1.0's in CI, and 1.0 stays checked by its
+       checksum in ``make signoff``, which grows to about two and a quarter
+       hours, as the README states.
+     - CI on a clean clone, with the 2.0 lane
 
 Mutants that no test can catch
 ------------------------------

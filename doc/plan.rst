@@ -642,6 +642,34 @@ synchronizers. ``ring_clk`` enters at the north edge and clocks only the ring
 node. The constraints are read again after the tree, so that the port budgets
 count from the registers' real mean arrival.
 
+In 2.0 the tree keeps this structure and the same bound, and its leaf
+clusters hold up to 30 sinks. The free side of the tree is the part that
+runs between frames: it reaches the clock pins of the 136 gates that sit on
+the free clock (the two unit gates, the eight SRAM gates and 126 gates that
+synthesis infers on the free registers) and of 86 flip-flops that no gate
+reaches. Those sinks lie in two clusters, the input buffer near the
+microphone pins and the sequencer, register block and output buffer near
+the centre, and at the eight SRAMs, whose request pipelines sit in the
+wrappers' fences. Fuller leaf clusters need fewer leaf drivers and less
+padding to reach them, at a clock slew of at most about 120 ps at the
+typical corner, which leaves room for a tap by an ECO under the 150 ps
+limit. The port registers and the scan chain ends keep the mean arrival of
+all registers, as sign-off requires.
+
+Power between frames
+~~~~~~~~~~~~~~~~~~~~
+
+Between frames every gate is closed but those of the free modules that
+serve a sample or a ring access, so the block draws only the free side of
+the ``clk_core`` tree, the clock pins of the gates and free flip-flops,
+``ring_clk`` and leakage. The free side of the tree is most of it (2.16 mW
+of 3.005 mW in 1.2), and most of that is the switching of the wires that
+reach the free sinks, since they lie far apart. 2.0 lowers the idle figure
+to 2.600 mW against a target of 2.00 mW (idle check, first 2.0 layout). The
+remaining saving lies in the free sinks themselves and needs an RTL change,
+a module-level gate ahead of the free modules' inferred gates, which 2.0
+does not make.
+
 RTL freeze
 ----------
 
@@ -673,3 +701,9 @@ every other register and the ring protocol are as in 1.1.
 
 In 1.0 and 1.1, ``STATUS`` bit 2 reads 0, and a write to ``STATUS`` changes
 nothing and is answered done.
+
+Release 2.0 is a new layout of the 1.2 netlist, with the same function,
+outline, pins, macro places and power grid as 1.2 and a clock tree that
+draws less power between frames (see Clock structure and Power between
+frames). Its scan chains are stitched again by placement, so their order
+differs from 1.2's.
