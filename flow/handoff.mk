@@ -3,17 +3,38 @@
 # libraries and wires. With several corners loaded, every view would get the
 # slow corner's clock-to-output. The layout extracts no typical wires, so
 # the typical view is timed with its own extraction at the nominal rules.
-# Every view is taken from the 1.2 layout, which its ECO writes as eco12.*.
-HANDOFF_DIR = $(LAYOUT_DIR)/handoff
-HANDOFF_STAGE ?= eco12
-HANDOFF_ODB = $(LAYOUT_DIR)/$(HANDOFF_STAGE).odb
+
+# release
+# Every view is taken from the 2.0 layout (build/hap2/final.*), and its
+# abstract must equal the one of 1.2. HANDOFF_RELEASE=1.2 hands off the 1.2
+# layout (eco12.*) into its own folder again, held to the abstract of 1.1.
+HANDOFF_RELEASE ?= 2.0
+ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF_LAYOUT_DIR = build/hap2
+HANDOFF_STAGE = final
+HANDOFF_BASE_RELEASE = 1.2
+HANDOFF_BASE_STAGE = eco12
+HANDOFF_BASE_OPTIONS = --antenna-may-change
+else ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_LAYOUT_DIR = $(LAYOUT_DIR)
+HANDOFF_STAGE = eco12
+HANDOFF_BASE_RELEASE = 1.1
+HANDOFF_BASE_STAGE = eco
+HANDOFF_BASE_OPTIONS =
+else
+$(error HANDOFF_RELEASE is 2.0 or 1.2, not $(HANDOFF_RELEASE))
+endif
+HANDOFF_DIR = $(HANDOFF_LAYOUT_DIR)/handoff
+HANDOFF_ODB = $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STAGE).odb
+HANDOFF_BASE_LEF = $(HANDOFF_DIR)/work/hap_$(subst .,_,$(HANDOFF_BASE_RELEASE)).lef
+
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/hap_%.lib)
 HANDOFF_SPEFS = $(HANDOFF_DIR)/hap_slow.spef $(HANDOFF_DIR)/hap_typ.spef $(HANDOFF_DIR)/hap_fast.spef
 HANDOFF_SDCS = $(HANDOFF_DIR)/hap_func.sdc $(HANDOFF_DIR)/hap_shift.sdc
 HANDOFF_VIEWS = $(HANDOFF_DIR)/hap.gds $(HANDOFF_DIR)/hap.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/hap.v \
 	$(HANDOFF_SPEFS) $(HANDOFF_SDCS)
-HANDOFF_RUN = CORNERS= LAYOUT_STAGE=$(HANDOFF_STAGE) $(PNR) -threads 1 -no_splash -exit
+HANDOFF_RUN = CORNERS= LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) LAYOUT_STAGE=$(HANDOFF_STAGE) $(PNR) -threads 1 -no_splash -exit
 HANDOFF_PIN_LAYERS = met1 met2 met3 met4 $(SUPPLY_LAYER)
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 VIEW_SDC = $(HANDOFF_DIR)/work/hap_func_view.sdc
@@ -57,18 +78,16 @@ include flow/view_compare.mk
 .PHONY: handoff
 
 handoff: $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS) $(READBACK) $(IHP_READBACK) $(VIEW_COMPARE_DIR)/view_compare.rpt \
-		$(HANDOFF_DIR)/work/hap_1_1.lef \
-		flow/read_abstract.tcl flow/read_timing_views.tcl flow/compare_abstract.py flow/read_reference_report.py
+		$(HANDOFF_BASE_LEF) \
+		flow/read_abstract.tcl flow/read_timing_views.tcl flow/compare_abstract.py flow/compare_lef.py flow/read_reference_report.py
 	@empty=""; for view in $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS); do [ -s $$view ] || empty="$$empty $$view"; done; \
 		if [ -n "$$empty" ]; then echo "handoff: missing or empty:$$empty"; exit 1; fi
 	ABSTRACT_LEF=$(HANDOFF_DIR)/hap.lef ABSTRACT_PINS=$(HANDOFF_DIR)/work/abstract_pins.txt \
 		openroad -no_splash -exit flow/read_abstract.tcl > $(HANDOFF_DIR)/logs/read_abstract.log 2>&1 \
 		|| { tail -5 $(HANDOFF_DIR)/logs/read_abstract.log; exit 1; }
 	grep "^read_abstract:" $(HANDOFF_DIR)/logs/read_abstract.log
-	cmp $(HANDOFF_DIR)/work/hap_1_1.lef $(HANDOFF_DIR)/hap.lef
-	@echo "handoff: the abstract equals the one written from the 1.1 layout"
 	$(PYTHON) flow/compare_abstract.py $(HANDOFF_DIR)/hap.lef $(HANDOFF_DIR)/hap.gds --macro $(DESIGN_NAME) \
-		--tech $(LAYOUT_DIR)/gds/klayout.lyt --layers $(HANDOFF_PIN_LAYERS)
+		--tech $(HANDOFF_LAYOUT_DIR)/gds/klayout.lyt --layers $(HANDOFF_PIN_LAYERS)
 	NETLIST=$(HANDOFF_DIR)/hap.v NETLIST_LIBS="$(LIB_FILES)" VIEW_LIBS="$(HANDOFF_LIBS)" \
 		ABSTRACT_PINS=$(HANDOFF_DIR)/work/abstract_pins.txt \
 		sta -no_splash -exit flow/read_timing_views.tcl > $(HANDOFF_DIR)/logs/read_timing_views.log 2>&1 \
@@ -79,19 +98,21 @@ handoff: $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS) $(READBACK) $(IHP_READBACK) $(VIE
 	$(PYTHON) flow/read_reference_report.py $(IHP_HANDOFF_DIR)/hap_timing.rpt --netlist $(IHP_HANDOFF_DIR)/hap.v
 	tail -12 $(VIEW_COMPARE_DIR)/view_compare.rpt
 	ls -l $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS)
+	$(PYTHON) flow/compare_lef.py $(HANDOFF_BASE_LEF) $(HANDOFF_DIR)/hap.lef --macro $(DESIGN_NAME) $(HANDOFF_BASE_OPTIONS)
+	@echo "handoff: the abstract of $(HANDOFF_RELEASE) equals the one written from the $(HANDOFF_BASE_RELEASE) layout"
 
 # COPIES
-$(HANDOFF_DIR)/hap.gds: $(LAYOUT_DIR)/$(HANDOFF_STAGE).gds
+$(HANDOFF_DIR)/hap.gds: $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STAGE).gds
 	mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF_DIR)/hap.v: $(HANDOFF_ODB)
 	mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/$(HANDOFF_STAGE).v $@
+	cp $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STAGE).v $@
 
 $(HANDOFF_DIR)/hap_slow.spef $(HANDOFF_DIR)/hap_fast.spef: $(HANDOFF_DIR)/hap_%.spef: $(HANDOFF_ODB)
 	mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/$(HANDOFF_STAGE)_$*.spef $@
+	cp $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STAGE)_$*.spef $@
 
 $(IHP_HANDOFF_DIR)/hap.v: $(IHP_HANDOFF_SOURCE)/synth.v
 	mkdir -p $(@D)
@@ -106,12 +127,16 @@ $(HANDOFF_DIR)/hap.lef: $(HANDOFF_ODB) flow/setup.tcl flow/abstract.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
 	ABSTRACT_LEF=$@ $(HANDOFF_RUN) -log $(HANDOFF_DIR)/logs/abstract.log flow/abstract.tcl
 
-# A metal-only ECO keeps the pins and the obstructions, so the abstract of
-# the 1.1 layout is written too and must equal the delivered one.
-$(HANDOFF_DIR)/work/hap_1_1.lef: $(LAYOUT_DIR)/eco.odb flow/setup.tcl flow/abstract.tcl
+# The abstract of the release before is written too, and the delivered one
+# must equal it, so that the chip keeps its own layout around the block. It
+# is compared last, after every other check has run. A metal-only ECO keeps
+# every line. A new layout wires each pin anew inside the block, so its
+# antenna figures may change, and the chip's antenna check must then read
+# the new abstract. Outline, pins and obstructions must stay.
+$(HANDOFF_BASE_LEF): $(LAYOUT_DIR)/$(HANDOFF_BASE_STAGE).odb flow/setup.tcl flow/abstract.tcl
 	mkdir -p $(HANDOFF_DIR)/logs $(@D)
-	ABSTRACT_LEF=$@ CORNERS= LAYOUT_STAGE=eco $(PNR) -threads 1 -no_splash -exit \
-		-log $(HANDOFF_DIR)/logs/abstract_1_1.log flow/abstract.tcl
+	ABSTRACT_LEF=$@ CORNERS= LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_STAGE=$(HANDOFF_BASE_STAGE) $(PNR) -threads 1 -no_splash -exit \
+		-log $(HANDOFF_DIR)/logs/abstract_$(subst .,_,$(HANDOFF_BASE_RELEASE)).log flow/abstract.tcl
 
 $(HANDOFF_DIR)/hap_typ.spef: $(HANDOFF_ODB) flow/setup.tcl flow/extract.tcl
 	mkdir -p $(HANDOFF_DIR)/logs
@@ -180,9 +205,9 @@ $(VIEW_SDC): $(HANDOFF_DIR)/hap_func.sdc
 	sed '/^ *set_driving_cell /d' $< > $@
 	! grep -n 'set_driving_cell' $@
 
-$(HANDOFF_DIR)/hap_ss_100C_1v60.lib: VIEW_SPEF = $(LAYOUT_DIR)/$(HANDOFF_STAGE)_slow.spef
+$(HANDOFF_DIR)/hap_ss_100C_1v60.lib: VIEW_SPEF = $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STAGE)_slow.spef
 $(HANDOFF_DIR)/hap_tt_025C_1v80.lib: VIEW_SPEF = $(HANDOFF_DIR)/hap_typ.spef
-$(HANDOFF_DIR)/hap_ff_n40C_1v95.lib: VIEW_SPEF = $(LAYOUT_DIR)/$(HANDOFF_STAGE)_fast.spef
+$(HANDOFF_DIR)/hap_ff_n40C_1v95.lib: VIEW_SPEF = $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STAGE)_fast.spef
 $(HANDOFF_DIR)/hap_tt_025C_1v80.lib: $(HANDOFF_DIR)/hap_typ.spef
 
 $(HANDOFF_DIR)/hap_%.lib: $(HANDOFF_ODB) $(VIEW_SDC) $(SRAM_LIB) flow/setup.tcl flow/timing_view.tcl
