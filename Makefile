@@ -25,6 +25,7 @@ include tools/tools.mk
 -include flow/eco.mk
 -include flow/eco12.mk
 -include flow/hap2.mk
+-include flow/hap2_reports.mk
 include checks/checks.mk
 
 # SYNTHESIS AND EQUIVALENCE
