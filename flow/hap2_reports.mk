@@ -1,9 +1,10 @@
 # REPORTS OF 2.0
-# Clock figures of the 2.0 layout, set beside 1.2.
+# Spare cells, decap and clock figures of the 2.0 layout, written as for the
+# 1.1 ECO and set beside 1.2.
 REPORTS2_DIR = $(HAP2_DIR)/reports
 LAYOUT2_ODB = $(HAP2_DIR)/final.odb
 
-.PHONY: clock-figures-2.0
+.PHONY: spares-report-2.0 clock-figures-2.0
 
 # TYPICAL WIRES
 # The layouts extract their wires at the slow and fast rules only, so the tt
@@ -67,3 +68,30 @@ clock-figures-2.0: $(CLOCK_FIGURES)
 $(CLOCK_FIGURES): $(call clock_tables,1_2) $(call clock_tables,2_0) flow/clock_figures.py checks/power_classes.py
 	$(PYTHON) flow/clock_figures.py --liberty $(TYPICAL_LIB) --liberty $(SRAM_LIB) \
 		--layout $(call clock_layout,1_2) --layout $(call clock_layout,2_0) --report $@
+
+# SPARES AND DECAP
+# The reports of the 1.1 ECO, on the 2.0 layout, and for each spare cluster
+# the nearest leaf of the free branch of clk_core with its arrival and slew
+# at ss and tt.
+SPARE_REPORT_2_0 = $(REPORTS2_DIR)/spares.txt
+DECAP_REPORT_2_0 = $(REPORTS2_DIR)/decap.txt
+NEAREST_SPARES_2_0 = $(PYTHON) flow/nearest_spares.py --def $(HAP2_DIR)/final.def --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+SPARE_ARRIVALS_2_0 = $(CLOCK_FIGURES_DIR)/2_0/func.ss.tsv $(CLOCK_FIGURES_DIR)/2_0/func.tt.tsv
+
+spares-report-2.0: $(DECAP_REPORT_2_0) $(SPARE_REPORT_2_0)
+	cat $(DECAP_REPORT_2_0) $(SPARE_REPORT_2_0)
+
+$(DECAP_REPORT_2_0): $(LAYOUT2_ODB) flow/decap_report.py
+	$(PYTHON) flow/decap_report.py --def $(HAP2_DIR)/final.def --cells $(DECAP_CELLS) \
+		--spice $(KIT_SPICE) --models $(KIT_MODELS) --liberty $(TYPICAL_LIB) \
+		--group "clock gates" 'sdlclkp' --group "canceller lanes" '^u_chain\.u_fbc\.g_lane' \
+		--group "memory interfaces" '^u_mem_' --group "spare clusters" '^spare_c' > $@
+
+$(SPARE_REPORT_2_0): $(LAYOUT2_ODB) $(SPARE_ARRIVALS_2_0) flow/nearest_spares.py
+	$(NEAREST_SPARES_2_0) --clusters > $@.tmp
+	$(NEAREST_SPARES_2_0) --coverage >> $@.tmp
+	$(NEAREST_SPARES_2_0) $(foreach name,$(SPARE_EXAMPLES),--instance $(name)) >> $@.tmp
+	echo >> $@.tmp
+	$(NEAREST_SPARES_2_0) --free-leaves --arrivals ss $(word 1,$(SPARE_ARRIVALS_2_0)) \
+		--arrivals tt $(word 2,$(SPARE_ARRIVALS_2_0)) --early 0.2 --slew-limit tt 0.120 >> $@.tmp
+	mv $@.tmp $@

@@ -546,33 +546,46 @@ def report_query(layout, spares, leaves, label, point, clocks):
         print(text)
 
 
-def report_clusters(layout, spares, clusters, leaves):
-    registers = [name for name in layout.instances
-                 if not SPARE.match(name) and layout.instances[name]["location"] and layout.is_flop(name)]
-    register_roots = []
-    register_points = []
-    for name in registers:
+def functional_registers(layout):
+    """Name, clock port and centre of every placed flip-flop that is not a spare."""
+    found = []
+    for name in layout.instances:
+        if SPARE.match(name) or not layout.instances[name]["location"] or not layout.is_flop(name):
+            continue
         root = layout.register_clock(name)[0][2]
         if root:
-            register_roots.append(root)
-            register_points.append(layout.centre(name))
+            found.append((name, root, layout.centre(name)))
+    if not found:
+        raise Failure("no register traces to " + " or ".join(CLOCK_PORTS))
+    return found
+
+
+def cluster_centre(layout, members):
+    boxes = []
+    for name in members:
+        x, y = layout.centre(name)
+        width, height = layout.macros[layout.instances[name]["master"]]["size"]
+        boxes.append((x - width / 2, y - height / 2, x + width / 2, y + height / 2))
+    return ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+
+
+def cluster_clock(registers, centre):
+    """The clock of most of the registers nearest a cluster, their share and their count."""
+    distance = [manhattan(centre, point) for name, root, point in registers]
+    count = min(CLUSTER_REGISTERS, len(distance))
+    nearest = sorted(range(len(distance)), key=distance.__getitem__)[:count]
+    votes = Counter(registers[index][1] for index in nearest)
+    root, share = votes.most_common(1)[0]
+    return root, share, count
+
+
+def report_clusters(layout, spares, clusters, leaves):
+    registers = functional_registers(layout)
     rows = []
     for cluster in sorted(clusters):
-        members = clusters[cluster]["members"]
-        points = [layout.centre(name) for name in members]
-        boxes = []
-        for name, (x, y) in zip(members, points):
-            width, height = layout.macros[layout.instances[name]["master"]]["size"]
-            boxes.append((x - width / 2, y - height / 2, x + width / 2, y + height / 2))
-        centre = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
-                  (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
-        distance = [manhattan(centre, point) for point in register_points]
-        count = min(CLUSTER_REGISTERS, len(distance))
-        nearest = sorted(range(len(distance)), key=distance.__getitem__)[:count]
-        votes = Counter(register_roots[index] for index in nearest)
-        if not votes:
-            raise Failure("no register traces to " + " or ".join(CLOCK_PORTS))
-        root, share = votes.most_common(1)[0]
+        centre = cluster_centre(layout, clusters[cluster]["members"])
+        root, share, count = cluster_clock(registers, centre)
         leaf = leaves.nearest(centre, root)
         spare_count = f"{clusters[cluster]['free']}/{clusters[cluster]['spares']}"
         if leaf is None:
@@ -583,6 +596,111 @@ def report_clusters(layout, spares, clusters, leaves):
                      leaf["driver"], leaf["root"], f"{leaf['distance']:.2f}", leaf["gate"]])
     table(["cluster", "centre um", "unused/spares", "register clock", "clock leaf net", "driver",
            "root", "distance um", "gated by"], rows)
+
+
+# FREE CLOCK LEAVES
+# A spare flip-flop that replaces a free register must join a leaf of the
+# free branch of clk_core, at the registers' arrival and with slew to spare.
+
+def read_arrivals(path):
+    arrivals = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Failure(f"cannot read arrivals {path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != ["pin", "arrival_ns", "slew_ns"]:
+        raise Failure(f"{path} is not an arrival table (pin, arrival_ns, slew_ns)")
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split("\t")
+        try:
+            arrivals[words[0]] = (float(words[1]), float(words[2]))
+        except (IndexError, ValueError):
+            raise Failure(f"{path}:{number}: cannot parse {line!r}")
+    if not arrivals:
+        raise Failure(f"{path} holds no pins")
+    return arrivals
+
+
+def leaf_timing(layout, net, arrivals):
+    """Mean arrival and largest slew over the timed clock pins of a net, or None."""
+    timed = [arrivals[f"{instance}/{pin}"] for instance, pin in layout.nets[net]
+             if pin in REGISTER_CLOCK_PINS and f"{instance}/{pin}" in arrivals]
+    if not timed:
+        return None
+    return (sum(arrival for arrival, slew in timed) / len(timed), max(slew for arrival, slew in timed))
+
+
+def report_free_leaves(layout, clusters, leaves, corners, early_bound, slew_corner, slew_limit):
+    registers = functional_registers(layout)
+    means = {}
+    for corner, arrivals in corners.items():
+        values = [arrivals[f"{name}/CLK"][0] for name, root, point in registers
+                  if root == "clk_core" and f"{name}/CLK" in arrivals]
+        expected = sum(root == "clk_core" for name, root, point in registers)
+        if len(values) != expected:
+            raise Failure(f"{expected - len(values)} of {expected} clk_core registers have no arrival at {corner}")
+        means[corner] = sum(values) / len(values)
+
+    # LEAVES
+    free = []
+    untimed = []
+    for net, root, outline, boxes in leaves.leaves:
+        branch = layout.trace(net)[1]
+        if root != "clk_core" or any(CLOCK_GATE.search(layout.instances[name]["master"]) for name in branch):
+            continue
+        timing = {corner: leaf_timing(layout, net, arrivals) for corner, arrivals in corners.items()}
+        if None in timing.values():
+            untimed.append(net)
+            continue
+        flags = [f"early {corner}" for corner in corners if timing[corner][0] < means[corner] - early_bound]
+        if timing[slew_corner][1] > slew_limit:
+            flags.append("slew")
+        free.append({"net": net, "driver": branch[-1] if branch else root, "outline": outline, "boxes": boxes,
+                     "timing": timing, "flags": flags})
+    if untimed:
+        raise Failure(f"{len(untimed)} free clk_core leaves have no timed clock pin, such as {untimed[0]}")
+    if not free:
+        raise Failure("no free clk_core leaf")
+
+    # CLUSTERS
+    rows = []
+    flagged = []
+    reach = []
+    for cluster in sorted(clusters):
+        centre = cluster_centre(layout, clusters[cluster]["members"])
+        root, share, count = cluster_clock(registers, centre)
+        ranked = sorted((min(box_distance(centre, box) for box in leaf["boxes"]), position)
+                        for position, leaf in enumerate(free))
+        distance, nearest = ranked[0][0], free[ranked[0][1]]
+        suitable = next(((distance, free[position]) for distance, position in ranked if not free[position]["flags"]),
+                        None)
+        row = [cluster, f"{root} {share}/{count}", nearest["net"], f"{distance:.2f}"]
+        row += [f"{nearest['timing'][corner][0]:.3f}" for corner in corners]
+        row += [f"{nearest['timing'][corner][1]:.3f}" for corner in corners]
+        row.append(",".join(nearest["flags"]) or "-")
+        if nearest["flags"]:
+            flagged.append(cluster)
+            row += [suitable[1]["net"], f"{suitable[0]:.2f}"] if suitable else ["none", ""]
+        else:
+            row += ["same", ""]
+        reach.append(suitable[0] if suitable else float("inf"))
+        rows.append(row)
+
+    # REPORT
+    names = list(corners)
+    print("mean arrival of the clk_core registers: " +
+          ", ".join(f"{means[corner]:.3f} ns at {corner}" for corner in names))
+    print(f"free clk_core leaves: {len(free)}, of which {sum(not leaf['flags'] for leaf in free)} neither early "
+          f"(more than {early_bound:.3f} ns before the mean) nor over {slew_limit * 1000:.0f} ps slew at {slew_corner}")
+    print()
+    table(["cluster", "register clock", "nearest free leaf", "distance um"]
+          + [f"latency {corner} ns" for corner in names] + [f"slew {corner} ns" for corner in names]
+          + ["flags", "nearest suitable leaf", "distance um"], rows)
+    print()
+    print(f"clusters whose nearest free leaf is early or slew-limited: {len(flagged)} of {len(clusters)}"
+          + (f" ({' '.join(flagged)})" if flagged else ""))
+    print(f"distance from a cluster to its nearest suitable free leaf: largest {max(reach):.2f} um, "
+          f"median {sorted(reach)[len(reach) // 2]:.2f} um")
 
 
 def report_coverage(layout, spares):
@@ -627,7 +745,14 @@ def main():
     query.add_argument("--point", nargs=2, type=float, metavar=("X", "Y"))
     query.add_argument("--clusters", action="store_true")
     query.add_argument("--coverage", action="store_true")
+    query.add_argument("--free-leaves", action="store_true")
+    parser.add_argument("--arrivals", nargs=2, action="append", metavar=("CORNER", "FILE"),
+                        help="clock arrival table of a corner, for --free-leaves")
+    parser.add_argument("--early", type=float, default=0.2, metavar="NS")
+    parser.add_argument("--slew-limit", nargs=2, default=["tt", "0.120"], metavar=("CORNER", "NS"))
     arguments = parser.parse_args()
+    if arguments.free_leaves and not arguments.arrivals:
+        parser.error("--free-leaves needs --arrivals")
 
     macros = read_lefs(arguments.lef)
     design = read_def(arguments.def_file, macros)
@@ -664,6 +789,13 @@ def main():
         return
     if arguments.coverage:
         report_coverage(layout, spares)
+        return
+    if arguments.free_leaves:
+        corners = {corner: read_arrivals(path) for corner, path in arguments.arrivals}
+        slew_corner, slew_limit = arguments.slew_limit[0], float(arguments.slew_limit[1])
+        if slew_corner not in corners:
+            raise Failure(f"no arrivals at {slew_corner}, the corner of the slew limit")
+        report_free_leaves(layout, clusters, leaves, corners, arguments.early, slew_corner, slew_limit)
         return
     for position, (label, point, clocks) in enumerate(queries):
         if position:
