@@ -13,8 +13,9 @@ than 1 ps, and left power, IR drop and every pin where they were.
 
 Release 1.2 adds a receiver clip flag (``STATUS`` bit 2) to the 1.1 layout.
 It is made in the metal layers on 18 of 1.1's spare cells, so every cell
-keeps its place and the abstract is the same as 1.1's. The views below are
-those of 1.2.
+keeps its place and the abstract is the same as 1.1's. The hand-off views
+below are written from the 2.0 layout, a new layout of the 1.2 netlist, or
+from 1.2 on request.
 
 Pins and floorplan
 ------------------
@@ -394,9 +395,16 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views that the chip takes from the block into
-``build/hap/handoff/``, and those of the IHP reference into
-``build/hap/handoff/ihp/``. It builds the 1.2 layout first if its inputs
-have changed, and fails if a view is missing or empty or does not read back.
+``build/hap2/handoff/``, and those of the IHP reference into
+``build/hap2/handoff/ihp/``. It takes them from the 2.0 layout and builds
+that first if its inputs have changed. ``make handoff HANDOFF_RELEASE=1.2``
+writes the views of 1.2 into ``build/hap/handoff/`` instead. The target
+fails if a view is missing or empty or does not read back, and last if the
+abstract differs from the one of the release before. A metal-only ECO must
+keep every line of it. A new layout may change the pins' antenna figures,
+which follow the wiring inside the block, but not the outline, the pins or
+the obstructions. The pins of 2.0 do not yet keep the places of 1.2, so the
+pin table above holds for 1.x.
 
 .. list-table::
    :header-rows: 1
@@ -407,12 +415,12 @@ have changed, and fails if a view is missing or empty or does not read back.
    * - ``hap.gds``
      - The block's layout with the cells and SRAMs merged, each met5 strap
        a pin over its whole length
-     - The 1.2 GDS
+     - The layout's GDS
    * - ``hap.lef``
      - Abstract: 94 signal pins, VPWR and VGND as the 125 met5 straps,
        met1 to met4 obstructed over the whole block
-     - Written from the 1.2 database, with each met5 strap made a pin over
-       its whole length
+     - Written from the layout's database, with each met5 strap made a pin
+       over its whole length
    * - ``hap_ss_100C_1v60.lib``
      - Timing view at ss, 1.60 V, 100 C
      - Slow cells and slow extraction
@@ -423,18 +431,18 @@ have changed, and fails if a view is missing or empty or does not read back.
      - Timing view at ff, 1.95 V, -40 C
      - Fast cells and fast extraction
    * - ``hap.v``
-     - 1.2 netlist, without taps, decap and fill
-     - Copy of the 1.2 netlist
+     - The layout's netlist, without taps, decap and fill
+     - Copy of the layout's netlist
    * - ``hap_slow.spef``, ``hap_fast.spef``
      - Parasitics at the maximum and minimum extraction rules
-     - Copies of the 1.2 layout's extraction
+     - Copies of the layout's extraction
    * - ``hap_typ.spef``
      - Parasitics at the nominal rules
-     - Extracted from the 1.2 database for the typical view
+     - Extracted from the layout's database for the typical view
    * - ``hap_func.sdc``, ``hap_shift.sdc``
      - The constraints that the block was closed with, one file a mode, in
        plain SDC
-     - Generated from the committed constraints on the 1.2 netlist and
+     - Generated from the committed constraints on the layout's netlist and
        parasitics
    * - ``ihp/hap.v``
      - IHP reference netlist, synthesized at 78 MHz
