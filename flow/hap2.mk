@@ -11,12 +11,16 @@ HAP2_NUM_CORES = 8
 # The outline of 1.2: 5579 sites by 629 rows inside a 5 um margin.
 HAP2_CORE_SITES = 5579
 HAP2_CORE_ROWS = 629
+# The signal pins of 1.2, taken from its layout by flow/pin_table.py
+# (make pin-table-2.0).
+HAP2_PIN_TABLE = flow/hap2_pins.tsv
+
 HAP2_ENV = LAYOUT_DIR=$(HAP2_DIR) SYNTH_NETLIST_FILES=$(HAP2_NETLIST) CORNERS="$(CORNERS)"
 HAP2_RUN = $(HAP2_ENV) $(PNR) -threads $(HAP2_NUM_CORES) -no_splash -exit
 HAP2_FLOORPLAN_ENV = LAYOUT_DIR=$(HAP2_DIR) SYNTH_NETLIST_FILES=$(HAP2_NETLIST) CORE_SITES=$(HAP2_CORE_SITES) CORE_ROWS=$(HAP2_CORE_ROWS)
 HAP2_FLOORPLAN_RUN = $(HAP2_FLOORPLAN_ENV) $(PNR) -threads $(HAP2_NUM_CORES) -no_splash -exit
 
-.PHONY: floorplan-2.0 place-2.0 spares-2.0 cts-2.0 route-2.0 final-2.0 gds-2.0
+.PHONY: pin-table-2.0 floorplan-2.0 place-2.0 spares-2.0 cts-2.0 route-2.0 final-2.0 gds-2.0
 
 floorplan-2.0: $(HAP2_DIR)/floorplan.odb
 place-2.0: $(HAP2_DIR)/placed.odb
@@ -34,10 +38,10 @@ $(HAP2_DIR)/floorplan.odb: $(HAP2_DIR)/floorplan.key
 	$(HAP2_FLOORPLAN_RUN) -log $(HAP2_DIR)/logs/floorplan.log flow/floorplan2.tcl
 
 $(HAP2_DIR)/placed.key: $(HAP2_DIR)/floorplan.odb FORCE
-	$(call content_key,$@,$(LAYOUT_VERSION),$(HAP2_DIR)/floorplan.odb flow/setup.tcl flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl)
+	$(call content_key,$@,$(LAYOUT_VERSION),$(HAP2_DIR)/floorplan.odb flow/setup.tcl flow/place2.tcl flow/pins_fixed.tcl $(HAP2_PIN_TABLE) flow/scan_stitch.tcl)
 
 $(HAP2_DIR)/placed.odb: $(HAP2_DIR)/placed.key
-	$(HAP2_FLOORPLAN_RUN) -log $(HAP2_DIR)/logs/place.log flow/place.tcl
+	PIN_TABLE=$(HAP2_PIN_TABLE) $(HAP2_FLOORPLAN_RUN) -log $(HAP2_DIR)/logs/place.log flow/place2.tcl
 	sed -i '/^ *$(TAP_CELL_NAME) /d' $(HAP2_DIR)/placed.v
 
 $(HAP2_DIR)/spares.key: $(HAP2_DIR)/placed.odb FORCE
@@ -93,3 +97,6 @@ doc/hap_layout_2_0.png: $(HAP2_DIR)/final.odb flow/picture.tcl flow/shrink_png.p
 		PICTURE_ROUTING=1 PICTURE_WIDTH=1400 \
 		openroad -no_splash -exit flow/picture.tcl > $(HAP2_DIR)/logs/final_picture.log 2>&1
 	$(PYTHON) flow/shrink_png.py $(HAP2_DIR)/final_full.png $@ --factor 2
+
+pin-table-2.0: $(LAYOUT_DIR)/eco12.def flow/pin_table.py
+	$(PYTHON) flow/pin_table.py $< --source "the 1.2 layout (eco12.def sha256 $$(sha256sum $< | cut -c1-8)...)" > $(HAP2_PIN_TABLE)
