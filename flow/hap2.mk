@@ -11,6 +11,9 @@ HAP2_NUM_CORES = 8
 # The outline of 1.2: 5579 sites by 629 rows inside a 5 um margin.
 HAP2_CORE_SITES = 5579
 HAP2_CORE_ROWS = 629
+# 1.1 has 52 clusters on the tiles of a 14 by 9 grid and three on units.
+HAP2_SPARE_TILE_CLUSTERS = 52
+
 # The signal pins of 1.2, taken from its layout by flow/pin_table.py
 # (make pin-table-2.0).
 HAP2_PIN_TABLE = flow/hap2_pins.tsv
@@ -45,10 +48,10 @@ $(HAP2_DIR)/placed.odb: $(HAP2_DIR)/placed.key
 	sed -i '/^ *$(TAP_CELL_NAME) /d' $(HAP2_DIR)/placed.v
 
 $(HAP2_DIR)/spares.key: $(HAP2_DIR)/placed.odb FORCE
-	$(call content_key,$@,$(LAYOUT_VERSION) $(SPARE_TILES_X) $(SPARE_TILES_Y) $(SPARE_TILE_MIN_REGISTERS) $(SPARE_UNITS),$(HAP2_DIR)/placed.odb flow/setup.tcl flow/spares.tcl)
+	$(call content_key,$@,$(LAYOUT_VERSION) $(SPARE_TILES_X) $(SPARE_TILES_Y) $(HAP2_SPARE_TILE_CLUSTERS) $(SPARE_UNITS),$(HAP2_DIR)/placed.odb flow/setup.tcl flow/spares.tcl)
 
 $(HAP2_DIR)/spares.odb: $(HAP2_DIR)/spares.key
-	$(HAP2_FLOORPLAN_RUN) -log $(HAP2_DIR)/logs/spares.log flow/spares.tcl
+	SPARE_TILE_CLUSTERS=$(HAP2_SPARE_TILE_CLUSTERS) $(HAP2_FLOORPLAN_RUN) -log $(HAP2_DIR)/logs/spares.log flow/spares.tcl
 
 $(HAP2_DIR)/cts.key: $(HAP2_DIR)/spares.odb FORCE
 	$(call content_key,$@,$(LAYOUT_VERSION) $(CORNERS) $(HAP2_CTS_ARGS),$(HAP2_DIR)/spares.odb flow/setup.tcl flow/clock_power.tcl flow/clock_report.tcl flow/stage_report.tcl)

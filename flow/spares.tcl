@@ -50,10 +50,20 @@ foreach register $registers {
         set sum [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
     }
 }
+# The tiles with the most registers get a cluster each, as many as 1.1 has,
+# so that the number of clusters does not follow the placement.
+set ranked {}
+foreach key [dict keys $tile_sums] {
+    lappend ranked [list $key [lindex [dict get $tile_sums $key] 0]]
+}
+set ranked [lsort -integer -decreasing -index 1 [lsort -dictionary -index 0 $ranked]]
+set chosen [lmap entry [lrange $ranked 0 [expr {$::env(SPARE_TILE_CLUSTERS) - 1}]] { lindex $entry 0 }]
+if {[llength $chosen] != $::env(SPARE_TILE_CLUSTERS)} {
+    error "spares: [llength $chosen] tiles hold registers, $::env(SPARE_TILE_CLUSTERS) clusters asked for"
+}
 set sites {}
-foreach key [lsort -dictionary [dict keys $tile_sums]] {
+foreach key [lsort -dictionary $chosen] {
     lassign [dict get $tile_sums $key] count sum_x sum_y
-    if {$count < $::env(SPARE_TILE_MIN_REGISTERS)} continue
     lappend sites [list "tile $key" [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
 }
 foreach unit $::env(SPARE_UNITS) {
