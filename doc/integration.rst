@@ -151,6 +151,26 @@ the 5% OCV derates. With the derates, the ``clk_core`` registers lie 3.48 to
      - 0.644 / 0.649 / 0.652
      - 0.439 / 0.443 / 0.445
 
+The 2.0 layout has a tree of its own, about 0.34 ns shorter at ss than that
+of 1.x. The chip's tree must be balanced again to these figures, from ``make
+clock-figures-2.0`` on layout 2.0-3 (extracted wires, no derates):
+
+.. list-table:: Insertion delay of 2.0, min / mean / max (ns)
+   :header-rows: 1
+
+   * - Clock pins
+     - ss, 1.60 V, 100 C
+     - tt, 1.80 V, 25 C
+     - ff, 1.95 V, -40 C
+   * - ``clk_core``, 10,151 registers
+     - 3.260 / 3.421 / 3.611
+     - 1.775 / 1.849 / 1.941
+     - 1.171 / 1.222 / 1.283
+   * - ``clk_core``, 58 port registers
+     - 3.300 / 3.364 / 3.513
+     - 1.778 / 1.823 / 1.908
+     - 1.171 / 1.205 / 1.264
+
 Microphone sources
 ------------------
 
@@ -242,7 +262,11 @@ Scan
 
 Full scan uses eight chains. Each chain holds the flip-flops of one clock.
 The chain lengths below are traced through the routed netlist of route-4,
-and in 1.2 the receiver clip flag joins chain 0 at position 1175.
+and in 1.2 the receiver clip flag joins chain 0 at position 1175. The 2.0
+layout stitches its chains again by placement, with 1,450 flip-flops in
+chains 0 to 5, 1,451 in chain 6 and 149 in chain 7, so its chain order
+differs from 1.x's and the chip must generate its scan patterns again for
+2.0 from ``build/hap2/reports/scan_chains.tsv``.
 
 .. list-table::
    :header-rows: 1
@@ -403,8 +427,9 @@ fails if a view is missing or empty or does not read back, and last if the
 abstract differs from the one of the release before. A metal-only ECO must
 keep every line of it. A new layout may change the pins' antenna figures,
 which follow the wiring inside the block, but not the outline, the pins or
-the obstructions. The pins of 2.0 do not yet keep the places of 1.2, so the
-pin table above holds for 1.x.
+the obstructions. The pins of 2.0 are fixed at the shapes of 1.2 before
+placement, so the pin table above holds for 2.0 too, and its abstract
+differs from 1.2's only in the antenna figures of 62 pins.
 
 .. list-table::
    :header-rows: 1

@@ -665,7 +665,7 @@ the ``clk_core`` tree, the clock pins of the gates and free flip-flops,
 ``ring_clk`` and leakage. The free side of the tree is most of it (2.16 mW
 of 3.005 mW in 1.2), and most of that is the switching of the wires that
 reach the free sinks, since they lie far apart. 2.0 lowers the idle figure
-to 2.600 mW against a target of 2.00 mW (idle check, first 2.0 layout). The
+to 2.655 mW against a target of 2.00 mW (idle check of layout 2.0-3). The
 remaining saving lies in the free sinks themselves and needs an RTL change,
 a module-level gate ahead of the free modules' inferred gates, which 2.0
 does not make.
