@@ -5,6 +5,7 @@ EQUIV_PASS = build/hap/eqcheck.pass
 EQUIV_IHP_PASS = build/hap_ihp/eqcheck.pass
 EQUIV12_PASS = build/hap12/eqcheck.pass
 EQUIV12_IHP_PASS = build/hap12_ihp/eqcheck.pass
+EQUIV20_PASS = build/hap2/eqcheck.pass
 SIMULATOR = poppy
 PNR = laypnr
 PYTHON ?= python3
@@ -132,6 +133,18 @@ $(EQUIV_DIRS:%=%/eqcheck.key): %/eqcheck.key: FORCE
 $(EQUIV_DIRS:%=%/eqcheck.pass): %/eqcheck.pass: %/eqcheck.key
 	rm -f $@
 	$(call eqcheck,$*/eqcheck,$(SYNTH_LIST),$(EQUIV_LIBS),$(EQUIV_INPUT),$*/stages)
+	touch $@
+
+# Release 2.0 is a layout of the 1.2 netlist, so its netlists are proved
+# against the patched RTL with the stages of the 1.2 synthesis as hints.
+EQUIV20_NETLIST ?= build/hap2/final.v
+
+build/hap2/eqcheck.key: $(EQUIV20_NETLIST) build/hap12/synth.v FORCE
+	$(call content_key,$@,$(EQUIV_VERSION) $(SYNTH_VERSION) $(EQUIV20_NETLIST),$(EQUIV20_NETLIST) $(PATCHED_SKY130_LIST) $(call list_sources,$(PATCHED_SKY130_LIST)) $(EQCHECK_COMMON))
+
+$(EQUIV20_PASS): build/hap2/eqcheck.key
+	rm -f $@
+	$(call eqcheck,build/hap2/eqcheck,$(PATCHED_SKY130_LIST),$(SKY130_LIBS),$(EQUIV20_NETLIST),build/hap12/stages)
 	touch $@
 
 # SIMULATION
