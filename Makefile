@@ -64,6 +64,15 @@ build/hap_ihp/timing.rpt: $(IHP_TIMING_NETLIST) $(IHP_TIMING_SDC) /opt/signoff/s
 # reference timing.
 include eco/patch.mk
 
+# RELEASE 2.0
+# The layout's stages write their netlist and DEF beside the database.
+.PHONY: equiv-2.0
+
+$(HAP2_DIR)/placed.v $(HAP2_DIR)/placed.def: $(HAP2_DIR)/placed.odb ;
+$(HAP2_DIR)/final.v $(HAP2_DIR)/final.def: $(HAP2_DIR)/final.odb ;
+
+equiv-2.0: $(EQUIV20_PASS)
+
 # CI
 # ci runs every CI step in parallel lanes and sums them up. ci-flow is the
 # same flow in one sequence: the layout's make include names the last stage
