@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # These read what synthesis and layout left in build/ and fail when it is
 # missing, so they run after the stages that they judge.
-.PHONY: project-checks project-checks-1.2 check-four-state check-reference check-reference-1.2 check-idle-power check-idle-power-2.0 check-scan check-utilization
+.PHONY: project-checks project-checks-1.2 project-checks-2.0 check-four-state check-reference check-reference-1.2 check-idle-power check-idle-power-2.0 check-scan check-utilization
 
 CHECKS_DIR = build/checks
 CHECK_THREADS ?= 4
@@ -42,6 +42,25 @@ project-checks-1.2: build/hap12/src.done
 	for target in $(subst check-reference,check-reference-1.2,$(PROJECT_CHECKS)); do \
 		$(MAKE) --no-print-directory $$target $(PROJECT_CHECKS_1_2) || status=1; \
 	done; \
+	exit $$status
+
+# The 2.0 checks judge the 2.0 layout of the 1.2 netlist against the 1.2 RTL,
+# testbench, cases and IHP reference, and write to a folder of their own.
+# Idle power is measured beside 1.2, and 2.0 must also meet its limits in mW.
+CHECK20_LAYOUT ?= build/hap2
+PROJECT_CHECKS_2_0 = CHECKS_DIR=$(CHECKS_DIR)/hap2 CHECK_BENCH=build/hap12/src/tb/hap_tb.sv \
+	CHECK_PLUSARGS="--plusarg +cases=build/hap12/src/tests/cases" \
+	FOUR_STATE_LIST=build/hap12/files_sky130.f FOUR_STATE_NETLIST=build/hap12/synth.v \
+	FOUR_STATE_STITCHED=$(CHECK20_LAYOUT)/final.v REFERENCE12_SKY130=$(CHECK20_LAYOUT)/final.v \
+	SCAN_CHAINS=$(CHECK20_LAYOUT)/reports/scan_chains.tsv SCAN_NETLIST=$(CHECK20_LAYOUT)/final.v \
+	UTILIZATION_DEF=$(CHECK20_LAYOUT)/final.def UTILIZATION_NETLIST=build/hap12/synth.v
+
+project-checks-2.0: build/hap12/src.done
+	status=0; \
+	for target in check-four-state check-reference-1.2 check-scan check-utilization; do \
+		$(MAKE) --no-print-directory $$target $(PROJECT_CHECKS_2_0) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-idle-power-2.0 POWER20_DIR=$(CHECK20_LAYOUT) || status=1; \
 	exit $$status
 
 project-checks:
