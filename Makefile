@@ -69,24 +69,39 @@ include eco/patch.mk
 .PHONY: equiv-2.0
 
 $(HAP2_DIR)/placed.v $(HAP2_DIR)/placed.def: $(HAP2_DIR)/placed.odb ;
+$(HAP2_DIR)/spares.def: $(HAP2_DIR)/spares.odb ;
 $(HAP2_DIR)/final.v $(HAP2_DIR)/final.def: $(HAP2_DIR)/final.odb ;
 
 equiv-2.0: $(EQUIV20_PASS)
 
 # CI
 # ci runs every CI step in parallel lanes and sums them up. ci-flow is the
-# same flow in one sequence: the layout's make include names the last stage
-# that CI reaches, with the netlist and layout that it leaves.
+# same flow in one sequence: the 2.0 layout through placement and its spare
+# cells, the floorplan check on the placed DEF, the proof of the placed
+# netlist against the 1.2 RTL, and the early sign-off runs of 2.0 and of the
+# IHP reference. These names stand here rather than in the layout's make
+# includes, because those are part of the layouts' keys. The 1.0 names that
+# flow/layout.mk still sets (CI_LAYOUT, CI_NETLIST, CI_EARLY) are no longer
+# read.
 ci:
 	bash ci/checks.sh
 
-CI_LAYOUT ?=
-CI_NETLIST ?= build/hap/synth.v
-CI_EARLY ?= build/hap/synth.v
+CI20_LAYOUT = check-floorplan-2.0 spares-2.0
+CI20_NETLIST = $(HAP2_DIR)/placed.v
+CI20_EARLY = $(HAP2_DIR)/spares.def
+EARLY20_INPUT ?= $(CI20_EARLY)
 
-ci-flow: synth synth-ihp $(CI_LAYOUT)
-	$(MAKE) equiv EQUIV_NETLIST=$(CI_NETLIST)
-	$(MAKE) early EARLY_INPUT=$(CI_EARLY)
+.PHONY: check-floorplan-2.0 early-2.0
+
+check-floorplan-2.0: $(HAP2_DIR)/placed.def
+	$(PYTHON) flow/check_floorplan.py $< --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+early-2.0: $(EARLY20_INPUT)
+	signoff run signoff/hap2.toml --early $(EARLY20_INPUT)
+
+ci-flow: synth-ihp $(CI20_LAYOUT)
+	$(MAKE) equiv-2.0 EQUIV20_NETLIST=$(CI20_NETLIST)
+	$(MAKE) early-2.0 EARLY20_INPUT=$(CI20_EARLY)
 	$(MAKE) early-ihp
 
 # SIGN-OFF

@@ -17,7 +17,7 @@ logs=build/ci/logs
 rm -rf build/ci
 mkdir -p "$logs"
 
-# Mutants take longest, so the sign-off runs of 1.0 and 1.2 get a third of
+# Mutants take longest, so the sign-off runs of 1.0 and 2.0 get a third of
 # the cores each, and the layout and the IHP reference a fifth each.
 function_cores=$(( cores / 3 > 0 ? cores / 3 : 1 ))
 flow_cores=$(( cores / 5 > 0 ? cores / 5 : 1 ))
@@ -27,8 +27,8 @@ make_value() {
     make -s --no-print-directory -f Makefile -f ci/vars.mk "print-$1"
 }
 
-ci_netlist=$(make_value CI_NETLIST)
-ci_early=$(make_value CI_EARLY)
+ci_netlist=$(make_value CI20_NETLIST)
+ci_early=$(make_value CI20_EARLY)
 
 # STEPS
 # Each step writes its own log and one line of results. A step whose input
@@ -67,27 +67,25 @@ sky130_function() {
     fi
 }
 
-# RELEASE 1.2 FUNCTION
-# The 1.2 sources are the patched copy, so the bench and its checks wait
-# for it.
-release12_function() {
-    local blocked=""
-    step patch-1.2 make patch-1.2 || blocked="the 1.2 sources cannot be patched"
-    if [ -z "$blocked" ]; then
-        step hap12-design-files python3 ci/design_files.py designs/hap12.json=build/hap12/files_sky130.f \
-            designs/hap12_ihp.json=build/hap12/files_ihp.f
-        step hap12-bench signoff run signoff/hap12.toml --only lock,design,bench -j "$function_cores" --out build/signoff/ci-hap12 \
-            || blocked="the bench fails"
-    else
-        skip hap12-design-files "$blocked"
-        skip hap12-bench "$blocked"
+# RELEASE 2.0 FUNCTION
+# Release 2.0 is a layout of the 1.2 netlist and its configuration runs the
+# 1.2 design description and testbench (designs/hap12.json). Its bench,
+# coverage and mutants are therefore those of 1.2, and they replace the 1.2
+# runs here: running both would repeat the same simulations and take CI well
+# past its 20 minutes.
+release20_function() {
+    if [ -n "$unpatched" ]; then
+        skip hap2-bench "$unpatched"
+        skip hap2-coverage "$unpatched"
+        skip hap2-mutants "$unpatched"
+        return
     fi
-    if [ -z "$blocked" ]; then
-        step hap12-coverage signoff run signoff/hap12.toml --only coverage -j "$function_cores" --out build/signoff/ci-hap12-coverage
-        step hap12-mutants signoff run signoff/hap12.toml --only mutants -j "$function_cores" --out build/signoff/ci-hap12-mutants
+    if step hap2-bench signoff run signoff/hap2.toml --only lock,design,bench -j "$function_cores" --out build/signoff/ci-hap2; then
+        step hap2-coverage signoff run signoff/hap2.toml --only coverage -j "$function_cores" --out build/signoff/ci-hap2-coverage
+        step hap2-mutants signoff run signoff/hap2.toml --only mutants -j "$function_cores" --out build/signoff/ci-hap2-mutants
     else
-        skip hap12-coverage "$blocked"
-        skip hap12-mutants "$blocked"
+        skip hap2-coverage "the bench fails"
+        skip hap2-mutants "the bench fails"
     fi
 }
 
@@ -102,33 +100,50 @@ ihp_reference() {
 }
 
 # SKY130 FLOW THROUGH GLOBAL PLACEMENT
+# The flow is that of 2.0, from the 1.2 synthesis through placement and the
+# spare cells. The 1.0 layout is no longer laid out here, because make
+# signoff rebuilds it to its recorded checksum.
 sky130_flow() {
-    local blocked=""
-    step synth make synth || blocked="synthesis fails"
-    if [ -z "$blocked" ]; then
-        step floorplan make floorplan NUM_CORES="$flow_cores" || blocked="the floorplan fails"
-    else
-        skip floorplan "$blocked"
+    local blocked=$unpatched
+    local name
+    for name in synth-1.2 floorplan-2.0 place-2.0; do
+        if [ -n "$blocked" ]; then
+            skip "$name" "$blocked"
+        else
+            step "$name" make "$name" HAP2_NUM_CORES="$flow_cores" || blocked="$name fails"
+        fi
+    done
+    if [ -n "$blocked" ]; then
+        skip spares-2.0 "$blocked"
+        skip floorplan-check-2.0 "$blocked"
+        skip equiv-2.0 "$blocked"
+        skip hap2-early "$blocked"
+        return
     fi
-    if [ -z "$blocked" ]; then
-        step place make place NUM_CORES="$flow_cores" || blocked="placement fails"
+    step floorplan-check-2.0 make check-floorplan-2.0
+    step equiv-2.0 make equiv-2.0 EQUIV20_NETLIST="$ci_netlist"
+    if step spares-2.0 make spares-2.0 HAP2_NUM_CORES="$flow_cores"; then
+        step hap2-early signoff run signoff/hap2.toml --early "$ci_early" -j "$flow_cores" --out build/signoff/ci-hap2-early
     else
-        skip place "$blocked"
-    fi
-    if [ -z "$blocked" ]; then
-        step floorplan-check make check-floorplan NUM_CORES="$flow_cores"
-        step equiv make equiv EQUIV_NETLIST="$ci_netlist"
-        step hap-early signoff run signoff/hap.toml --early "$ci_early" -j "$flow_cores" --out build/signoff/ci-hap-early
-    else
-        skip floorplan-check "$blocked"
-        skip equiv "$blocked"
-        skip hap-early "$blocked"
+        skip hap2-early "the spare cells fail"
     fi
 }
 
 step design-files python3 ci/design_files.py
+
+# The 1.2 sources are a patched copy, which the 2.0 bench and flow both read,
+# so it is made once before the lanes start.
+unpatched=""
+if step patch-1.2 make patch-1.2; then
+    step hap12-design-files python3 ci/design_files.py designs/hap12.json=build/hap12/files_sky130.f \
+        designs/hap12_ihp.json=build/hap12/files_ihp.f
+else
+    unpatched="the 1.2 sources cannot be patched"
+    skip hap12-design-files "$unpatched"
+fi
+
 sky130_function &
-release12_function &
+release20_function &
 ihp_reference &
 sky130_flow &
 wait
@@ -140,4 +155,4 @@ for log in $(awk -F '\t' '$2 == "fail" && $4 == "" {print $1}' "$results"); do
     tail -n 20 "$logs/$log.log"
 done
 echo
-python3 ci/summary.py "$results" --expect 18
+python3 ci/summary.py "$results" --expect 19
