@@ -104,31 +104,49 @@ ci-flow: synth-ihp $(CI20_LAYOUT)
 	$(MAKE) early-2.0 EARLY20_INPUT=$(CI20_EARLY)
 	$(MAKE) early-ihp
 
+# RELEASE CHECKSUMS
+# The 1.x layouts are frozen, so every rebuild must give exactly the DEF of
+# its release.
+RELEASE_SUMS ?= flow/releases.sha256
+
+.PHONY: check-releases
+
+check-releases:
+	sha256sum --check --strict $(RELEASE_SUMS)
+
 # SIGN-OFF
 # Every level from the committed files to GDS: the 1.0 layout, the 1.1 ECO
-# on it and the 1.2 metal-only ECO on 1.1, then the sign-off command on the
-# 1.2 layout and the 1.2 IHP reference, and the project's own checks on 1.2.
-# Each check runs even when an earlier one fails, and the target fails if
-# any did. It runs outside CI. The 1.0 and 1.1 configurations are run by
-# hand (signoff run signoff/hap.toml, signoff/hap_eco.toml).
+# on it, the 1.2 metal-only ECO on 1.1, each held to its release checksum,
+# and the 2.0 layout of the 1.2 netlist. Then the proofs of the 1.2 and 2.0
+# layout netlists, the sign-off command on the 2.0 layout and the 1.2 IHP
+# reference, and the project's own checks on 2.0. Each check runs even when
+# an earlier one fails, and the target fails if any did. It runs outside CI.
+# The 1.0, 1.1 and 1.2 configurations are run by hand (signoff run
+# signoff/hap.toml, signoff/hap_eco.toml, signoff/hap12.toml).
 #
-#   step                  netlist               DEF        SPEF                    GDS
-#   equiv 1.2             eco12.v               -          -                       -
-#   signoff/hap12.toml    hap12/synth.v (ref.)  eco12.def  its own extraction      eco12.gds
-#   project checks 1.2    eco12.v               eco12.def  eco12_slow.spef (power) -
-#   make handoff          eco12.v               eco12.odb  eco12_slow, eco12_fast  eco12.gds
+#   step                  netlist               DEF             SPEF                         GDS
+#   equiv 1.2             eco12.v               -               -                            -
+#   equiv 2.0             hap2/final.v          -               -                            -
+#   signoff/hap2.toml     hap12/synth.v (ref.)  hap2/final.def  its own extraction           hap2/final.gds
+#   project checks 2.0    hap2/final.v          hap2/final.def  hap2/final_slow.spef (power) -
+#   make handoff          eco12.v               eco12.odb       eco12_slow, eco12_fast       eco12.gds
+#
+# The idle power check of the project checks also measures the 1.2 layout
+# (eco12.v, eco12.def, eco12_slow.spef) beside 2.0.
 #
 # The sign-off runs go one at a time. Run side by side, with other work on the
 # machine, the gate-level workload simulation of each ran past its 20-minute
 # limit.
 signoff:
-	$(MAKE) synth synth-ihp final eco synth-1.2 synth-ihp-1.2 eco12
+	$(MAKE) synth synth-ihp final eco synth-1.2 synth-ihp-1.2 eco12 final-2.0 gds-2.0
 	@failed=""; \
+	$(MAKE) check-releases || failed="$$failed releases"; \
 	$(MAKE) equiv-1.2 EQUIV12_NETLIST=build/hap/eco12.v || failed="$$failed equiv-1.2"; \
+	$(MAKE) equiv-2.0 EQUIV20_NETLIST=build/hap2/final.v || failed="$$failed equiv-2.0"; \
 	$(MAKE) timing-ihp-1.2 || failed="$$failed timing-ihp-1.2"; \
-	signoff run signoff/hap12.toml || failed="$$failed hap12"; \
+	signoff run signoff/hap2.toml || failed="$$failed hap2"; \
 	signoff run signoff/hap12_ihp.toml --only lock,design,bench,size,coverage,mutants || failed="$$failed hap12_ihp"; \
 	signoff run signoff/hap12_ihp.toml --early build/hap12_ihp/synth.v || failed="$$failed hap12_ihp-early"; \
-	$(MAKE) project-checks-1.2 || failed="$$failed project-checks-1.2"; \
+	$(MAKE) project-checks-2.0 || failed="$$failed project-checks-2.0"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
