@@ -65,47 +65,89 @@ build/hap_ihp/timing.rpt: $(IHP_TIMING_NETLIST) $(IHP_TIMING_SDC) /opt/signoff/s
 # reference timing.
 include eco/patch.mk
 
+# RELEASE 2.0
+# The layout's stages write their netlist and DEF beside the database.
+.PHONY: equiv-2.0
+
+$(HAP2_DIR)/placed.v $(HAP2_DIR)/placed.def: $(HAP2_DIR)/placed.odb ;
+$(HAP2_DIR)/spares.def: $(HAP2_DIR)/spares.odb ;
+$(HAP2_DIR)/final.v $(HAP2_DIR)/final.def: $(HAP2_DIR)/final.odb ;
+
+equiv-2.0: $(EQUIV20_PASS)
+
 # CI
 # ci runs every CI step in parallel lanes and sums them up. ci-flow is the
-# same flow in one sequence: the layout's make include names the last stage
-# that CI reaches, with the netlist and layout that it leaves.
+# same flow in one sequence: the 2.0 layout through placement and its spare
+# cells, the floorplan check on the placed DEF, the proof of the placed
+# netlist against the 1.2 RTL, and the early sign-off runs of 2.0 and of the
+# IHP reference. These names stand here rather than in the layout's make
+# includes, because those are part of the layouts' keys. The 1.0 names that
+# flow/layout.mk still sets (CI_LAYOUT, CI_NETLIST, CI_EARLY) are no longer
+# read.
 ci:
 	bash ci/checks.sh
 
-CI_LAYOUT ?=
-CI_NETLIST ?= build/hap/synth.v
-CI_EARLY ?= build/hap/synth.v
+CI20_LAYOUT = check-floorplan-2.0 spares-2.0
+CI20_NETLIST = $(HAP2_DIR)/placed.v
+CI20_EARLY = $(HAP2_DIR)/spares.def
+EARLY20_INPUT ?= $(CI20_EARLY)
 
-ci-flow: synth synth-ihp $(CI_LAYOUT)
-	$(MAKE) equiv EQUIV_NETLIST=$(CI_NETLIST)
-	$(MAKE) early EARLY_INPUT=$(CI_EARLY)
+.PHONY: check-floorplan-2.0 early-2.0
+
+check-floorplan-2.0: $(HAP2_DIR)/placed.def
+	$(PYTHON) flow/check_floorplan.py $< --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+early-2.0: $(EARLY20_INPUT)
+	signoff run signoff/hap2.toml --early $(EARLY20_INPUT)
+
+ci-flow: synth-ihp $(CI20_LAYOUT)
+	$(MAKE) equiv-2.0 EQUIV20_NETLIST=$(CI20_NETLIST)
+	$(MAKE) early-2.0 EARLY20_INPUT=$(CI20_EARLY)
 	$(MAKE) early-ihp
+
+# RELEASE CHECKSUMS
+# The 1.x layouts are frozen, so every rebuild must give exactly the DEF of
+# its release.
+RELEASE_SUMS ?= flow/releases.sha256
+
+.PHONY: check-releases
+
+check-releases:
+	sha256sum --check --strict $(RELEASE_SUMS)
 
 # SIGN-OFF
 # Every level from the committed files to GDS: the 1.0 layout, the 1.1 ECO
-# on it and the 1.2 metal-only ECO on 1.1, then the sign-off command on the
-# 1.2 layout and the 1.2 IHP reference, and the project's own checks on 1.2.
-# Each check runs even when an earlier one fails, and the target fails if
-# any did. It runs outside CI. The 1.0 and 1.1 configurations are run by
-# hand (signoff run signoff/hap.toml, signoff/hap_eco.toml).
+# on it, the 1.2 metal-only ECO on 1.1, each held to its release checksum,
+# and the 2.0 layout of the 1.2 netlist. Then the proofs of the 1.2 and 2.0
+# layout netlists, the sign-off command on the 2.0 layout and the 1.2 IHP
+# reference, and the project's own checks on 2.0. Each check runs even when
+# an earlier one fails, and the target fails if any did. It runs outside CI.
+# The 1.0, 1.1 and 1.2 configurations are run by hand (signoff run
+# signoff/hap.toml, signoff/hap_eco.toml, signoff/hap12.toml).
 #
-#   step                  netlist               DEF        SPEF                    GDS
-#   equiv 1.2             eco12.v               -          -                       -
-#   signoff/hap12.toml    hap12/synth.v (ref.)  eco12.def  its own extraction      eco12.gds
-#   project checks 1.2    eco12.v               eco12.def  eco12_slow.spef (power) -
-#   make handoff          eco12.v               eco12.odb  eco12_slow, eco12_fast  eco12.gds
+#   step                  netlist               DEF             SPEF                         GDS
+#   equiv 1.2             eco12.v               -               -                            -
+#   equiv 2.0             hap2/final.v          -               -                            -
+#   signoff/hap2.toml     hap12/synth.v (ref.)  hap2/final.def  its own extraction           hap2/final.gds
+#   project checks 2.0    hap2/final.v          hap2/final.def  hap2/final_slow.spef (power) -
+#   make handoff          eco12.v               eco12.odb       eco12_slow, eco12_fast       eco12.gds
+#
+# The idle power check of the project checks also measures the 1.2 layout
+# (eco12.v, eco12.def, eco12_slow.spef) beside 2.0.
 #
 # The sign-off runs go one at a time. Run side by side, with other work on the
 # machine, the gate-level workload simulation of each ran past its 20-minute
 # limit.
 signoff:
-	$(MAKE) synth synth-ihp final eco synth-1.2 synth-ihp-1.2 eco12
+	$(MAKE) synth synth-ihp final eco synth-1.2 synth-ihp-1.2 eco12 final-2.0 gds-2.0
 	@failed=""; \
+	$(MAKE) check-releases || failed="$$failed releases"; \
 	$(MAKE) equiv-1.2 EQUIV12_NETLIST=build/hap/eco12.v || failed="$$failed equiv-1.2"; \
+	$(MAKE) equiv-2.0 EQUIV20_NETLIST=build/hap2/final.v || failed="$$failed equiv-2.0"; \
 	$(MAKE) timing-ihp-1.2 || failed="$$failed timing-ihp-1.2"; \
-	signoff run signoff/hap12.toml || failed="$$failed hap12"; \
+	signoff run signoff/hap2.toml || failed="$$failed hap2"; \
 	signoff run signoff/hap12_ihp.toml --only lock,design,bench,size,coverage,mutants || failed="$$failed hap12_ihp"; \
 	signoff run signoff/hap12_ihp.toml --early build/hap12_ihp/synth.v || failed="$$failed hap12_ihp-early"; \
-	$(MAKE) project-checks-1.2 || failed="$$failed project-checks-1.2"; \
+	$(MAKE) project-checks-2.0 || failed="$$failed project-checks-2.0"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
