@@ -130,7 +130,7 @@ check-releases:
 #   equiv 2.0             hap2/final.v          -               -                            -
 #   signoff/hap2.toml     hap12/synth.v (ref.)  hap2/final.def  its own extraction           hap2/final.gds
 #   project checks 2.0    hap2/final.v          hap2/final.def  hap2/final_slow.spef (power) -
-#   make handoff          eco12.v               eco12.odb       eco12_slow, eco12_fast       eco12.gds
+#   make handoff          hap2/final.v          hap2/final.odb  hap2/final_slow, final_fast  hap2/final.gds
 #
 # The idle power check of the project checks also measures the 1.2 layout
 # (eco12.v, eco12.def, eco12_slow.spef) beside 2.0.
