@@ -39,6 +39,26 @@ hap12,setup_slack_ns,1.12888
 hap12,synth_cells,40965
 hap12,timed_endpoints,44468
 hap12,wire_length_um,2.70428e+06
+hap2,bench_busy_end_ns,6.29972e+06
+hap2,bench_busy_start_ns,6.28179e+06
+hap2,bench_cycles,1390
+hap2,bench_frame_latency_cycles,1390
+hap2,bench_idle_end_ns,6.61498e+06
+hap2,bench_idle_start_ns,6.29984e+06
+hap2,bench_queued_frame_latency_cycles,2770
+hap2,cell_area_um2,596181
+hap2,core_area_um2,4.3907e+06
+hap2,die_area_um2,4.43605e+06
+hap2,excepted_endpoints,336
+hap2,exceptions,15
+hap2,hold_slack_ns,0.123943
+hap2,max_delays_ns,12.8
+hap2,period_ns,12.82
+hap2,power_mw,69.6503
+hap2,setup_slack_ns,1.01434
+hap2,synth_cells,40965
+hap2,timed_endpoints,44468
+hap2,wire_length_um,2.71999e+06
 hap_eco,bench_busy_end_ns,6.29972e+06
 hap_eco,bench_busy_start_ns,6.28179e+06
 hap_eco,bench_cycles,1390
