@@ -197,3 +197,42 @@ Not run
 The sign-off command's DRC and LVS were not run on the hand-off GDS of 2.0.
 The free-leaf section was not run on the 1.1 layout, whose clusters and tree
 1.2 keeps.
+
+Hand-off of layout 2.0-3
+------------------------
+
+The run above decided the fix: the 2.0 flow now fixes every signal pin at
+its 1.2 shape before placement, from a pin table that
+``flow/pin_table.py`` takes from the 1.2 layout (``make pin-table-2.0``),
+and places the 55 spare clusters of 1.1 on the 52 busiest tiles and the
+three units. The spare and clock figures of that layout, 2.0-3, are in
+the trials record; the figures above are of 2.0-1.
+
+``make -j2 handoff`` on 2.0-3 passed in about 8 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bound
+     - 2.0-3
+   * - views against flat timing, 82 ports, setup ss / tt / ff
+     - 20 ps
+     - 12.4 / 3.8 / 2.8 ps
+   * - views against flat timing, hold ss / tt / ff
+     - 20 ps
+     - 3.5 / 1.5 / 1.2 ps
+   * - hand-off SDC read-back, setup / hold gap, worst corner
+     - 5 ps
+     - 1.57 / 1.42 ps (tt)
+   * - abstract against 1.2
+     - equal but for antenna figures
+     - 0 pins with other shapes, 0 other parts changed, 62 pins with other
+       antenna figures
+   * - timing views, abstract against GDS, IHP reference folder
+     - read back
+     - pass
+
+The antenna figures follow the wiring from each pin to its buffer inside
+the block, which a new layout draws again; the chip's antenna check must
+read the 2.0 abstract.

@@ -196,3 +196,38 @@ macros over the core.
      - 618,476
      - 49.9%
      - `Release run 1.2 <hap_release_1_2.rst>`_
+   * - 2.0-1
+     - 1.2 patch
+     - new layout of the 1.2 netlist to GDS, leaf clusters of 30, pins
+       placed by the flow; sign-off groups of timing and layout only
+     - +1.357 (flow), +1.510 (sign-off)
+     - 0
+     - +0.137 (flow), +0.126 (sign-off)
+     - none reported by the flow's global route
+     - 0
+     - 612,248
+     - 49.7%
+     - `2.0 trials <hap2_trials.rst>`_
+   * - 2.0-2
+     - 1.2 patch
+     - as 2.0-1 with the pins fixed at the shapes of 1.2
+     - +0.530 (flow)
+     - 0
+     - +0.127 (flow)
+     - none reported by the flow's global route
+     - 0
+     - 612,432
+     - 49.7%
+     - `2.0 trials <hap2_trials.rst>`_
+   * - 2.0-3
+     - 1.2 patch
+     - as 2.0-2 with the 55 spare clusters of 1.1; whole sign-off run of
+       ``hap2``, SIGNOFF PASS
+     - +1.014
+     - 0
+     - +0.124
+     - none reported by the flow's global route
+     - 0
+     - 596,181
+     - 49.4%
+     - `2.0 trials <hap2_trials.rst>`_
