@@ -271,3 +271,35 @@ sign-off run of 2.0-3 is recorded in the README and in ``signoff.csv``.
   2.0 and its proofs, and was not made.
 * Spare clusters: 36 of 55 have no free leaf at the registers' latency
   within reach (see above).
+
+Next attempt: gates ahead of the free modules
+---------------------------------------------
+
+To size the RTL change before it is made, we took the 126 inferred gates
+of the free modules off the free tree of the pinned 2.0 placement, as if a
+closed module-level gate stood ahead of them, and built the tree of 2.0
+again (tree-stage estimate as above, on ``build/hap2/placed.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Free-side buffers
+     - Idle estimate (mW)
+   * - 2.0 tree, all free sinks
+     - 106
+     - 2.842
+   * - the 126 inferred gates behind closed module gates
+     - 87
+     - 2.027
+   * - the same and the input buffer's 27 free flip-flops as well
+     - 78
+     - 1.838
+
+The estimate reads 7% above the idle check on this placement (2.842 mW
+against 2.655 mW on 2.0-3), so the first change would bring 2.0 to about
+1.9 mW if the module gates stayed closed for the whole idle window. They
+will open for each microphone sample and ring access, so this is a bound.
+The change needs its own patch after the 1.2 patch, an IHP reference of 2.0
+whose streams match the 2.0 netlist, the proofs and the specification's
+clocking section, and is the next attempt at the target.
