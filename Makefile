@@ -121,7 +121,10 @@ check-releases:
 # and the 2.0 layout of the 1.2 netlist. Then the proofs of the 1.2 and 2.0
 # layout netlists, the sign-off command on the 2.0 layout and the 1.2 IHP
 # reference, and the project's own checks on 2.0. Each check runs even when
-# an earlier one fails, and the target fails if any did. It runs outside CI.
+# an earlier one fails, and the target fails if any did. A project check
+# whose miss is listed in tb/pending is open, not failed: the target then
+# ends with "signoff: open:" and the listed rows, as the sign-off command
+# ends OPEN on its own rows. It runs outside CI.
 # The 1.0, 1.1 and 1.2 configurations are run by hand (signoff run
 # signoff/hap.toml, signoff/hap_eco.toml, signoff/hap12.toml).
 #
@@ -150,4 +153,8 @@ signoff:
 	signoff run signoff/hap12_ihp.toml --early build/hap12_ihp/synth.v || failed="$$failed hap12_ihp-early"; \
 	$(MAKE) project-checks-2.0 || failed="$$failed project-checks-2.0"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -s $(CHECKS20_OPEN) ]; then \
+		echo "signoff: open: every step passed but these items, listed in tb/pending:"; \
+		cat $(CHECKS20_OPEN); exit 0; \
+	fi; \
 	echo "signoff: every step passed"

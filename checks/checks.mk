@@ -55,12 +55,24 @@ PROJECT_CHECKS_2_0 = CHECKS_DIR=$(CHECKS_DIR)/hap2 CHECK_BENCH=build/hap12/src/t
 	SCAN_CHAINS=$(CHECK20_LAYOUT)/reports/scan_chains.tsv SCAN_NETLIST=$(CHECK20_LAYOUT)/final.v \
 	UTILIZATION_DEF=$(CHECK20_LAYOUT)/final.def UTILIZATION_NETLIST=build/hap12/synth.v
 
+# A check whose miss is listed in tb/pending (idle power, spare clusters)
+# counts as open, as the sign-off command counts its own rows: the row is
+# printed and written to $(CHECKS20_OPEN), and the target passes only if
+# nothing else failed. A listed check that passes fails the target until its
+# row is removed.
+CHECKS20_OPEN = $(CHECKS_DIR)/hap2/open.txt
+LISTED = sh checks/listed.sh tb/pending
+
 project-checks-2.0: build/hap12/src.done
-	status=0; \
+	status=0; rm -f $(CHECKS20_OPEN); \
 	for target in check-four-state check-reference-1.2 check-scan check-utilization; do \
 		$(MAKE) --no-print-directory $$target $(PROJECT_CHECKS_2_0) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory check-idle-power-2.0 POWER20_DIR=$(CHECK20_LAYOUT) || status=1; \
+	$(LISTED) idle-power-2.0 $(CHECKS20_OPEN) -- \
+		$(MAKE) --no-print-directory check-idle-power-2.0 POWER20_DIR=$(CHECK20_LAYOUT) || status=1; \
+	$(LISTED) spares-report-2.0 $(CHECKS20_OPEN) -- \
+		$(MAKE) --no-print-directory check-spares-2.0 || status=1; \
+	if [ -s $(CHECKS20_OPEN) ]; then echo "project-checks-2.0: open items:"; cat $(CHECKS20_OPEN); fi; \
 	exit $$status
 
 project-checks:

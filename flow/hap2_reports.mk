@@ -4,7 +4,7 @@
 REPORTS2_DIR = $(HAP2_DIR)/reports
 LAYOUT2_ODB = $(HAP2_DIR)/final.odb
 
-.PHONY: spares-report-2.0 clock-figures-2.0
+.PHONY: spares-report-2.0 check-spares-2.0 clock-figures-2.0
 
 # TYPICAL WIRES
 # The layouts extract their wires at the slow and fast rules only, so the tt
@@ -95,3 +95,13 @@ $(SPARE_REPORT_2_0): $(LAYOUT2_ODB) $(SPARE_ARRIVALS_2_0) flow/nearest_spares.py
 	$(NEAREST_SPARES_2_0) --free-leaves --arrivals ss $(word 1,$(SPARE_ARRIVALS_2_0)) \
 		--arrivals tt $(word 2,$(SPARE_ARRIVALS_2_0)) --early 0.2 --slew-limit tt 0.120 >> $@.tmp
 	mv $@.tmp $@
+
+# Each spare cluster of 2.0 is to be within reach of a free leaf of clk_core
+# at the registers' latency with slew headroom. The check reads that as: the
+# cluster's nearest free leaf is no more than 0.2 ns before the registers'
+# mean arrival at ss and tt and under 120 ps of slew at tt. It fails on any
+# cluster whose nearest free leaf is early or slew-limited.
+SPARE_RULE_2_0 = --early 0.2 --slew-limit tt 0.120
+check-spares-2.0: $(LAYOUT2_ODB) $(SPARE_ARRIVALS_2_0) flow/nearest_spares.py
+	$(NEAREST_SPARES_2_0) --free-leaves --arrivals ss $(word 1,$(SPARE_ARRIVALS_2_0)) \
+		--arrivals tt $(word 2,$(SPARE_ARRIVALS_2_0)) $(SPARE_RULE_2_0) --require-suitable

@@ -701,6 +701,7 @@ def report_free_leaves(layout, clusters, leaves, corners, early_bound, slew_corn
           + (f" ({' '.join(flagged)})" if flagged else ""))
     print(f"distance from a cluster to its nearest suitable free leaf: largest {max(reach):.2f} um, "
           f"median {sorted(reach)[len(reach) // 2]:.2f} um")
+    return flagged
 
 
 def report_coverage(layout, spares):
@@ -750,7 +751,11 @@ def main():
                         help="clock arrival table of a corner, for --free-leaves")
     parser.add_argument("--early", type=float, default=0.2, metavar="NS")
     parser.add_argument("--slew-limit", nargs=2, default=["tt", "0.120"], metavar=("CORNER", "NS"))
+    parser.add_argument("--require-suitable", action="store_true",
+                        help="with --free-leaves, fail unless every cluster's nearest free leaf is suitable")
     arguments = parser.parse_args()
+    if arguments.require_suitable and not arguments.free_leaves:
+        parser.error("--require-suitable needs --free-leaves")
     if arguments.free_leaves and not arguments.arrivals:
         parser.error("--free-leaves needs --arrivals")
 
@@ -795,7 +800,12 @@ def main():
         slew_corner, slew_limit = arguments.slew_limit[0], float(arguments.slew_limit[1])
         if slew_corner not in corners:
             raise Failure(f"no arrivals at {slew_corner}, the corner of the slew limit")
-        report_free_leaves(layout, clusters, leaves, corners, arguments.early, slew_corner, slew_limit)
+        flagged = report_free_leaves(layout, clusters, leaves, corners, arguments.early, slew_corner, slew_limit)
+        if arguments.require_suitable:
+            if flagged:
+                raise Failure(f"{len(flagged)} of {len(clusters)} clusters have an early or slew-limited free leaf "
+                              f"nearest")
+            print(f"PASS every one of the {len(clusters)} clusters has a suitable free leaf nearest")
         return
     for position, (label, point, clocks) in enumerate(queries):
         if position:

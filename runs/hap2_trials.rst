@@ -272,13 +272,25 @@ sign-off run of 2.0-3 is recorded in the README and in ``signoff.csv``.
 * Spare clusters: 36 of 55 have no free leaf at the registers' latency
   within reach (see above).
 
+Both misses are checks that fail and rows of ``tb/pending``: ``make
+check-idle-power-2.0`` and ``make check-spares-2.0``. ``make
+project-checks-2.0`` runs them through ``checks/listed.sh``, which counts a
+failing check whose key is listed as open and prints its row, and fails on
+a failing check that is not listed, on a listed check that passes, and on a
+list that it cannot read. Seen on this checkout: ``make check-spares-2.0``
+on 2.0-3 fails (36 of 55 clusters) and passes with the bounds relaxed to
+5 ns and 1 ns (0 of 55); ``checks/listed.sh`` on a scratch list passes an
+unlisted passing command, counts a listed failing one as open (exit 0), and
+fails on a listed passing one, an unlisted failing one, a missing list and
+a call without ``--``.
+
 Next attempt: gates ahead of the free modules
 ---------------------------------------------
 
-To size the RTL change before it is made, we took the 126 inferred gates
-of the free modules off the free tree of the pinned 2.0 placement, as if a
-closed module-level gate stood ahead of them, and built the tree of 2.0
-again (tree-stage estimate as above, on ``build/hap2/placed.odb``):
+To size the RTL change before it is made, the 126 inferred gates of the
+free modules were taken off the free tree of the pinned 2.0 placement, as
+if a closed module-level gate stood ahead of them, and the tree of 2.0 was
+built again (tree-stage estimate as above, on ``build/hap2/placed.odb``):
 
 .. list-table::
    :header-rows: 1
