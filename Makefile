@@ -106,8 +106,8 @@ ci-flow: synth-ihp $(CI20_LAYOUT)
 	$(MAKE) early-ihp
 
 # RELEASE CHECKSUMS
-# The 1.x layouts are frozen, so every rebuild must give exactly the DEF of
-# its release.
+# The released layouts (1.0, 1.1, 1.2 and 2.0) are frozen, so every rebuild
+# must give exactly the DEF of its release.
 RELEASE_SUMS ?= flow/releases.sha256
 
 .PHONY: check-releases
@@ -117,8 +117,8 @@ check-releases:
 
 # SIGN-OFF
 # Every level from the committed files to GDS: the 1.0 layout, the 1.1 ECO
-# on it, the 1.2 metal-only ECO on 1.1, each held to its release checksum,
-# and the 2.0 layout of the 1.2 netlist. Then the proofs of the 1.2 and 2.0
+# on it, the 1.2 metal-only ECO on 1.1 and the 2.0 layout of the 1.2
+# netlist, each held to its release checksum. Then the proofs of the 1.2 and 2.0
 # layout netlists, the sign-off command on the 2.0 layout and the 1.2 IHP
 # reference, and the project's own checks on 2.0. Each check runs even when
 # an earlier one fails, and the target fails if any did. A project check

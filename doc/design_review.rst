@@ -346,9 +346,10 @@ column names the test or run that covers it.
        takes CI past its 20-minute aim.
      - medium
      - 2.0's lane replaces 1.0's in CI, and 1.0 stays checked by its
-       checksum in ``make signoff``, which grows to about two and a quarter
-       hours, as the README states.
-     - CI on a clean clone, with the 2.0 lane
+       checksum in ``make signoff``, which was expected to grow to about
+       two and a quarter hours and took 83.5 min in the release run of 2.0.
+     - CI on a clean clone, with the 2.0 lane (531 s in CI's run of
+       47a1138); the release run of 2.0 (``runs/hap_release_2_0.rst``)
 
 Mutants that no test can catch
 ------------------------------

@@ -270,7 +270,11 @@ sign-off run of 2.0-3 is recorded in the README and in ``signoff.csv``.
   That change needs its own patch after the 1.2 patch, an IHP reference of
   2.0 and its proofs, and was not made.
 * Spare clusters: 36 of 55 have no free leaf at the registers' latency
-  within reach (see above).
+  within reach (see above). The report and its check judge every cluster
+  against the free leaves of ``clk_core``, also cluster 53, whose
+  registers are on ``ring_clk`` (15 of 16) and whose nearest ``ring_clk``
+  leaf lies 8 um away; judged against its own clock the count would be
+  35. The check was left as it ran in the release run of 2.0.
 
 Both misses are checks that fail and rows of ``tb/pending``: ``make
 check-idle-power-2.0`` and ``make check-spares-2.0``. ``make

@@ -231,3 +231,16 @@ macros over the core.
      - 596,181
      - 49.4%
      - `2.0 trials <hap2_trials.rst>`_
+   * - release 2.0
+     - 1.2 patch
+     - whole sign-off run of ``hap2`` with --release at faacf55, 2.0-3
+       rebuilt unchanged (and 1.0, 1.1, 1.2 to their checksums), SIGNOFF
+       PASS
+     - +1.014
+     - 0
+     - +0.124
+     - none reported by the flow's global route
+     - 0
+     - 596,181
+     - 49.4%
+     - `Release run 2.0 <hap_release_2_0.rst>`_
