@@ -65,6 +65,10 @@ build/hap_ihp/timing.rpt: $(IHP_TIMING_NETLIST) $(IHP_TIMING_SDC) /opt/signoff/s
 # reference timing.
 include eco/patch.mk
 
+# RELEASE 2.1
+# The module clock gates' patch on the 1.2 copy, its synthesis and proofs.
+include eco/patch21.mk
+
 # RELEASE 2.0
 # The layout's stages write their netlist and DEF beside the database.
 .PHONY: equiv-2.0
