@@ -6,6 +6,9 @@ EQUIV_IHP_PASS = build/hap_ihp/eqcheck.pass
 EQUIV12_PASS = build/hap12/eqcheck.pass
 EQUIV12_IHP_PASS = build/hap12_ihp/eqcheck.pass
 EQUIV20_PASS = build/hap2/eqcheck.pass
+EQUIV21_PASS = build/hap21/eqcheck.pass
+EQUIV21_IHP_PASS = build/hap21_ihp/eqcheck.pass
+EQUIV21L_PASS = build/hap21_layout/eqcheck.pass
 SIMULATOR = poppy
 PNR = laypnr
 PYTHON ?= python3
@@ -31,19 +34,27 @@ IHP_LIST = rtl/files_ihp.f
 
 # Each build folder takes its own file list. The 1.2 lists name the patched
 # copy of the RTL (eco/patch.mk).
-SKY130_SYNTH_DIRS = build/hap build/hap12
-IHP_SYNTH_DIRS = build/hap_ihp build/hap12_ihp
+SKY130_SYNTH_DIRS = build/hap build/hap12 build/hap21
+IHP_SYNTH_DIRS = build/hap_ihp build/hap12_ihp build/hap21_ihp
 
 build/hap/%: SYNTH_LIST = $(SKY130_LIST)
 build/hap_ihp/%: SYNTH_LIST = $(IHP_LIST)
 build/hap12/%: SYNTH_LIST = $(PATCHED_SKY130_LIST)
 build/hap12_ihp/%: SYNTH_LIST = $(PATCHED_IHP_LIST)
+build/hap21/%: SYNTH_LIST = $(PATCHED21_SKY130_LIST)
+build/hap21_ihp/%: SYNTH_LIST = $(PATCHED21_IHP_LIST)
+
+# Release 2.1 has a script of its own (tools/synth21.tcl), which adds the
+# gates' early clock and keeps the spare ORs; the others keep tools/synth.tcl.
+SYNTH_SCRIPT = tools/synth.tcl
+build/hap21/% build/hap21_ihp/%: SYNTH_SCRIPT = tools/synth21.tcl
+build/hap21/% build/hap21_ihp/%: SYNTH_COMMON = tools/synth21.tcl tools/gate_test_enable.py constraints/hap_func.sdc constraints/hap21_gates.sdc /opt/signoff/sdc.tcl
 
 # SYNTHESIS
 # Each stage runs again when the content of its inputs, the tool's version or
 # its command changes. The key file is rewritten only then.
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
-synth_command = $(SYNTH) tools/synth.tcl $(1) $(SYNTH_LIST) $(2)
+synth_command = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(SYNTH_LIST) $(2)
 SYNTH_COMMON = tools/synth.tcl tools/gate_test_enable.py constraints/hap_func.sdc /opt/signoff/sdc.tcl
 
 # LAYOUT
@@ -90,6 +101,8 @@ EQUIV_NETLIST ?= build/hap/synth.v
 EQUIV_IHP_NETLIST ?= build/hap_ihp/synth.v
 EQUIV12_NETLIST ?= build/hap12/synth.v
 EQUIV12_IHP_NETLIST ?= build/hap12_ihp/synth.v
+EQUIV21_NETLIST ?= build/hap21/synth.v
+EQUIV21_IHP_NETLIST ?= build/hap21_ihp/synth.v
 EQCHECK_COMMON = tools/eqcheck/job.yaml tools/drop_outputs.py
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -1)
 
@@ -119,13 +132,17 @@ build/hap/%: EQUIV_INPUT = $(EQUIV_NETLIST)
 build/hap_ihp/%: EQUIV_INPUT = $(EQUIV_IHP_NETLIST)
 build/hap12/%: EQUIV_INPUT = $(EQUIV12_NETLIST)
 build/hap12_ihp/%: EQUIV_INPUT = $(EQUIV12_IHP_NETLIST)
-build/hap/% build/hap12/%: EQUIV_LIBS = $(SKY130_LIBS)
-build/hap_ihp/% build/hap12_ihp/%: EQUIV_LIBS = $(IHP_LIBS)
+build/hap21/%: EQUIV_INPUT = $(EQUIV21_NETLIST)
+build/hap21_ihp/%: EQUIV_INPUT = $(EQUIV21_IHP_NETLIST)
+build/hap/% build/hap12/% build/hap21/%: EQUIV_LIBS = $(SKY130_LIBS)
+build/hap_ihp/% build/hap12_ihp/% build/hap21_ihp/%: EQUIV_LIBS = $(IHP_LIBS)
 
 build/hap/eqcheck.key: $(EQUIV_NETLIST)
 build/hap_ihp/eqcheck.key: $(EQUIV_IHP_NETLIST)
 build/hap12/eqcheck.key: $(EQUIV12_NETLIST) build/hap12/synth.v
 build/hap12_ihp/eqcheck.key: $(EQUIV12_IHP_NETLIST) build/hap12_ihp/synth.v
+build/hap21/eqcheck.key: $(EQUIV21_NETLIST) build/hap21/synth.v
+build/hap21_ihp/eqcheck.key: $(EQUIV21_IHP_NETLIST) build/hap21_ihp/synth.v
 
 $(EQUIV_DIRS:%=%/eqcheck.key): %/eqcheck.key: FORCE
 	$(call content_key,$@,$(EQUIV_VERSION) $(SYNTH_VERSION) $(EQUIV_INPUT),$(EQUIV_INPUT) $(SYNTH_LIST) $(call list_sources,$(SYNTH_LIST)) $(EQCHECK_COMMON))
@@ -145,6 +162,18 @@ build/hap2/eqcheck.key: $(EQUIV20_NETLIST) build/hap12/synth.v FORCE
 $(EQUIV20_PASS): build/hap2/eqcheck.key
 	rm -f $@
 	$(call eqcheck,build/hap2/eqcheck,$(PATCHED_SKY130_LIST),$(SKY130_LIBS),$(EQUIV20_NETLIST),build/hap12/stages)
+	touch $@
+
+# Release 2.1's layout netlists are proved against the 2.1 RTL with the
+# stages of the 2.1 synthesis as hints.
+EQUIV21L_NETLIST ?= build/hap21_layout/final.v
+
+build/hap21_layout/eqcheck.key: $(EQUIV21L_NETLIST) build/hap21/synth.v FORCE
+	$(call content_key,$@,$(EQUIV_VERSION) $(SYNTH_VERSION) $(EQUIV21L_NETLIST),$(EQUIV21L_NETLIST) $(PATCHED21_SKY130_LIST) $(call list_sources,$(PATCHED21_SKY130_LIST)) $(EQCHECK_COMMON))
+
+$(EQUIV21L_PASS): build/hap21_layout/eqcheck.key
+	rm -f $@
+	$(call eqcheck,build/hap21_layout/eqcheck,$(PATCHED21_SKY130_LIST),$(SKY130_LIBS),$(EQUIV21L_NETLIST),build/hap21/stages)
 	touch $@
 
 # SIMULATION
