@@ -26,7 +26,9 @@ include tools/tools.mk
 -include flow/eco12.mk
 -include flow/hap2.mk
 -include flow/hap2_reports.mk
+-include flow/hap21.mk
 include checks/checks.mk
+include checks/checks21.mk
 
 # SYNTHESIS AND EQUIVALENCE
 synth: build/hap/synth.v

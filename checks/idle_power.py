@@ -14,7 +14,7 @@ FIGURE = re.compile(r"^FIGURE (\w+) (\S+)$")
 POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
 ACTIVITY = re.compile(r"^ACTIVITY (\w+) nets (\d+) pins (\d+) missing (\d+)$")
 STANDARD_GROUPS = ["Sequential", "Combinational", "Clock"]
-LAYOUT_KEYS = {"name", "netlist", "def", "spef", "chains", "bench", "busy_activity", "idle_activity"}
+LAYOUT_KEYS = {"name", "netlist", "def", "spef", "chains", "bench", "busy_activity", "idle_activity", "module_gates"}
 LAYOUT_FILES = ["netlist", "def", "spef", "chains", "bench", "busy_activity", "idle_activity"]
 TOOL_FILES = ["TECH_LEF", "SC_LEF", "SDC_FILE"]
 PS_PER_NS = 1000
@@ -331,6 +331,7 @@ def run_power(args, layout, tables):
 def run_classes(args, layout, power):
     command = [sys.executable, args.classes, "--name", layout["name"], "--netlist", layout["netlist"],
                "--chains", layout["chains"], "--cells", os.path.join(layout["out"], "cells.tsv"),
+               *(["--module-gates", layout["module_gates"]] if "module_gates" in layout else []),
                "--out", layout["out"]]
     for library in args.power_library:
         command += ["--liberty", library]

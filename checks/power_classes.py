@@ -432,7 +432,7 @@ def cell_size(master):
     return master.split("__")[-1]
 
 
-def classify(design, masters, chains):
+def classify(design, masters, chains, module_gates=()):
     free_tree = design.walk(FREE_CLOCK)
     ring_tree = design.walk(RING_CLOCK)
     both = set(free_tree) & set(ring_tree)
@@ -461,6 +461,18 @@ def classify(design, masters, chains):
     top_gates = [name for name, (clock, gates, kind) in free_tree.items() if kind == "gate" and not gates]
     sram_gates = sorted(name for name in top_gates if "macro" in below_gate(name))
     unit_gates = sorted(name for name in top_gates if "gate" in below_gate(name) and name not in sram_gates)
+
+    # MODULE GATES
+    # Where module gates stand ahead of the free modules (2.1), the SRAM
+    # gates sit below one of them, and the module gates count with the unit
+    # gates: the trunk feeds them, and what is below them is gated.
+    if module_gates:
+        absent = [name for name in module_gates if name not in top_gates]
+        if absent:
+            raise ClassError(f"module gates {', '.join(absent)} are not on the free clock")
+        sram_gates = sorted(name for name, (clock, gates, kind) in free_tree.items()
+                            if kind == "gate" and gates and gates[-1] in module_gates and "macro" in below_gate(name))
+        unit_gates = sorted(name for name in top_gates if name not in module_gates and "gate" in below_gate(name))
     if len(unit_gates) != UNIT_GATES or len(sram_gates) != SRAM_GATES:
         raise ClassError(f"found {len(unit_gates)} unit gates ({', '.join(unit_gates)}) and {len(sram_gates)} "
                          f"SRAM gates ({', '.join(sram_gates)}), expected {UNIT_GATES} and {SRAM_GATES}")
@@ -474,8 +486,8 @@ def classify(design, masters, chains):
             for output in design.outputs[name]:
                 for load, pin in design.loads.get(output, []):
                     parent[load] = name
-    for gate in unit_gates + sram_gates:
-        label = "unit" if gate in unit_gates else "sram"
+    for gate in unit_gates + list(module_gates) + sram_gates:
+        label = "sram" if gate in sram_gates else "unit"
         node = parent.get(gate)
         while node is not None:
             reaches[node].add(label)
@@ -508,7 +520,7 @@ def classify(design, masters, chains):
             else:
                 classes[name] = "free_buffers"
         elif name in free_tree and kind == "register":
-            if set(free_tree[name][1]) & set(unit_gates + sram_gates):
+            if set(free_tree[name][1]) & set(unit_gates + list(module_gates) + sram_gates):
                 classes[name] = "gated_registers"
             elif REQUEST_PIPELINE.match(name):
                 classes[name] = "request"
@@ -518,7 +530,7 @@ def classify(design, masters, chains):
                 classes[name] = "free_registers"
         else:
             classes[name] = "data"
-    return classes, unit_gates, sram_gates, macros
+    return classes, unit_gates + list(module_gates), sram_gates, macros
 
 
 # TABLE
@@ -603,7 +615,9 @@ def main():
     parser.add_argument("--window", nargs=3, action="append", required=True, metavar=("NAME", "REPORT", "TOTAL_W"),
                         help="a per-instance report and the standard-cell total of its window")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--module-gates", default="", help="comma-separated module gates ahead of the free modules")
     args = parser.parse_args()
+    module_gates = [name for name in args.module_gates.split(",") if name]
 
     try:
         missing = [path for path in [args.netlist, args.chains, args.cells] + args.liberty
@@ -621,7 +635,7 @@ def main():
         if functional:
             raise ClassError(f"{len(functional)} layout instances with logic are not in the netlist ({', '.join(functional[:3])})")
         chain_ends, chains = read_chain_ends(args.chains, design.instances)
-        classes, unit_gates, sram_gates, macros = classify(design, masters, chain_ends)
+        classes, unit_gates, sram_gates, macros = classify(design, masters, chain_ends, module_gates)
         totals = {window: float(total) for window, report, total in args.window}
         counts, sums = breakdown(masters, classes, {window: report for window, report, total in args.window}, totals)
     except (ClassError, OSError, ValueError) as error:
