@@ -69,6 +69,9 @@ include eco/patch.mk
 # The module clock gates' patch on the 1.2 copy, its synthesis and proofs.
 include eco/patch21.mk
 
+# The duty of the 2.1 clock gates between frames.
+include checks/duty.mk
+
 # RELEASE 2.0
 # The layout's stages write their netlist and DEF beside the database.
 .PHONY: equiv-2.0
