@@ -38,3 +38,17 @@ check-gate-duty-2.1-bad: $(GATE_DUTY_BAD_LIST) $(CHECK_SRAM_MODEL)
 		echo "FAIL gate duty bad input: expected a failure on u_cg_seq alone (exit $$status, over: $${over:-none})"; \
 		exit 1; \
 	fi
+
+# FREE SIDE OF 2.0 BY 2.1 GATE
+# The idle power of each sink and buffer of the 2.0 free branch of clk_core,
+# from the per-instance reports of the last make check-idle-power-2.0, booked
+# to the 2.1 gate that will take the sink. A buffer is shared among the gates
+# by the count of free sinks below it.
+FREE_ATTRIBUTION_POWER ?= $(CHECKS_DIR)/idle_power_2_0/2.0
+
+.PHONY: free-attribution-2.0
+
+free-attribution-2.0:
+	$(PYTHON) checks/free_attribution.py --netlist $(POWER20_NETLIST) --chains $(POWER20_CHAINS) \
+		$(foreach lib,$(POWER_LIBS),--liberty $(lib)) --cells $(FREE_ATTRIBUTION_POWER)/cells.tsv \
+		--instances $(FREE_ATTRIBUTION_POWER)/idle.instances --out $(CHECKS_DIR)/free_attribution_2_0
