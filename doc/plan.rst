@@ -503,6 +503,51 @@ Synthesis adds register-level gates below the unit gates. Every gate is the
 kit's test-enabled cell (``sky130_fd_sc_hd__sdlclkp``, ``sg13g2_slgcp_1``) with
 its test enable from ``scan_en``, so every gate is open in shift.
 
+In 2.1 the free modules get module gates of their own, ahead of the gates
+that synthesis infers in them. Only the two flip-flops of the core reset
+synchronizer, the two of the ring window's request synchronizer and the
+clock pins of the gates stay on the free clock.
+
+.. list-table:: Module gates of 2.1
+   :header-rows: 1
+
+   * - Gate
+     - Registers behind it
+     - Enable
+   * - ``u_cg_seq``
+     - the sequencer
+     - the phase is not IDLE, a ring request, a frame ready with an output
+       half free, or any pulse, select or ring counter still high
+   * - ``u_cg_in_buf``
+     - the input buffer, with the capture registers at the pins
+     - a sample offered while ready, a captured sample, ``ready`` about to
+       change, or a half released
+   * - ``u_cg_out_buf``
+     - the output buffer and the receiver's output register
+     - a write, a commit, a reservation, a sample taken into the output
+       register, or the output's fall after the receiver takes it
+   * - ``u_regs.u_cg_regs``
+     - the register block but its request synchronizer
+     - a step of the handshake, the first edge after a core reset, a shadow
+       load, or the filterbank's gate enable, which covers a receiver clip
+   * - ``u_cg_mem``
+     - the eight SRAM gates and the wrappers' request pipelines
+     - either unit selected, the clear, the ring window's go, or a request
+       pipeline not yet empty
+
+Each enable is high in every cycle in which some register behind the gate
+would take a value other than the one it holds. A register that follows
+its event by an edge (``out_commit``, ``ready``, ``rcv_valid``) keeps its
+gate open by its own state, not by the event. Every term comes from a
+register or an input port, because a gate's clock pin arrives about 2 ns
+before the registers at ss. The receiver clip is set by deep logic in the
+filterbank, so it stays on the flag's data input, and the register block's
+gate opens on the filterbank's gate enable instead, which the RTL asserts
+covers every clip. The core reset and the memory clear keep every module
+gate open, and shift opens them all. Each module gate's enable passes an OR
+cell whose second input is tied low, so that a metal-only change can open
+the gate for a new function.
+
 Resets
 ~~~~~~
 
@@ -655,6 +700,13 @@ padding to reach them, at a clock slew of at most about 120 ps at the
 typical corner, which leaves room for a tap by an ECO under the 150 ps
 limit. The port registers and the scan chain ends keep the mean arrival of
 all registers, as sign-off requires.
+
+In 2.1 the free side reaches only the clock pins of the seven unit and
+module gates and four synchronizer flip-flops. The input buffer's gate is
+fixed beside the trunk in the middle of the core, so the free clock no
+longer runs to the west edge, and the gated clock runs there only while a
+sample is taken. The port registers are now gated leaves, balanced with the
+other registers.
 
 Power between frames
 ~~~~~~~~~~~~~~~~~~~~

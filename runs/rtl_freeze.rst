@@ -41,3 +41,18 @@ read the receiver samples. ``rtl/`` stays at 9f012e3, so that the 1.0 and
 which make applies to a copy under the build folder, and it is made on the
 spare cells of 1.1 by an ECO in the metal layers. The figures above are
 those of the frozen RTL.
+
+Release 2.1 changes the RTL's clock gating only, after the 2.0 trials and
+the 2.0 power breakdown showed that no layout can move the free sinks of the
+``clk_core`` tree: 222 clock pins (126 gates that synthesis infers in the free
+modules, 86 free flip-flops, the unit and SRAM gates) in two clusters 800 um
+apart and at the eight SRAMs, whose tree draws about 1.4 mW between frames
+and leaves 2.0 at 2.655 mW against the 2.00 mW idle target. The change puts
+a module clock gate ahead of the sequencer, both sample buffers, the
+register block and the eight SRAM gates, so that only four synchronizer
+flip-flops and the gates' clock pins stay on the free branch. Function and
+cycle behaviour at every port are those of 1.2. The change is
+``eco/rtl_2_1.patch``, applied after the 1.2 patch to a copy under the build
+folder, so that 1.0 to 2.0 still rebuild to their checksums. Synthesized
+with the 2.1 script, the 2.1 RTL has 40,923 cells (1.2: 40,973) with 669
+clock gates (1.2: 664).
