@@ -70,6 +70,7 @@ include eco/patch.mk
 # RELEASE 2.1
 # The module clock gates' patch on the 1.2 copy, its synthesis and proofs.
 include eco/patch21.mk
+include checks/reference21.mk
 
 # The duty of the 2.1 clock gates between frames.
 include checks/duty.mk
