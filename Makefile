@@ -66,8 +66,11 @@ build/hap_ihp/timing.rpt: $(IHP_TIMING_NETLIST) $(IHP_TIMING_SDC) /opt/signoff/s
 include eco/patch.mk
 
 # RELEASE 2.1
-# The module clock gates' patch on the 1.2 copy, its synthesis and proofs.
+# The module clock gates' patch on the 1.2 copy, its synthesis and proofs,
+# and the clock and spare reports of its layout, which follow the layout's
+# own include (flow/hap21.mk).
 include eco/patch21.mk
+-include flow/hap21_reports.mk
 
 # RELEASE 2.0
 # The layout's stages write their netlist and DEF beside the database.

@@ -704,6 +704,118 @@ def report_free_leaves(layout, clusters, leaves, corners, early_bound, slew_corn
     return flagged
 
 
+# MODULE GATE LEAVES
+# A spare flip-flop that replaces a register behind a module gate can join
+# a leaf whose clock passes that gate and no other one.
+
+def read_gate_checks(path):
+    """{gate: {check: slack}} from a check table that clock_checks.tcl wrote."""
+    checks = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Failure(f"cannot read gate checks {path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != ["check", "object", "slack_ns", "endpoint"]:
+        raise Failure(f"{path} is not a check table (check, object, slack_ns, endpoint)")
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split("\t")
+        try:
+            checks.setdefault(words[1], {})[words[0]] = float(words[2])
+        except (IndexError, ValueError):
+            raise Failure(f"{path}:{number}: cannot parse {line!r}")
+    return checks
+
+
+def flop_timing(layout, net, arrivals):
+    """Mean arrival and largest slew over the flip-flop clock pins of a net, or None."""
+    pins = [f"{instance}/{pin}" for instance, pin in layout.nets[net]
+            if instance in layout.instances and pin in REGISTER_CLOCK_PINS and layout.is_flop(instance)]
+    if not pins or any(pin not in arrivals for pin in pins):
+        return None
+    return (sum(arrivals[pin][0] for pin in pins) / len(pins), max(arrivals[pin][1] for pin in pins))
+
+
+def report_gate_leaves(layout, clusters, leaves, gates, corners, slew_corner, slew_limit, slew_aim, checks):
+    registers = functional_registers(layout)
+    unknown = [gate for gate in gates if gate not in layout.instances
+               or not CLOCK_GATE.search(layout.instances[gate]["master"])]
+    if unknown:
+        raise Failure(f"not clock gates of the DEF: {', '.join(unknown)}")
+    unchecked = [gate for gate in gates if not {"gate_setup", "gate_hold"} <= set(checks.get(gate, {}))]
+    if unchecked:
+        raise Failure(f"no enable setup and hold for {', '.join(unchecked)}")
+
+    # LEAVES
+    found = []
+    untimed = []
+    for net, root, outline, boxes in leaves.leaves:
+        branch = layout.trace(net)[1]
+        above = [name for name in branch if CLOCK_GATE.search(layout.instances[name]["master"])]
+        if root != "clk_core" or len(above) != 1 or above[0] not in gates:
+            continue
+        if not any(instance in layout.instances and layout.is_flop(instance) for instance, pin in layout.nets[net]):
+            continue
+        timing = {corner: flop_timing(layout, net, arrivals) for corner, arrivals in corners.items()}
+        if None in timing.values():
+            untimed.append(net)
+            continue
+        found.append({"net": net, "driver": branch[-1], "gate": above[0], "boxes": boxes, "timing": timing})
+    if untimed:
+        raise Failure(f"{len(untimed)} leaves below module gates have untimed flip-flop clock pins, such as {untimed[0]}")
+    empty = [gate for gate in gates if not any(leaf["gate"] == gate for leaf in found)]
+    if empty:
+        raise Failure(f"no flip-flop leaf directly below {', '.join(empty)}")
+
+    # CLUSTERS
+    names = list(corners)
+    rows = []
+    reach = []
+    over = {"aim": [], "limit": []}
+    nearest_gates = Counter()
+    for cluster in sorted(clusters):
+        centre = cluster_centre(layout, clusters[cluster]["members"])
+        root, share, count = cluster_clock(registers, centre)
+        distance, nearest = min((min(box_distance(centre, box) for box in leaf["boxes"]), position)
+                                for position, leaf in enumerate(found))
+        leaf = found[nearest]
+        slew = leaf["timing"][slew_corner][1]
+        for key, bound in (("aim", slew_aim), ("limit", slew_limit)):
+            if slew > bound:
+                over[key].append(cluster)
+        reach.append(distance)
+        nearest_gates[leaf["gate"]] += 1
+        row = [cluster, f"{root} {share}/{count}", leaf["net"], leaf["driver"], gate_name(leaf["gate"]),
+               f"{distance:.2f}"]
+        row += [f"{leaf['timing'][corner][0]:.3f}" for corner in names]
+        row += [f"{slew:.3f}", f"{(slew_limit - slew) * 1000:.0f}", f"{(slew_aim - slew) * 1000:.0f}"]
+        row += [f"{checks[leaf['gate']]['gate_setup']:.3f}", f"{checks[leaf['gate']]['gate_hold']:.3f}"]
+        rows.append(row)
+
+    # REPORT
+    print(f"leaves directly below the module gates: {len(found)} ("
+          + ", ".join(f"{gate_name(gate)} {sum(leaf['gate'] == gate for leaf in found)}" for gate in gates) + ")")
+    print("enable slack of the module gates, setup and hold: "
+          + ", ".join(f"{gate_name(gate)} {checks[gate]['gate_setup']:.3f} {checks[gate]['gate_hold']:.3f} ns"
+                      for gate in gates))
+    print()
+    table(["cluster", "register clock", "nearest gated leaf", "driver", "module gate", "distance um"]
+          + [f"latency {corner} ns" for corner in names]
+          + [f"slew {slew_corner} ns", f"headroom to {slew_limit * 1000:.0f} ps",
+             f"headroom to {slew_aim * 1000:.0f} ps", "enable setup ns", "enable hold ns"], rows)
+    print()
+    print("clusters by the module gate of their nearest leaf: "
+          + ", ".join(f"{gate_name(gate)} {nearest_gates[gate]}" for gate in gates))
+    print(f"distance from a cluster to its nearest leaf below a module gate: largest {max(reach):.2f} um, "
+          f"median {sorted(reach)[len(reach) // 2]:.2f} um")
+    for key, bound in (("limit", slew_limit), ("aim", slew_aim)):
+        print(f"clusters whose nearest such leaf is over {bound * 1000:.0f} ps of slew at {slew_corner}: "
+              f"{len(over[key])} of {len(clusters)}" + (f" ({' '.join(over[key])})" if over[key] else ""))
+
+
+def gate_name(gate):
+    return gate[:-len(".u_cell")] if gate.endswith(".u_cell") else gate
+
+
 def report_coverage(layout, spares):
     # Every register of the function against the nearest unused spare
     # flip-flop, of any kind.
@@ -747,10 +859,15 @@ def main():
     query.add_argument("--clusters", action="store_true")
     query.add_argument("--coverage", action="store_true")
     query.add_argument("--free-leaves", action="store_true")
+    query.add_argument("--gate-leaves", action="store_true")
     parser.add_argument("--arrivals", nargs=2, action="append", metavar=("CORNER", "FILE"),
-                        help="clock arrival table of a corner, for --free-leaves")
+                        help="clock arrival table of a corner, for --free-leaves and --gate-leaves")
     parser.add_argument("--early", type=float, default=0.2, metavar="NS")
     parser.add_argument("--slew-limit", nargs=2, default=["tt", "0.120"], metavar=("CORNER", "NS"))
+    parser.add_argument("--gate", action="append", metavar="NAME",
+                        help="a module clock gate, for --gate-leaves")
+    parser.add_argument("--gate-checks", metavar="FILE", help="enable slacks of the gates, for --gate-leaves")
+    parser.add_argument("--slew-aim", type=float, default=0.120, metavar="NS")
     parser.add_argument("--require-suitable", action="store_true",
                         help="with --free-leaves, fail unless every cluster's nearest free leaf is suitable")
     arguments = parser.parse_args()
@@ -758,6 +875,8 @@ def main():
         parser.error("--require-suitable needs --free-leaves")
     if arguments.free_leaves and not arguments.arrivals:
         parser.error("--free-leaves needs --arrivals")
+    if arguments.gate_leaves and not (arguments.arrivals and arguments.gate and arguments.gate_checks):
+        parser.error("--gate-leaves needs --arrivals, --gate and --gate-checks")
 
     macros = read_lefs(arguments.lef)
     design = read_def(arguments.def_file, macros)
@@ -806,6 +925,14 @@ def main():
                 raise Failure(f"{len(flagged)} of {len(clusters)} clusters have an early or slew-limited free leaf "
                               f"nearest")
             print(f"PASS every one of the {len(clusters)} clusters has a suitable free leaf nearest")
+        return
+    if arguments.gate_leaves:
+        corners = {corner: read_arrivals(path) for corner, path in arguments.arrivals}
+        slew_corner, slew_limit = arguments.slew_limit[0], float(arguments.slew_limit[1])
+        if slew_corner not in corners:
+            raise Failure(f"no arrivals at {slew_corner}, the corner of the slew limit")
+        report_gate_leaves(layout, clusters, leaves, arguments.gate, corners, slew_corner, slew_limit,
+                           arguments.slew_aim, read_gate_checks(arguments.gate_checks))
         return
     for position, (label, point, clocks) in enumerate(queries):
         if position:
