@@ -130,44 +130,54 @@ check-releases:
 
 # SIGN-OFF
 # Every level from the committed files to GDS: the 1.0 layout, the 1.1 ECO
-# on it, the 1.2 metal-only ECO on 1.1 and the 2.0 layout of the 1.2
-# netlist, each held to its release checksum. Then the proofs of the 1.2 and 2.0
-# layout netlists, the sign-off command on the 2.0 layout and the 1.2 IHP
-# reference, and the project's own checks on 2.0. Each check runs even when
-# an earlier one fails, and the target fails if any did. A project check
-# whose miss is listed in tb/pending is open, not failed: the target then
-# ends with "signoff: open:" and the listed rows, as the sign-off command
-# ends OPEN on its own rows. It runs outside CI.
-# The 1.0, 1.1 and 1.2 configurations are run by hand (signoff run
-# signoff/hap.toml, signoff/hap_eco.toml, signoff/hap12.toml).
+# on it, the 1.2 metal-only ECO on 1.1, the 2.0 layout of the 1.2 netlist,
+# each held to its release checksum, and the 2.1 layout. Then the proofs of
+# the 1.2, 2.0 and 2.1 netlists, the property proofs of the 2.1 clock gates
+# and the lockstep bench of 1.2 against 2.1, the sign-off command on the 2.1
+# layout and the 2.1 IHP reference, and the project's own checks on 2.1.
+# Each check runs even when an earlier one fails, and the target fails if
+# any did. A project check whose miss is listed in tb/pending is open, not
+# failed: the target then ends with "signoff: open:" and the listed rows, as
+# the sign-off command ends OPEN on its own rows. It runs outside CI.
+# The 1.0, 1.1, 1.2 and 2.0 configurations are run by hand (signoff run
+# signoff/hap.toml, signoff/hap_eco.toml, signoff/hap12.toml,
+# signoff/hap2.toml).
 #
-#   step                  netlist               DEF             SPEF                         GDS
-#   equiv 1.2             eco12.v               -               -                            -
-#   equiv 2.0             hap2/final.v          -               -                            -
-#   signoff/hap2.toml     hap12/synth.v (ref.)  hap2/final.def  its own extraction           hap2/final.gds
-#   project checks 2.0    hap2/final.v          hap2/final.def  hap2/final_slow.spef (power) -
-#   make handoff          hap2/final.v          hap2/final.odb  hap2/final_slow, final_fast  hap2/final.gds
+#   step                  netlist               DEF                    SPEF                         GDS
+#   equiv 1.2             eco12.v               -                      -                            -
+#   equiv 2.0             hap2/final.v          -                      -                            -
+#   equiv 2.1             hap21/synth.v, hap21_layout/final.v          -                            -
+#   signoff/hap21.toml    hap21/synth.v (ref.)  hap21_layout/final.def its own extraction           hap21_layout/final.gds
+#   project checks 2.1    hap21_layout/final.v  hap21_layout/final.def final_slow.spef (power)      -
+#   make handoff          hap2/final.v          hap2/final.odb         hap2/final_slow, final_fast  hap2/final.gds
 #
 # The idle power check of the project checks also measures the 1.2 layout
-# (eco12.v, eco12.def, eco12_slow.spef) beside 2.0.
+# (eco12.v, eco12.def, eco12_slow.spef) and the 2.0 layout beside 2.1.
 #
 # The sign-off runs go one at a time. Run side by side, with other work on the
 # machine, the gate-level workload simulation of each ran past its 20-minute
 # limit.
 signoff:
-	$(MAKE) synth synth-ihp final eco synth-1.2 synth-ihp-1.2 eco12 final-2.0 gds-2.0
+	$(MAKE) synth synth-ihp final eco synth-1.2 synth-ihp-1.2 eco12 final-2.0 gds-2.0 \
+		synth-2.1 synth-ihp-2.1 final-2.1 gds-2.1
 	@failed=""; \
 	$(MAKE) check-releases || failed="$$failed releases"; \
 	$(MAKE) equiv-1.2 EQUIV12_NETLIST=build/hap/eco12.v || failed="$$failed equiv-1.2"; \
 	$(MAKE) equiv-2.0 EQUIV20_NETLIST=build/hap2/final.v || failed="$$failed equiv-2.0"; \
-	$(MAKE) timing-ihp-1.2 || failed="$$failed timing-ihp-1.2"; \
-	signoff run signoff/hap2.toml || failed="$$failed hap2"; \
-	signoff run signoff/hap12_ihp.toml --only lock,design,bench,size,coverage,mutants || failed="$$failed hap12_ihp"; \
-	signoff run signoff/hap12_ihp.toml --early build/hap12_ihp/synth.v || failed="$$failed hap12_ihp-early"; \
-	$(MAKE) project-checks-2.0 || failed="$$failed project-checks-2.0"; \
+	$(MAKE) equiv-2.1 || failed="$$failed equiv-2.1"; \
+	$(MAKE) $(EQUIV21L_PASS) EQUIV21L_NETLIST=$(HAP21_DIR)/final.v || failed="$$failed equiv-2.1-layout"; \
+	$(MAKE) equiv-ihp-2.1 || failed="$$failed equiv-ihp-2.1"; \
+	$(MAKE) proofs-2.1 || failed="$$failed proofs-2.1"; \
+	$(MAKE) proofs-2.1-bad || failed="$$failed proofs-2.1-bad"; \
+	$(MAKE) lockstep-2.1 || failed="$$failed lockstep-2.1"; \
+	$(MAKE) timing-ihp-2.1 || failed="$$failed timing-ihp-2.1"; \
+	signoff run signoff/hap21.toml || failed="$$failed hap21"; \
+	signoff run signoff/hap21_ihp.toml --only lock,design,bench,size,coverage,mutants || failed="$$failed hap21_ihp"; \
+	signoff run signoff/hap21_ihp.toml --early build/hap21_ihp/synth.v || failed="$$failed hap21_ihp-early"; \
+	$(MAKE) project-checks-2.1 || failed="$$failed project-checks-2.1"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	if [ -s $(CHECKS20_OPEN) ]; then \
+	if [ -s $(CHECKS21_OPEN) ]; then \
 		echo "signoff: open: every step passed but these items, listed in tb/pending:"; \
-		cat $(CHECKS20_OPEN); exit 0; \
+		cat $(CHECKS21_OPEN); exit 0; \
 	fi; \
 	echo "signoff: every step passed"

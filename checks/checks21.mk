@@ -57,3 +57,30 @@ check-idle-power-2.1: build/hap21/src.done $(CHECK_SRAM_MODEL) $(SRAM_LEF)
 		$(call power_layout,2.1,$(POWER21_NETLIST),$(POWER21_DEF),$(POWER21_SPEF),$(POWER21_CHAINS),$(POWER21_BENCH)) \
 		module_gates=$(MODULE_GATES_21),\
 		--limit-layout 2.1 --idle-limit-mw $(POWER21_IDLE_LIMIT_MW) --busy-limit-mw $(POWER21_BUSY_LIMIT_MW))
+
+# PROJECT CHECKS
+# The 2.1 checks judge the 2.1 layout against the 2.1 RTL, the 1.2 testbench
+# and cases, and the 2.1 IHP reference, and write to a folder of their own.
+# A check whose miss is listed in tb/pending counts as open, as for 2.0.
+CHECK21_LAYOUT ?= $(HAP21_DIR)
+CHECKS21_OPEN = $(CHECKS_DIR)/hap21/open.txt
+PROJECT_CHECKS_2_1 = CHECKS_DIR=$(CHECKS_DIR)/hap21 CHECK_BENCH=build/hap21/src/tb/hap_tb.sv \
+	CHECK_PLUSARGS="--plusarg +cases=build/hap21/src/tests/cases" \
+	FOUR_STATE_LIST=build/hap21/files_sky130.f FOUR_STATE_NETLIST=build/hap21/synth.v \
+	FOUR_STATE_STITCHED=$(CHECK21_LAYOUT)/final.v REFERENCE21_SKY130=$(CHECK21_LAYOUT)/final.v \
+	SCAN_CHAINS=$(CHECK21_LAYOUT)/reports/scan_chains.tsv SCAN_NETLIST=$(CHECK21_LAYOUT)/final.v \
+	UTILIZATION_DEF=$(CHECK21_LAYOUT)/final.def UTILIZATION_NETLIST=build/hap21/synth.v
+
+.PHONY: project-checks-2.1
+
+project-checks-2.1: build/hap21/src.done
+	status=0; rm -f $(CHECKS21_OPEN); mkdir -p $(dir $(CHECKS21_OPEN)); \
+	for target in check-four-state check-reference-2.1 check-scan check-utilization \
+			check-gate-duty-2.1 check-gate-duty-2.1-bad; do \
+		$(MAKE) --no-print-directory $$target $(PROJECT_CHECKS_2_1) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-idle-power-2.1 POWER21_DIR=$(CHECK21_LAYOUT) || status=1; \
+	$(LISTED) spares-report-2.1 $(CHECKS21_OPEN) -- \
+		$(MAKE) --no-print-directory check-spares-2.1 || status=1; \
+	if [ -s $(CHECKS21_OPEN) ]; then echo "project-checks-2.1: open items:"; cat $(CHECKS21_OPEN); fi; \
+	exit $$status
