@@ -68,6 +68,7 @@ include eco/patch.mk
 # RELEASE 2.1
 # The module clock gates' patch on the 1.2 copy, its synthesis and proofs.
 include eco/patch21.mk
+include formal/proofs.mk
 
 # RELEASE 2.0
 # The layout's stages write their netlist and DEF beside the database.
