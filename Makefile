@@ -72,6 +72,7 @@ include eco/patch.mk
 # and the clock and spare reports of its layout, which follow the layout's
 # own include (flow/hap21.mk).
 include eco/patch21.mk
+include formal/proofs.mk
 include checks/reference21.mk
 
 # The duty of the 2.1 clock gates between frames.
