@@ -91,33 +91,42 @@ equiv-2.0: $(EQUIV20_PASS)
 
 # CI
 # ci runs every CI step in parallel lanes and sums them up. ci-flow is the
-# same flow in one sequence: the 2.0 layout through placement and its spare
+# same flow in one sequence: the 2.1 layout through placement and its spare
 # cells, the floorplan check on the placed DEF, the proof of the placed
-# netlist against the 1.2 RTL, and the early sign-off runs of 2.0 and of the
-# IHP reference. These names stand here rather than in the layout's make
+# netlist against the 2.1 RTL, and the early sign-off runs of 2.1 and of the
+# IHP references. These names stand here rather than in the layouts' make
 # includes, because those are part of the layouts' keys. The 1.0 names that
 # flow/layout.mk still sets (CI_LAYOUT, CI_NETLIST, CI_EARLY) are no longer
 # read.
 ci:
 	bash ci/checks.sh
 
-CI20_LAYOUT = check-floorplan-2.0 spares-2.0
-CI20_NETLIST = $(HAP2_DIR)/placed.v
-CI20_EARLY = $(HAP2_DIR)/spares.def
-EARLY20_INPUT ?= $(CI20_EARLY)
+CI21_LAYOUT = check-floorplan-2.1 spares-2.1
+CI21_NETLIST = $(HAP21_DIR)/placed.v
+CI21_EARLY = $(HAP21_DIR)/spares.def
+EARLY21_INPUT ?= $(CI21_EARLY)
 
-.PHONY: check-floorplan-2.0 early-2.0
+.PHONY: check-floorplan-2.0 early-2.0 check-floorplan-2.1 early-2.1 equiv-2.1-layout
 
 check-floorplan-2.0: $(HAP2_DIR)/placed.def
 	$(PYTHON) flow/check_floorplan.py $< --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-early-2.0: $(EARLY20_INPUT)
-	signoff run signoff/hap2.toml --early $(EARLY20_INPUT)
+early-2.0: $(HAP2_DIR)/spares.def
+	signoff run signoff/hap2.toml --early $(HAP2_DIR)/spares.def
 
-ci-flow: synth-ihp $(CI20_LAYOUT)
-	$(MAKE) equiv-2.0 EQUIV20_NETLIST=$(CI20_NETLIST)
-	$(MAKE) early-2.0 EARLY20_INPUT=$(CI20_EARLY)
+check-floorplan-2.1: $(HAP21_DIR)/placed.def
+	$(PYTHON) flow/check_floorplan.py $< --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+early-2.1: $(EARLY21_INPUT)
+	signoff run signoff/hap21.toml --early $(EARLY21_INPUT)
+
+equiv-2.1-layout: $(EQUIV21L_PASS)
+
+ci-flow: synth-ihp synth-ihp-2.1 $(CI21_LAYOUT)
+	$(MAKE) equiv-2.1-layout EQUIV21L_NETLIST=$(CI21_NETLIST)
+	$(MAKE) early-2.1 EARLY21_INPUT=$(CI21_EARLY)
 	$(MAKE) early-ihp
+	signoff run signoff/hap21_ihp.toml --early build/hap21_ihp/synth.v
 
 # RELEASE CHECKSUMS
 # The released layouts (1.0, 1.1, 1.2 and 2.0) are frozen, so every rebuild

@@ -17,8 +17,9 @@ logs=build/ci/logs
 rm -rf build/ci
 mkdir -p "$logs"
 
-# Mutants take longest, so the sign-off runs of 1.0 and 2.0 get a third of
-# the cores each, and the layout and the IHP reference a fifth each.
+# Mutants take longest, so the sign-off runs of 1.0 and 2.1 get a third of
+# the cores each, and the layout and the IHP reference a fifth each. The
+# 2.1 proofs and benches take what is left.
 function_cores=$(( cores / 3 > 0 ? cores / 3 : 1 ))
 flow_cores=$(( cores / 5 > 0 ? cores / 5 : 1 ))
 ihp_cores=$(( cores / 5 > 0 ? cores / 5 : 1 ))
@@ -27,8 +28,8 @@ make_value() {
     make -s --no-print-directory -f Makefile -f ci/vars.mk "print-$1"
 }
 
-ci_netlist=$(make_value CI20_NETLIST)
-ci_early=$(make_value CI20_EARLY)
+ci_netlist=$(make_value CI21_NETLIST)
+ci_early=$(make_value CI21_EARLY)
 
 # STEPS
 # Each step writes its own log and one line of results. A step whose input
@@ -67,26 +68,44 @@ sky130_function() {
     fi
 }
 
-# RELEASE 2.0 FUNCTION
-# Release 2.0 is a layout of the 1.2 netlist and its configuration runs the
-# 1.2 design description and testbench (designs/hap12.json). Its bench,
-# coverage and mutants are therefore those of 1.2, and they replace the 1.2
-# runs here: running both would repeat the same simulations and take CI well
-# past its 20 minutes.
-release20_function() {
+# RELEASE 2.1 FUNCTION
+# Release 2.1 runs the 1.2 testbench on its own RTL (designs/hap21.json).
+# Its bench, coverage and mutants replace those of 2.0, whose configuration
+# runs the same testbench on the 1.2 RTL: running both would repeat the same
+# simulations and take CI well past its 20 minutes.
+release21_function() {
     if [ -n "$unpatched" ]; then
-        skip hap2-bench "$unpatched"
-        skip hap2-coverage "$unpatched"
-        skip hap2-mutants "$unpatched"
+        skip hap21-bench "$unpatched"
+        skip hap21-coverage "$unpatched"
+        skip hap21-mutants "$unpatched"
         return
     fi
-    if step hap2-bench signoff run signoff/hap2.toml --only lock,design,bench -j "$function_cores" --out build/signoff/ci-hap2; then
-        step hap2-coverage signoff run signoff/hap2.toml --only coverage -j "$function_cores" --out build/signoff/ci-hap2-coverage
-        step hap2-mutants signoff run signoff/hap2.toml --only mutants -j "$function_cores" --out build/signoff/ci-hap2-mutants
+    if step hap21-bench signoff run signoff/hap21.toml --only lock,design,bench -j "$function_cores" --out build/signoff/ci-hap21; then
+        step hap21-coverage signoff run signoff/hap21.toml --only coverage -j "$function_cores" --out build/signoff/ci-hap21-coverage
+        step hap21-mutants signoff run signoff/hap21.toml --only mutants -j "$function_cores" --out build/signoff/ci-hap21-mutants
     else
-        skip hap2-coverage "the bench fails"
-        skip hap2-mutants "the bench fails"
+        skip hap21-coverage "the bench fails"
+        skip hap21-mutants "the bench fails"
     fi
+}
+
+# RELEASE 2.1 GATES
+# The property proofs of the module clock gates, with their bad copies, the
+# gates' duty between frames, with its always-open copy, and the lockstep
+# bench of 1.2 against 2.1.
+release21_gates() {
+    local name
+    if [ -n "$unpatched" ]; then
+        for name in proofs-2.1 proofs-2.1-bad gate-duty-2.1 gate-duty-2.1-bad lockstep-2.1; do
+            skip "$name" "$unpatched"
+        done
+        return
+    fi
+    step proofs-2.1 make proofs-2.1
+    step proofs-2.1-bad make proofs-2.1-bad
+    step gate-duty-2.1 make check-gate-duty-2.1 CHECK_THREADS=1
+    step gate-duty-2.1-bad make check-gate-duty-2.1-bad CHECK_THREADS=1
+    step lockstep-2.1 make lockstep-2.1
 }
 
 # IHP REFERENCE
@@ -97,53 +116,63 @@ ihp_reference() {
     else
         skip hap_ihp-early "synthesis fails"
     fi
+    if [ -n "$unpatched" ]; then
+        skip synth-ihp-2.1 "$unpatched"
+        skip hap21_ihp-early "$unpatched"
+    elif step synth-ihp-2.1 make synth-ihp-2.1; then
+        step hap21_ihp-early signoff run signoff/hap21_ihp.toml --early build/hap21_ihp/synth.v -j "$ihp_cores" --out build/signoff/ci-hap21_ihp-early
+    else
+        skip hap21_ihp-early "synthesis fails"
+    fi
 }
 
 # SKY130 FLOW THROUGH GLOBAL PLACEMENT
-# The flow is that of 2.0, from the 1.2 synthesis through placement and the
-# spare cells. The 1.0 layout is no longer laid out here, because make
-# signoff rebuilds it to its recorded checksum.
+# The flow is that of 2.1, from the 2.1 synthesis through placement and the
+# spare cells. The 1.0 and 2.0 layouts are no longer laid out here, because
+# make signoff rebuilds them to their recorded checksums.
 sky130_flow() {
     local blocked=$unpatched
     local name
-    for name in synth-1.2 floorplan-2.0 place-2.0; do
+    for name in synth-2.1 floorplan-2.1 place-2.1; do
         if [ -n "$blocked" ]; then
             skip "$name" "$blocked"
         else
-            step "$name" make "$name" HAP2_NUM_CORES="$flow_cores" || blocked="$name fails"
+            step "$name" make "$name" HAP21_NUM_CORES="$flow_cores" || blocked="$name fails"
         fi
     done
     if [ -n "$blocked" ]; then
-        skip spares-2.0 "$blocked"
-        skip floorplan-check-2.0 "$blocked"
-        skip equiv-2.0 "$blocked"
-        skip hap2-early "$blocked"
+        skip spares-2.1 "$blocked"
+        skip floorplan-check-2.1 "$blocked"
+        skip equiv-2.1-layout "$blocked"
+        skip hap21-early "$blocked"
         return
     fi
-    step floorplan-check-2.0 make check-floorplan-2.0
-    step equiv-2.0 make equiv-2.0 EQUIV20_NETLIST="$ci_netlist"
-    if step spares-2.0 make spares-2.0 HAP2_NUM_CORES="$flow_cores"; then
-        step hap2-early signoff run signoff/hap2.toml --early "$ci_early" -j "$flow_cores" --out build/signoff/ci-hap2-early
+    step floorplan-check-2.1 make check-floorplan-2.1
+    step equiv-2.1-layout make equiv-2.1-layout EQUIV21L_NETLIST="$ci_netlist"
+    if step spares-2.1 make spares-2.1 HAP21_NUM_CORES="$flow_cores"; then
+        step hap21-early signoff run signoff/hap21.toml --early "$ci_early" -j "$flow_cores" --out build/signoff/ci-hap21-early
     else
-        skip hap2-early "the spare cells fail"
+        skip hap21-early "the spare cells fail"
     fi
 }
 
 step design-files python3 ci/design_files.py
 
-# The 1.2 sources are a patched copy, which the 2.0 bench and flow both read,
-# so it is made once before the lanes start.
+# The 1.2 and 2.1 sources are patched copies, which the 2.1 bench, proofs
+# and flow all read, so they are made once before the lanes start.
 unpatched=""
-if step patch-1.2 make patch-1.2; then
-    step hap12-design-files python3 ci/design_files.py designs/hap12.json=build/hap12/files_sky130.f \
-        designs/hap12_ihp.json=build/hap12/files_ihp.f
+if step patch-2.1 make patch-2.1; then
+    step hap21-design-files python3 ci/design_files.py designs/hap12.json=build/hap12/files_sky130.f \
+        designs/hap12_ihp.json=build/hap12/files_ihp.f designs/hap21.json=build/hap21/files_sky130.f \
+        designs/hap21_ihp.json=build/hap21/files_ihp.f
 else
-    unpatched="the 1.2 sources cannot be patched"
-    skip hap12-design-files "$unpatched"
+    unpatched="the 1.2 and 2.1 sources cannot be patched"
+    skip hap21-design-files "$unpatched"
 fi
 
 sky130_function &
-release20_function &
+release21_function &
+release21_gates &
 ihp_reference &
 sky130_flow &
 wait
@@ -155,4 +184,4 @@ for log in $(awk -F '\t' '$2 == "fail" && $4 == "" {print $1}' "$results"); do
     tail -n 20 "$logs/$log.log"
 done
 echo
-python3 ci/summary.py "$results" --expect 19
+python3 ci/summary.py "$results" --expect 26
