@@ -8,7 +8,8 @@ layout and compares the timing views with flat timing, was reviewed in the
 same way (DR-17 to DR-21), and so was the plan of the 1.2 ECO, which adds
 the receiver clip flag on the spare cells of 1.1 (DR-22 to DR-26), and the
 plan of 2.0, a new layout of 1.2 with less power between frames (DR-27 to
-DR-31). Each
+DR-31), and the plan of 2.1, which puts module clock gates ahead of the free
+modules (GATE-1 to GATE-5). Each
 finding below was shown with a failing case. The fix is in the specification
 (the plan and the interface) or, for the ECOs, in their flow, and the last
 column names the test or run that covers it.
@@ -350,6 +351,65 @@ column names the test or run that covers it.
        two and a quarter hours and took 83.5 min in the release run of 2.0.
      - CI on a clean clone, with the 2.0 lane (531 s in CI's run of
        47a1138); the release run of 2.0 (``runs/hap_release_2_0.rst``)
+   * - GATE-1
+     - Enables written as events miss the edge after them. After SYNTH ends,
+       ``out_commit`` stays high under a closed ``u_cg_seq``, and the output
+       buffer marks both halves full at every later edge; ``rcv_valid``
+       rises in an idle cycle; a ring memory access between frames never
+       starts.
+     - high
+     - Each enable is defined by change: high in every cycle in which a
+       register behind the gate would take a new value, derived register by
+       register. A pulse that is still high keeps its gate open, and the
+       sequencer sees ``ring_mem_req`` and ``frame_ready & out_free`` in
+       IDLE.
+     - ``make proofs-2.1`` for all five gates; ``make proofs-2.1-bad``
+       (``out_commit`` and the output's fall taken out, each gives a
+       counterexample); the lockstep bench of 1.2 against 2.1
+   * - GATE-2
+     - ``ready_q`` rises one edge after ``clear_done`` and after a half is
+       released. A gate closed by then leaves both microphones stalled for
+       good after every core reset or full burst.
+     - high
+     - The input buffer's enable holds a term for a change of ``ready_q``
+       itself, besides the capture and the release.
+     - ``make proofs-2.1-bad`` (that term taken out gives a counterexample
+       at the third half cycle); the lockstep bench's runs of a sample in
+       the first cycle after the clear and of a burst over both halves
+   * - GATE-3
+     - ``rcv_clip`` as a term of the register block's gate ends at a clock
+       pin about 2 ns early, about 1 ns negative at ss.
+     - high
+     - Only registered terms: the clip stays on the flag's data input, and
+       the block's gate opens on the filterbank's gate enable, which the
+       RTL asserts covers every clip (``a_clip_while_open``). Synthesis
+       builds the enables for the gates' early clock.
+     - ``make proofs-2.1`` with that assertion as its one assumption
+       (without it, a counterexample on ``rcv_clipped_q``); worst enable
+       setup at ss +1.328 ns (``u_cg_in_buf``, from the microphone port)
+       in ``make clock-figures-2.1``; sign-off slack of 2.1
+   * - GATE-4
+     - An OR of the 1.2 load conditions keeps every module gate open,
+       because several registers load in every cycle, which every proof
+       passes, and idle power ends near 2.10 mW.
+     - medium
+     - The change rule, a duty check over the workload's idle window, and a
+       free set of only the synchronizers and the gates' clock pins.
+     - ``make check-gate-duty-2.1`` (0.057% at most) and
+       ``make check-gate-duty-2.1-bad`` (an always-open sequencer gate
+       fails at 100%); ``make check-idle-power-2.1``
+   * - GATE-5
+     - A spare rule that takes any leaf of the cluster's clock passes by
+       construction, while the 1.2 clip flag needed a clock that runs when
+       the filterbank's is gated.
+     - medium
+     - Each module gate's enable passes an OR whose second input is tied
+       low, for a metal-only change. The spare report gives, for each
+       cluster, the nearest leaf directly below a module gate, with its
+       latency, slew headroom and enable slack, and the 2.0 rule keeps
+       running on 2.1 with its figure and open row.
+     - ``make spares-report-2.1``; ``make check-spares-2.1`` (2.0 rule,
+       listed in ``tb/pending``)
 
 Mutants that no test can catch
 ------------------------------
