@@ -5,11 +5,21 @@
 # the typical view is timed with its own extraction at the nominal rules.
 
 # release
-# Every view is taken from the 2.0 layout (build/hap2/final.*), and its
-# abstract must equal the one of 1.2. HANDOFF_RELEASE=1.2 hands off the 1.2
-# layout (eco12.*) into its own folder again, held to the abstract of 1.1.
-HANDOFF_RELEASE ?= 2.0
-ifeq ($(HANDOFF_RELEASE),2.0)
+# Every view is taken from the 2.1 layout (build/hap21_layout/final.*), and
+# its abstract must equal the one of 1.2, with the 2.1 IHP reference beside
+# it. HANDOFF_RELEASE=2.0 hands off the 2.0 layout (build/hap2/final.*) with
+# the 1.2 IHP reference, and HANDOFF_RELEASE=1.2 the 1.2 layout (eco12.*),
+# held to the abstract of 1.1; each writes into its layout's own folder.
+HANDOFF_RELEASE ?= 2.1
+IHP_HANDOFF_SOURCE ?= build/hap12_ihp
+ifeq ($(HANDOFF_RELEASE),2.1)
+HANDOFF_LAYOUT_DIR = build/hap21_layout
+HANDOFF_STAGE = final
+HANDOFF_BASE_RELEASE = 1.2
+HANDOFF_BASE_STAGE = eco12
+HANDOFF_BASE_OPTIONS = --antenna-may-change
+IHP_HANDOFF_SOURCE = build/hap21_ihp
+else ifeq ($(HANDOFF_RELEASE),2.0)
 HANDOFF_LAYOUT_DIR = build/hap2
 HANDOFF_STAGE = final
 HANDOFF_BASE_RELEASE = 1.2
@@ -22,7 +32,7 @@ HANDOFF_BASE_RELEASE = 1.1
 HANDOFF_BASE_STAGE = eco
 HANDOFF_BASE_OPTIONS =
 else
-$(error HANDOFF_RELEASE is 2.0 or 1.2, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 2.1, 2.0 or 1.2, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_DIR = $(HANDOFF_LAYOUT_DIR)/handoff
 HANDOFF_ODB = $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STAGE).odb
@@ -50,7 +60,6 @@ SPEF_ff_n40C_1v95 = $(HANDOFF_DIR)/hap_fast.spef
 # The reference netlist, its constraints and its timing report go into a
 # folder of their own. The report is the one that make timing-ihp writes.
 IHP_HANDOFF_DIR = $(HANDOFF_DIR)/ihp
-IHP_HANDOFF_SOURCE ?= build/hap12_ihp
 IHP_HANDOFF_SDCS = $(IHP_HANDOFF_DIR)/hap_func.sdc $(IHP_HANDOFF_DIR)/hap_shift.sdc
 IHP_HANDOFF_VIEWS = $(IHP_HANDOFF_DIR)/hap.v $(IHP_HANDOFF_SDCS) $(IHP_HANDOFF_DIR)/hap_timing.rpt
 IHP_CORNERS = slow fast

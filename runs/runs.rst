@@ -244,3 +244,16 @@ macros over the core.
      - 596,181
      - 49.4%
      - `Release run 2.0 <hap_release_2_0.rst>`_
+   * - 2.1-1
+     - 2.1 patch
+     - the 2.1 netlist with module clock gates on the 2.0 flow, the input
+       buffer's gate beside the trunk; whole sign-off run of ``hap21``,
+       SIGNOFF PASS
+     - +1.319
+     - 0
+     - +0.110
+     - none reported by the flow's global route
+     - 0
+     - 600,194
+     - 49.4%
+     - `2.1 layout <hap21_layout.rst>`_

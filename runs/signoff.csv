@@ -59,6 +59,26 @@ hap2,setup_slack_ns,1.01434
 hap2,synth_cells,40965
 hap2,timed_endpoints,44468
 hap2,wire_length_um,2.71999e+06
+hap21,bench_busy_end_ns,6.29972e+06
+hap21,bench_busy_start_ns,6.28179e+06
+hap21,bench_cycles,1390
+hap21,bench_frame_latency_cycles,1390
+hap21,bench_idle_end_ns,6.61498e+06
+hap21,bench_idle_start_ns,6.29984e+06
+hap21,bench_queued_frame_latency_cycles,2770
+hap21,cell_area_um2,600194
+hap21,core_area_um2,4.3907e+06
+hap21,die_area_um2,4.43605e+06
+hap21,excepted_endpoints,336
+hap21,exceptions,15
+hap21,hold_slack_ns,0.109628
+hap21,max_delays_ns,12.8
+hap21,period_ns,12.82
+hap21,power_mw,68.7156
+hap21,setup_slack_ns,1.31875
+hap21,synth_cells,40915
+hap21,timed_endpoints,44478
+hap21,wire_length_um,2.68027e+06
 hap_eco,bench_busy_end_ns,6.29972e+06
 hap_eco,bench_busy_start_ns,6.28179e+06
 hap_eco,bench_cycles,1390
