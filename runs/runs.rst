@@ -255,5 +255,5 @@ macros over the core.
      - none reported by the flow's global route
      - 0
      - 600,194
-     - 49.4%
+     - 49.5%
      - `2.1 layout <hap21_layout.rst>`_
