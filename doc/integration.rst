@@ -13,9 +13,11 @@ than 1 ps, and left power, IR drop and every pin where they were.
 
 Release 1.2 adds a receiver clip flag (``STATUS`` bit 2) to the 1.1 layout.
 It is made in the metal layers on 18 of 1.1's spare cells, so every cell
-keeps its place and the abstract is the same as 1.1's. The hand-off views
-below are written from the 2.0 layout, a new layout of the 1.2 netlist, or
-from 1.2 on request.
+keeps its place and the abstract is the same as 1.1's. Release 2.0 is a new
+layout of the 1.2 netlist, and release 2.1 a new layout of the 1.2 design
+with module clock gates ahead of the free modules, with the same function
+and cycle behaviour at every port. The hand-off views below are written
+from the 2.1 layout, or from 2.0 or 1.2 on request.
 
 Pins and floorplan
 ------------------
@@ -171,6 +173,27 @@ clock-figures-2.0`` on layout 2.0-3 (extracted wires, no derates):
      - 1.778 / 1.823 / 1.908
      - 1.171 / 1.205 / 1.264
 
+The 2.1 layout puts every register but four synchronizer flip-flops behind
+a clock gate, and its tree is about 0.24 ns longer at ss than that of 2.0.
+The chip's tree must be balanced again to these figures, from ``make
+clock-figures-2.1`` on layout 2.1-1 (extracted wires, no derates):
+
+.. list-table:: Insertion delay of 2.1, min / mean / max (ns)
+   :header-rows: 1
+
+   * - Clock pins
+     - ss, 1.60 V, 100 C
+     - tt, 1.80 V, 25 C
+     - ff, 1.95 V, -40 C
+   * - ``clk_core``, 10,151 registers
+     - 3.461 / 3.663 / 3.912
+     - 1.876 / 1.984 / 2.092
+     - 1.237 / 1.313 / 1.382
+   * - ``clk_core``, 58 port registers
+     - 3.533 / 3.707 / 3.795
+     - 1.903 / 1.998 / 2.034
+     - 1.254 / 1.316 / 1.336
+
 Microphone sources
 ------------------
 
@@ -266,7 +289,11 @@ and in 1.2 the receiver clip flag joins chain 0 at position 1175. The 2.0
 layout stitches its chains again by placement, with 1,450 flip-flops in
 chains 0 to 5, 1,451 in chain 6 and 149 in chain 7, so its chain order
 differs from 1.x's and the chip must generate its scan patterns again for
-2.0 from ``build/hap2/reports/scan_chains.tsv``.
+2.0 from ``build/hap2/reports/scan_chains.tsv``. The 2.1 layout stitches
+its chains again too, with the same lengths as 2.0 but another order, so
+the chip must generate its patterns again for 2.1 from
+``build/hap21_layout/reports/scan_chains.tsv``. In shift every clock gate
+of 2.1 is open, since ``scan_en`` drives each gate's test enable.
 
 .. list-table::
    :header-rows: 1

@@ -720,7 +720,10 @@ reach the free sinks, since they lie far apart. 2.0 lowers the idle figure
 to 2.655 mW against a target of 2.00 mW (idle check of layout 2.0-3). The
 remaining saving lies in the free sinks themselves and needs an RTL change,
 a module-level gate ahead of the free modules' inferred gates, which 2.0
-does not make.
+does not make and 2.1 makes. With the module gates of 2.1 the free side
+reaches seven gates and four flip-flops through 14 buffers, and layout
+2.1-1 draws 0.537 mW between frames against 25.335 mW busy (idle check of
+layout 2.1-1).
 
 RTL freeze
 ----------
@@ -759,3 +762,10 @@ outline, pins, macro places and power grid as 1.2 and a clock tree that
 draws less power between frames (see Clock structure and Power between
 frames). Its scan chains are stitched again by placement, so their order
 differs from 1.2's.
+
+Release 2.1 changes the clock gating of the 1.2 RTL only (see Clock
+gating): module clock gates ahead of the sequencer, both sample buffers,
+the register block and the memories, laid out anew with the outline, pins,
+macro places and power grid of 1.2. Both streams, every register and the
+ring protocol are as in 1.2, cycle for cycle. Its scan chains are stitched
+again by placement.
