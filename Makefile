@@ -69,6 +69,10 @@ include eco/patch.mk
 # The module clock gates' patch on the 1.2 copy, its synthesis and proofs.
 include eco/patch21.mk
 
+# The 2.1 RTL beside the 1.2 RTL in one simulation, every port compared in
+# every cycle, and the removed enable terms that it must catch.
+include tb21/lockstep.mk
+
 # RELEASE 2.0
 # The layout's stages write their netlist and DEF beside the database.
 .PHONY: equiv-2.0
