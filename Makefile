@@ -79,6 +79,10 @@ include checks/reference21.mk
 include checks/duty.mk
 -include flow/hap21_reports.mk
 
+# The 2.1 RTL beside the 1.2 RTL in one simulation, every port compared in
+# every cycle, and the removed enable terms that it must catch.
+include tb21/lockstep.mk
+
 # RELEASE 2.0
 # The layout's stages write their netlist and DEF beside the database.
 .PHONY: equiv-2.0
