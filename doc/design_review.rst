@@ -478,3 +478,27 @@ output timing depends on in the cycles where it differs from the design.
        32 instead of 40. Every use of it in the lane is qualified by
        ``active``, except the addresses that the tap and delay-line ports
        present while they make no request, and ``go`` sets it to 0.
+
+The sign-off run of 2.1-1 draws again, because the 2.1 patch changes the
+text of the register block, and leaves six survivors: the five above (as
+0, 11, 30, 96 and 100) and one more, numbered as in that run's list. In
+2.1 the register block's gate closes while the handshake waits in ACK, so
+mutant 96 reloads the command copies in fewer cycles than in 1.x, with the
+same values. No mutant of that draw falls in the enables of the 2.1 module
+gates, which the lockstep bench's own mutants cover (23 of 23 caught).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 66
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 17 (2.1)
+     - ``u_regs.nr_anu`` is never reset
+     - The shadow copy is read only by the band chain, which runs only
+       after ``FB_OPEN``, and the sequencer raises ``shadow_load`` on the
+       edge that enters ``FB_OPEN``, so every frame loads the copy from the
+       reset register ``anu_q`` before the chain reads it. A ring read
+       returns ``anu_q``, not the copy. After a core reset the clear runs
+       first and the next frame loads the copy again.
