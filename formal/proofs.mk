@@ -57,3 +57,20 @@ proofs-2.1-bad: build/hap21/src.done
 	echo "proofs-2.1-bad: $$(( $$(date +%s) - start )) s"; \
 	[ $$status = 0 ] && echo "proofs-2.1-bad: every bad input failed its proof" || echo "proofs-2.1-bad: FAILED"; \
 	exit $$status
+
+# REDUNDANT TERMS
+# The terms of tb21/redundant.tsv change no port when taken out, so no
+# lockstep run catches them. Each is taken out in turn and its gate proved
+# again. Three pass only with the design around the gate, which the proof
+# of one gate leaves free: the register block's core_up term is covered by
+# the clear, which follows every core reset, its shadow_load term by the
+# filterbank's gate enable, which the sequencer raises in the same cycle,
+# and the memories' clear_req term by the clear itself.
+FORMAL_CONTEXT_TERMS = regs_core_up regs_shadow_load mem_clear_req
+
+.PHONY: proofs-2.1-redundant
+
+proofs-2.1-redundant: build/hap21/src.done tb21/redundant.tsv
+	mkdir -p $(FORMAL_DIR)/redundant
+	$(PYTHON) formal/redundant_terms.py tb21/redundant.tsv --rtl build/hap21/src/rtl --work $(FORMAL_DIR)/redundant \
+		--timeout $(FORMAL_TIMEOUT) $(foreach name,$(FORMAL_CONTEXT_TERMS),--context $(name))

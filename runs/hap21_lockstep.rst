@@ -178,7 +178,17 @@ and the target failed, listing all 23 as not caught.
   ``!clear_done`` adds only the first cycle after the reset, in which no
   memory is asked, so each memory's own gate is closed as well.
 
-These reasons come from reading the RTL. No formal proof was run.
+These reasons come from reading the RTL. ``make proofs-2.1-redundant``
+then takes each of the 23 terms out in turn and runs its gate's property
+proof again (24 s). Twenty are proved redundant by the proof of their gate
+alone. The other three, ``!core_up`` and ``shadow_load`` in the register
+block and ``clear_req`` at the memories, fail or stay undecided there,
+because that proof leaves the sequencer's outputs free; they rest on the
+sequencer's own behaviour given above, which no proof covers. The target
+fails when a term outside those three does not prove, and when one of the
+three proves alone; it failed, as it should, on a list with the real
+``out_commit`` term added and on a list that named ``seq_phase`` as one of
+the three.
 
 Unchecked
 ---------
