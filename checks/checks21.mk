@@ -76,7 +76,7 @@ PROJECT_CHECKS_2_1 = CHECKS_DIR=$(CHECKS_DIR)/hap21 CHECK_BENCH=build/hap21/src/
 project-checks-2.1: build/hap21/src.done
 	status=0; rm -f $(CHECKS21_OPEN); mkdir -p $(dir $(CHECKS21_OPEN)); \
 	for target in check-four-state check-reference-2.1 check-scan check-utilization \
-			check-gate-duty-2.1 check-gate-duty-2.1-bad; do \
+			check-gate-duty-2.1 check-gate-duty-2.1-bad check-gates-idle-2.1 check-gates-idle-2.1-bad; do \
 		$(MAKE) --no-print-directory $$target $(PROJECT_CHECKS_2_1) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-idle-power-2.1 POWER21_DIR=$(CHECK21_LAYOUT) || status=1; \

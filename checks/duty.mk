@@ -52,3 +52,46 @@ free-attribution-2.0:
 	$(PYTHON) checks/free_attribution.py --netlist $(POWER20_NETLIST) --chains $(POWER20_CHAINS) \
 		$(foreach lib,$(POWER_LIBS),--liberty $(lib)) --cells $(FREE_ATTRIBUTION_POWER)/cells.tsv \
 		--instances $(FREE_ATTRIBUTION_POWER)/idle.instances --out $(CHECKS_DIR)/free_attribution_2_0
+
+# GATED CLOCKS BETWEEN FRAMES
+# tb21/tb_gates_idle.sv reads the gated clocks inside the design: each must
+# stay still while the block is idle, the input buffer's must open for one
+# sample pair, and shift must open every one. It runs on the 2.1 RTL of both
+# kits. The bad copies hold the filterbank's gate and the register block's
+# gate open, as two mutants of the IHP draw do, and each must fail.
+GATES_IDLE_DIR = $(CHECKS_DIR)/gates_idle
+GATES_IDLE = env SIMULATOR=$(SIMULATOR) $(PYTHON) tools/simulate.py --top tb_gates_idle --plusarg +test=idle \
+	--threads 2 tb21/tb_gates_idle.sv
+GATES_IDLE_SKY130 = $(foreach model,$(CHECK_SKY130_MODELS),--library $(model)) $(CHECK_SKY130_DEFINES)
+GATES_IDLE_IHP = $(foreach model,$(CHECK_IHP_MODELS),--library $(model)) --define FUNCTIONAL
+
+# $(call gates_idle_passed,LOG) fails unless the run ended with BENCH PASS alone.
+gates_idle_passed = grep -q '^BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1)
+
+.PHONY: check-gates-idle-2.1 check-gates-idle-2.1-bad
+
+check-gates-idle-2.1: build/hap21/src.done $(CHECK_SRAM_MODEL)
+	mkdir -p $(GATES_IDLE_DIR)
+	$(GATES_IDLE) --log $(GATES_IDLE_DIR)/sky130.log --list $(PATCHED21_SKY130_LIST) $(GATES_IDLE_SKY130)
+	$(call gates_idle_passed,$(GATES_IDLE_DIR)/sky130.log)
+	$(GATES_IDLE) --log $(GATES_IDLE_DIR)/ihp.log --list $(PATCHED21_IHP_LIST) $(GATES_IDLE_IHP)
+	$(call gates_idle_passed,$(GATES_IDLE_DIR)/ihp.log)
+	@echo "PASS gates idle: every gated clock of 2.1 still between frames and open in shift, both kits"
+
+# $(call gates_idle_bad,NAME,FILE,TEXT,REPLACEMENT)
+define gates_idle_bad
+	rm -rf $(GATES_IDLE_DIR)/$(1) && mkdir -p $(GATES_IDLE_DIR)/$(1)
+	cp -r $(PATCHED21_DIR)/rtl $(GATES_IDLE_DIR)/$(1)/rtl
+	grep -qF '$(3)' $(GATES_IDLE_DIR)/$(1)/rtl/$(2)
+	sed -i 's/$(3)/$(4)/' $(GATES_IDLE_DIR)/$(1)/rtl/$(2)
+	sed -E 's#(^|[+ ])$(PATCHED21_DIR)/rtl/#\1$(GATES_IDLE_DIR)/$(1)/rtl/#' $(PATCHED21_IHP_LIST) > $(GATES_IDLE_DIR)/$(1)/files.f
+	$(GATES_IDLE) --log $(GATES_IDLE_DIR)/$(1)/ihp.log --list $(GATES_IDLE_DIR)/$(1)/files.f $(GATES_IDLE_IHP)
+	if $(call gates_idle_passed,$(GATES_IDLE_DIR)/$(1)/ihp.log); then \
+		echo "FAIL gates idle bad input: $(1) passed"; exit 1; fi
+	grep -m2 'BENCH FAIL' $(GATES_IDLE_DIR)/$(1)/ihp.log
+endef
+
+check-gates-idle-2.1-bad: build/hap21/src.done
+	$(call gates_idle_bad,fbank_open,hap.sv,(fbank_gate_en)$(comma),(1)$(comma))
+	$(call gates_idle_bad,regs_open,hap_regs.sv,.a (clk_en)$(comma),.a (1)$(comma))
+	@echo "PASS gates idle bad input: both held-open gates fail the bench"

@@ -91,12 +91,14 @@ release21_function() {
 
 # RELEASE 2.1 GATES
 # The property proofs of the module clock gates, with their bad copies, the
-# gates' duty between frames, with its always-open copy, and the lockstep
+# gates' duty between frames, with its always-open copy, the bench of the
+# gated clocks between frames, with its held-open copies, and the lockstep
 # bench of 1.2 against 2.1.
 release21_gates() {
     local name
     if [ -n "$unpatched" ]; then
-        for name in proofs-2.1 proofs-2.1-bad gate-duty-2.1 gate-duty-2.1-bad lockstep-2.1; do
+        for name in proofs-2.1 proofs-2.1-bad gate-duty-2.1 gate-duty-2.1-bad gates-idle-2.1 gates-idle-2.1-bad \
+                lockstep-2.1; do
             skip "$name" "$unpatched"
         done
         return
@@ -105,6 +107,8 @@ release21_gates() {
     step proofs-2.1-bad make proofs-2.1-bad
     step gate-duty-2.1 make check-gate-duty-2.1 CHECK_THREADS=1
     step gate-duty-2.1-bad make check-gate-duty-2.1-bad CHECK_THREADS=1
+    step gates-idle-2.1 make check-gates-idle-2.1
+    step gates-idle-2.1-bad make check-gates-idle-2.1-bad
     step lockstep-2.1 make lockstep-2.1
 }
 
@@ -184,4 +188,4 @@ for log in $(awk -F '\t' '$2 == "fail" && $4 == "" {print $1}' "$results"); do
     tail -n 20 "$logs/$log.log"
 done
 echo
-python3 ci/summary.py "$results" --expect 26
+python3 ci/summary.py "$results" --expect 28
