@@ -1,0 +1,90 @@
+Release run 2.1
+===============
+
+First attempt
+-------------
+
+Commit f6fb8ee was cloned into a fresh folder with an empty build folder,
+and ``make signoff`` ran there alone (75.6 min, start 05:46 UTC). It failed
+on one step, the mutant check of the 2.1 IHP reference, so ``make
+handoff`` and ``signoff run signoff/hap21.toml --release`` were not run and
+2.1 is not yet released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Finished (UTC)
+     - Result
+   * - 1.0, 1.1 and 1.2 layouts, the 2.0 layout
+     - 05:52
+     - rebuilt; ``make check-releases`` passed on all four checksums
+   * - 2.1 synthesis for both kits, the 2.1 layout and GDS
+     - 05:55
+     - ``final.def`` sha256 5be1a843..., ``final.gds`` sha256 b19c78f0...,
+       both equal to the development build of layout 2.1-1
+   * - proofs of ``eco12.v``, the 2.0 ``final.v``, the 2.1 synthesis, the
+       2.1 ``final.v`` and the 2.1 IHP synthesis
+     - 06:18
+     - EQUIVALENT, each
+   * - gate proofs and their bad copies, lockstep bench
+     - 06:20
+     - every gate proved (9 s); every bad copy failed its proof (43 s); 24
+       of 24 lockstep runs passed
+   * - ``make timing-ihp-2.1``
+     - 06:20
+     - TIMING PASS, setup +3.333 ns at slow
+   * - ``signoff run signoff/hap21.toml``
+     - 06:58
+     - SIGNOFF PASS hap21, 30 passed, record 22 of 22; setup +1.319 ns,
+       hold +0.110 ns, 68.72 mW, 40,915 cells
+   * - ``signoff run signoff/hap21_ihp.toml --only
+       lock,design,bench,size,coverage,mutants``
+     - 07:01
+     - SIGNOFF FAIL: mutants 83.3% of 30 over all modules (25 caught, at
+       least 85%), 90% of 20 in control logic
+   * - ``signoff run signoff/hap21_ihp.toml --early``
+     - 07:02
+     - PARTIAL, every early item passed
+   * - ``make project-checks-2.1``
+     - 07:02
+     - four-state, reference 256 of 256, scan 8 of 8, utilization, gate
+       duty (and its always-open copy), idle power 0.537 mW passed; the
+       2.0 spare rule open as listed
+   * - end of ``make signoff``
+     - 07:02
+     - "signoff: failed: hap21_ihp"
+
+The IHP draw of 2.1 differs from the sky130 draw, since the kit wrappers
+differ, and two of its 30 mutants fall on the clock gates' enables in the
+wrappers: survivor 18, the GATE pin of ``u_cg_fbank`` stuck at 1, and
+survivor 21, the first input of the register block's spare OR stuck at 1.
+Each leaves a gate open, which changes power and no port, so no bench run
+can fail on it, and the check's own equivalence proof of each mutant gave
+no answer within its 20 s CPU limit. With the five survivors that 1.x and
+the sky130 draw share (10, 16, 27, 97, 101 in this list; see the design
+review), that leaves 25 of 30. The sky130 draw of the same run has no
+mutant on a gate enable and passes at 86.7%.
+
+A bench that reads the gated clocks inside the design catches both
+(``tb21/tb_gates_idle.sv``). As an extra bench of the configuration it
+built and passed for coverage, but not for the mutant check, which
+simulates a flattened netlist whose gated clocks have no names and whose
+gate cells are named by their full path ("Can't find definition of
+'u_mem_dly_b' in dotted scope"), so it is in neither configuration. A
+mutant check of ``hap21_ihp`` at three times the time limits (``patience
+= 3``, not committed) left the same seven survivors.
+
+So the check cannot serve these two mutants, and they are listed as the
+``tool:`` row ``hap21_ihp:mutants`` in ``tb/pending``. The bench stands in
+as ``make check-gates-idle-2.1``, which runs it on the 2.1 RTL of both kits,
+and ``make check-gates-idle-2.1-bad``, which runs it on two IHP copies that
+hold the filterbank's gate and the register block's gate open, as mutants
+18 and 21 do, and passes only when the bench fails on both (it did:
+"clk_fbank rose 400 times", "u_regs.gclk rose 400 times"). Both run in the
+project checks of 2.1 and in CI.
+
+Still to do for the release: ``make signoff``, ``make handoff`` and
+``signoff run signoff/hap21.toml --release`` from a clean clone of a commit
+with the row and the bench, one at a time, and the 2.1 DEF and GDS in
+``flow/releases.sha256``.
