@@ -183,6 +183,7 @@ signoff:
 	$(MAKE) equiv-ihp-2.1 || failed="$$failed equiv-ihp-2.1"; \
 	$(MAKE) proofs-2.1 || failed="$$failed proofs-2.1"; \
 	$(MAKE) proofs-2.1-bad || failed="$$failed proofs-2.1-bad"; \
+	$(MAKE) proofs-2.1-redundant || failed="$$failed proofs-2.1-redundant"; \
 	$(MAKE) lockstep-2.1 || failed="$$failed lockstep-2.1"; \
 	$(MAKE) timing-ihp-2.1 || failed="$$failed timing-ihp-2.1"; \
 	signoff run signoff/hap21.toml || failed="$$failed hap21"; \

@@ -97,7 +97,7 @@ release21_function() {
 release21_gates() {
     local name
     if [ -n "$unpatched" ]; then
-        for name in proofs-2.1 proofs-2.1-bad gate-duty-2.1 gate-duty-2.1-bad gates-idle-2.1 gates-idle-2.1-bad \
+        for name in proofs-2.1 proofs-2.1-bad proofs-2.1-redundant gate-duty-2.1 gate-duty-2.1-bad gates-idle-2.1 gates-idle-2.1-bad \
                 lockstep-2.1; do
             skip "$name" "$unpatched"
         done
@@ -105,6 +105,7 @@ release21_gates() {
     fi
     step proofs-2.1 make proofs-2.1
     step proofs-2.1-bad make proofs-2.1-bad
+    step proofs-2.1-redundant make proofs-2.1-redundant
     step gate-duty-2.1 make check-gate-duty-2.1 CHECK_THREADS=1
     step gate-duty-2.1-bad make check-gate-duty-2.1-bad CHECK_THREADS=1
     step gates-idle-2.1 make check-gates-idle-2.1
@@ -188,4 +189,4 @@ for log in $(awk -F '\t' '$2 == "fail" && $4 == "" {print $1}' "$results"); do
     tail -n 20 "$logs/$log.log"
 done
 echo
-python3 ci/summary.py "$results" --expect 28
+python3 ci/summary.py "$results" --expect 29
