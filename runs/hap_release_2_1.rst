@@ -84,6 +84,37 @@ hold the filterbank's gate and the register block's gate open, as mutants
 "clk_fbank rose 400 times", "u_regs.gclk rose 400 times"). Both run in the
 project checks of 2.1 and in CI.
 
+Second make signoff
+-------------------
+
+Commit 8d7bad4, with the row and the bench, was cloned into a fresh folder
+with an empty build folder, and ``make signoff`` ran there alone (63.5 min,
+start 07:23 UTC), then ``make -j2 handoff``. ``make signoff`` ended
+"signoff: open: every step passed but these items, listed in tb/pending"
+with the row ``spares-report-2.1``, exit 0:
+
+* ``make check-releases`` passed on 1.0, 1.1, 1.2 and 2.0, and the 2.1
+  layout came out byte-equal again (``final.def`` 5be1a843...,
+  ``final.gds`` b19c78f0...);
+* every proof EQUIVALENT; gate proofs, their bad copies and the redundant
+  terms (20 of 23 proved, 3 resting on the sequencer) passed; 24 of 24
+  lockstep runs; ``make timing-ihp-2.1`` TIMING PASS;
+* SIGNOFF PASS hap21, 30 passed (setup +1.319 ns, hold +0.110 ns,
+  68.72 mW, record 22 of 22); ``hap21_ihp`` PARTIAL with mutants OPEN on
+  its ``tool:`` row, and its early run PARTIAL with every item passed;
+* project checks of 2.1: four-state, reference 256 of 256, scan 8 of 8,
+  utilization, gate duty and its always-open copy, gated clocks and their
+  held-open copies, idle power 0.537 mW passed, the 2.0 spare rule open as
+  listed.
+
+``make -j2 handoff`` then passed in 5.4 min: every view written and read
+back, the views within 11.6, 4.2 and 3.3 ps of flat timing at ss, tt and
+ff, and the abstract equal to the one written from the 1.2 layout but for
+the pins' antenna figures.
+
+This is not yet the release run: ``signoff run signoff/hap21.toml
+--release`` was not run in that clone, for lack of time in the session.
+
 Still to do for the release: ``make signoff``, ``make handoff`` and
 ``signoff run signoff/hap21.toml --release`` from a clean clone of a commit
 with the row and the bench, one at a time, and the 2.1 DEF and GDS in
