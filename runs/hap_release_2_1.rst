@@ -119,3 +119,20 @@ Still to do for the release: ``make signoff``, ``make handoff`` and
 ``signoff run signoff/hap21.toml --release`` from a clean clone of a commit
 with the row and the bench, one at a time, and the 2.1 DEF and GDS in
 ``flow/releases.sha256``.
+
+The tool rows tried again
+-------------------------
+
+Before the release run, on 25 December at bb58e0d (build folder of the
+development clone), each ``tool:`` row of the IHP references was tried
+again with the same sign-off version (1.6d):
+
+* ``signoff run signoff/hap21_ihp.toml --only slack``, and the same for
+  ``hap12_ihp`` and ``hap_ihp``: each OPEN on its row, "the configuration
+  has no files.odb (the routed database; files.def serves too)", 0 s. The
+  slack check still times only a routed layout, so the three rows stand.
+* ``signoff run signoff/hap21_ihp.toml --only mutants`` (8 cores, 232 s):
+  OPEN on its row, 25 of 30 caught (83.3%, 1 proved equivalent), the same
+  seven survivors as before (10, 16, 18, 21 and 27 of the draw over all
+  modules; 97 and 101 of the control draw). Survivors 18 and 21 are again
+  the two held-open clock gates, so the row stands.
