@@ -133,8 +133,9 @@ ci-flow: synth-ihp synth-ihp-2.1 $(CI21_LAYOUT)
 	signoff run signoff/hap21_ihp.toml --early build/hap21_ihp/synth.v
 
 # RELEASE CHECKSUMS
-# The released layouts (1.0, 1.1, 1.2 and 2.0) are frozen, so every rebuild
-# must give exactly the DEF of its release.
+# The released layouts (1.0, 1.1, 1.2, 2.0 and 2.1) are frozen, so every
+# rebuild must give exactly the DEF of its release, and for 2.1, whose GDS is
+# written without date records, its GDS as well.
 RELEASE_SUMS ?= flow/releases.sha256
 
 .PHONY: check-releases

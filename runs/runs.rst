@@ -257,3 +257,16 @@ macros over the core.
      - 600,194
      - 49.5%
      - `2.1 layout <hap21_layout.rst>`_
+   * - release 2.1
+     - 2.1 patch
+     - whole sign-off run of ``hap21`` with --release at 01de5f4, 2.1-1
+       rebuilt unchanged (and 1.0, 1.1, 1.2, 2.0 to their checksums),
+       SIGNOFF PASS
+     - +1.319
+     - 0
+     - +0.110
+     - none reported by the flow's global route
+     - 0
+     - 600,194
+     - 49.5%
+     - `Release run 2.1 <hap_release_2_1.rst>`_
