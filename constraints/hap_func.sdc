@@ -8,7 +8,10 @@ if {$ihp} {
 }
 
 # CLOCKS
-set core_period 12.82
+# A faster grade sets the core period and crossing bound before it reads this file.
+if {![info exists core_period]} {
+    set core_period 12.82
+}
 set ring_period 80.0
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -81,7 +84,9 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[7]}]
 # while req and ack pass two-stage synchronizers. The bound keeps the held
 # words and the first synchronizer stage within one core period of their
 # launch, and hold is not checked because the two edges have no fixed phase.
-set crossing_bound 12.8
+if {![info exists crossing_bound]} {
+    set crossing_bound 12.8
+}
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ring_clk]

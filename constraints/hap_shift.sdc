@@ -72,7 +72,9 @@ set_output_delay {*}$ring -min 0.0 $ring_outputs
 # No chain mixes the two clocks, and the tester runs them without a fixed
 # phase. Paths between them are the functional handshake, which shift does
 # not use, so they keep the functional bound and hold is not checked.
-set crossing_bound 12.8
+if {![info exists crossing_bound]} {
+    set crossing_bound 12.8
+}
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks ring_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks ring_clk]
