@@ -261,7 +261,8 @@ Misses
 Sign-off's timing, clock, electrical, parasitic, placement, routing and
 antenna groups passed on 2.0-1 (setup +1.510 ns, hold +0.126 ns), from
 ``signoff run signoff/hap2.toml --only`` with those groups. The whole
-sign-off run of 2.0-3 is recorded in the README and in ``signoff.csv``.
+sign-off run of 2.0-3 is recorded in the release history, section
+Release 2.0, and in ``signoff.csv``.
 
 * Idle power: 2.655 mW on 2.0-3 against the 2.00 mW target, 0.65 mW over.
   Busy power (26.356 mW) and the ratio (10.1%) are met. The saving that

@@ -283,10 +283,11 @@ Left unchecked
   (``runs/hap2_trials.rst``). The spare check judges every cluster against
   ``clk_core`` leaves, also cluster 53, whose registers are on
   ``ring_clk``; against its own clock it would count 35.
-* The 2.0 spare and decap figures of the README (880 spare cells, 177,029
-  decap cells, 7.33 nF) come from ``make spares-report-2.0`` on the
-  development build of layout 2.0-3, whose DEF this run rebuilt byte for
-  byte; the report was not run in the release folder.
+* The 2.0 spare and decap figures of the release history, section Release
+  2.0 (880 spare cells, 177,029 decap cells, 7.33 nF), come from ``make
+  spares-report-2.0`` on the development build of layout 2.0-3, whose DEF
+  this run rebuilt byte for byte; the report was not run in the release
+  folder.
 
 Lines of the ``--release`` run
 ------------------------------
