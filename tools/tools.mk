@@ -9,6 +9,9 @@ EQUIV20_PASS = build/hap2/eqcheck.pass
 EQUIV21_PASS = build/hap21/eqcheck.pass
 EQUIV21_IHP_PASS = build/hap21_ihp/eqcheck.pass
 EQUIV21L_PASS = build/hap21_layout/eqcheck.pass
+EQUIV3_PASS = build/hap3/eqcheck.pass
+EQUIV3_IHP_PASS = build/hap3_ihp/eqcheck.pass
+EQUIV3L_PASS = build/hap3_layout/eqcheck.pass
 SIMULATOR = poppy
 PNR = laypnr
 PYTHON ?= python3
@@ -34,8 +37,8 @@ IHP_LIST = rtl/files_ihp.f
 
 # Each build folder takes its own file list. The 1.2 lists name the patched
 # copy of the RTL (eco/patch.mk).
-SKY130_SYNTH_DIRS = build/hap build/hap12 build/hap21
-IHP_SYNTH_DIRS = build/hap_ihp build/hap12_ihp build/hap21_ihp
+SKY130_SYNTH_DIRS = build/hap build/hap12 build/hap21 build/hap3
+IHP_SYNTH_DIRS = build/hap_ihp build/hap12_ihp build/hap21_ihp build/hap3_ihp
 
 build/hap/%: SYNTH_LIST = $(SKY130_LIST)
 build/hap_ihp/%: SYNTH_LIST = $(IHP_LIST)
@@ -43,12 +46,19 @@ build/hap12/%: SYNTH_LIST = $(PATCHED_SKY130_LIST)
 build/hap12_ihp/%: SYNTH_LIST = $(PATCHED_IHP_LIST)
 build/hap21/%: SYNTH_LIST = $(PATCHED21_SKY130_LIST)
 build/hap21_ihp/%: SYNTH_LIST = $(PATCHED21_IHP_LIST)
+build/hap3/%: SYNTH_LIST = $(PATCHED3_SKY130_LIST)
+build/hap3_ihp/%: SYNTH_LIST = $(PATCHED3_IHP_LIST)
 
 # Release 2.1 has a script of its own (tools/synth21.tcl), which adds the
 # gates' early clock and keeps the spare ORs; the others keep tools/synth.tcl.
 SYNTH_SCRIPT = tools/synth.tcl
 build/hap21/% build/hap21_ihp/%: SYNTH_SCRIPT = tools/synth21.tcl
 build/hap21/% build/hap21_ihp/%: SYNTH_COMMON = tools/synth21.tcl tools/gate_test_enable.py constraints/hap_func.sdc constraints/hap21_gates.sdc /opt/signoff/sdc.tcl
+
+# Release 3.0 runs that script at its own clock (tools/synth3.tcl).
+build/hap3/% build/hap3_ihp/%: SYNTH_SCRIPT = tools/synth3.tcl
+build/hap3/% build/hap3_ihp/%: SYNTH_COMMON = tools/synth3.tcl tools/gate_test_enable.py constraints/hap_func.sdc constraints/hap3_func.sdc constraints/hap3_gates.sdc /opt/signoff/sdc.tcl
+build/hap3_ihp/%: BUFFER_SDC = constraints/hap3_func.sdc
 
 # SYNTHESIS
 # Each stage runs again when the content of its inputs, the tool's version or
@@ -68,8 +78,9 @@ export HAP2_CTS_ARGS = -max_skew 0.25 -sink_clustering_size 30
 # The IHP reference is never laid out, so the trees that synthesis leaves to
 # layout are buffered on its netlist (tools/buffer_reference.tcl).
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
+BUFFER_SDC = constraints/hap_func.sdc
 buffer_ihp = REFERENCE_LEFS="$(IHP_LEFS)" REFERENCE_LIBS="$(IHP_LIBS)" REFERENCE_DONT_USE="$(IHP_DONT_USE)" \
-	REFERENCE_SDC=constraints/hap_func.sdc REFERENCE_IN=$(1)/synth_unbuffered.v REFERENCE_OUT=$(1)/synth.v \
+	REFERENCE_SDC=$(BUFFER_SDC) REFERENCE_IN=$(1)/synth_unbuffered.v REFERENCE_OUT=$(1)/synth.v \
 	$(PNR) -threads 4 -no_splash -exit tools/buffer_reference.tcl
 
 $(SKY130_SYNTH_DIRS:%=%/synth.key): %/synth.key: FORCE
@@ -103,6 +114,8 @@ EQUIV12_NETLIST ?= build/hap12/synth.v
 EQUIV12_IHP_NETLIST ?= build/hap12_ihp/synth.v
 EQUIV21_NETLIST ?= build/hap21/synth.v
 EQUIV21_IHP_NETLIST ?= build/hap21_ihp/synth.v
+EQUIV3_NETLIST ?= build/hap3/synth.v
+EQUIV3_IHP_NETLIST ?= build/hap3_ihp/synth.v
 EQCHECK_COMMON = tools/eqcheck/job.yaml tools/drop_outputs.py
 EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -1)
 
@@ -134,8 +147,10 @@ build/hap12/%: EQUIV_INPUT = $(EQUIV12_NETLIST)
 build/hap12_ihp/%: EQUIV_INPUT = $(EQUIV12_IHP_NETLIST)
 build/hap21/%: EQUIV_INPUT = $(EQUIV21_NETLIST)
 build/hap21_ihp/%: EQUIV_INPUT = $(EQUIV21_IHP_NETLIST)
-build/hap/% build/hap12/% build/hap21/%: EQUIV_LIBS = $(SKY130_LIBS)
-build/hap_ihp/% build/hap12_ihp/% build/hap21_ihp/%: EQUIV_LIBS = $(IHP_LIBS)
+build/hap3/%: EQUIV_INPUT = $(EQUIV3_NETLIST)
+build/hap3_ihp/%: EQUIV_INPUT = $(EQUIV3_IHP_NETLIST)
+build/hap/% build/hap12/% build/hap21/% build/hap3/%: EQUIV_LIBS = $(SKY130_LIBS)
+build/hap_ihp/% build/hap12_ihp/% build/hap21_ihp/% build/hap3_ihp/%: EQUIV_LIBS = $(IHP_LIBS)
 
 build/hap/eqcheck.key: $(EQUIV_NETLIST)
 build/hap_ihp/eqcheck.key: $(EQUIV_IHP_NETLIST)
@@ -143,6 +158,8 @@ build/hap12/eqcheck.key: $(EQUIV12_NETLIST) build/hap12/synth.v
 build/hap12_ihp/eqcheck.key: $(EQUIV12_IHP_NETLIST) build/hap12_ihp/synth.v
 build/hap21/eqcheck.key: $(EQUIV21_NETLIST) build/hap21/synth.v
 build/hap21_ihp/eqcheck.key: $(EQUIV21_IHP_NETLIST) build/hap21_ihp/synth.v
+build/hap3/eqcheck.key: $(EQUIV3_NETLIST) build/hap3/synth.v
+build/hap3_ihp/eqcheck.key: $(EQUIV3_IHP_NETLIST) build/hap3_ihp/synth.v
 
 $(EQUIV_DIRS:%=%/eqcheck.key): %/eqcheck.key: FORCE
 	$(call content_key,$@,$(EQUIV_VERSION) $(SYNTH_VERSION) $(EQUIV_INPUT),$(EQUIV_INPUT) $(SYNTH_LIST) $(call list_sources,$(SYNTH_LIST)) $(EQCHECK_COMMON))
@@ -174,6 +191,18 @@ build/hap21_layout/eqcheck.key: $(EQUIV21L_NETLIST) build/hap21/synth.v FORCE
 $(EQUIV21L_PASS): build/hap21_layout/eqcheck.key
 	rm -f $@
 	$(call eqcheck,build/hap21_layout/eqcheck,$(PATCHED21_SKY130_LIST),$(SKY130_LIBS),$(EQUIV21L_NETLIST),build/hap21/stages)
+	touch $@
+
+# Release 3.0's layout netlists are proved against the 3.0 RTL with the
+# stages of the 3.0 synthesis as hints.
+EQUIV3L_NETLIST ?= build/hap3_layout/final.v
+
+build/hap3_layout/eqcheck.key: $(EQUIV3L_NETLIST) build/hap3/synth.v FORCE
+	$(call content_key,$@,$(EQUIV_VERSION) $(SYNTH_VERSION) $(EQUIV3L_NETLIST),$(EQUIV3L_NETLIST) $(PATCHED3_SKY130_LIST) $(call list_sources,$(PATCHED3_SKY130_LIST)) $(EQCHECK_COMMON))
+
+$(EQUIV3L_PASS): build/hap3_layout/eqcheck.key
+	rm -f $@
+	$(call eqcheck,build/hap3_layout/eqcheck,$(PATCHED3_SKY130_LIST),$(SKY130_LIBS),$(EQUIV3L_NETLIST),build/hap3/stages)
 	touch $@
 
 # SIMULATION
