@@ -83,6 +83,12 @@ include checks/duty.mk
 # every cycle, and the removed enable terms that it must catch.
 include tb21/lockstep.mk
 
+# RELEASE 3.0
+# The 2.1 layout timed at the 3.0 clock, which the 3.0 work is planned from,
+# then the 3.0 sources, synthesis and layout.
+-include flow/hap3_plan.mk
+include eco/patch3.mk
+
 # RELEASE 2.0
 # The layout's stages write their netlist and DEF beside the database.
 .PHONY: equiv-2.0
