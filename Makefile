@@ -88,6 +88,7 @@ include tb21/lockstep.mk
 # then the 3.0 sources, synthesis and layout.
 -include flow/hap3_plan.mk
 include eco/patch3.mk
+-include flow/hap3.mk
 
 # RELEASE 2.0
 # The layout's stages write their netlist and DEF beside the database.
