@@ -90,6 +90,9 @@ include tb21/lockstep.mk
 include eco/patch3.mk
 -include flow/hap3.mk
 
+# The clock, spare and decap reports of the 3.0 layout, beside 2.1.
+include flow/hap3_reports.mk
+
 # RELEASE 2.0
 # The layout's stages write their netlist and DEF beside the database.
 .PHONY: equiv-2.0
