@@ -93,6 +93,9 @@ include eco/patch3.mk
 # The clock, spare and decap reports of the 3.0 layout, beside 2.1.
 include flow/hap3_reports.mk
 
+# The project checks of 3.0, and its idle power at 10.17 ns beside 2.1.
+include checks/checks3.mk
+
 # RELEASE 2.0
 # The layout's stages write their netlist and DEF beside the database.
 .PHONY: equiv-2.0

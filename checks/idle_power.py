@@ -14,8 +14,9 @@ FIGURE = re.compile(r"^FIGURE (\w+) (\S+)$")
 POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)")
 ACTIVITY = re.compile(r"^ACTIVITY (\w+) nets (\d+) pins (\d+) missing (\d+)$")
 STANDARD_GROUPS = ["Sequential", "Combinational", "Clock"]
-LAYOUT_KEYS = {"name", "netlist", "def", "spef", "chains", "bench", "busy_activity", "idle_activity", "module_gates"}
-LAYOUT_FILES = ["netlist", "def", "spef", "chains", "bench", "busy_activity", "idle_activity"]
+LAYOUT_KEYS = {"name", "netlist", "def", "spef", "chains", "bench", "busy_activity", "idle_activity", "module_gates",
+               "period_ns", "sdc", "frame_cycles"}
+LAYOUT_FILES = ["netlist", "def", "spef", "chains", "bench", "sdc", "busy_activity", "idle_activity"]
 TOOL_FILES = ["TECH_LEF", "SC_LEF", "SDC_FILE"]
 PS_PER_NS = 1000
 
@@ -49,6 +50,17 @@ def read_layouts(args):
             fail(f"no extraction for layout {layout['name']}: name its SPEF (spef=), or ask for an estimate "
                  f"with --estimate-placement, which is never a release figure")
         layout.setdefault("bench", args.bench)
+        for key, kind in (("period_ns", float), ("frame_cycles", int)):
+            if key in layout:
+                try:
+                    layout[key] = kind(layout[key])
+                except ValueError:
+                    fail(f"layout {layout['name']}: {key} takes a number, not {layout[key]}")
+                if layout[key] <= 0:
+                    fail(f"layout {layout['name']}: {key} must be above 0")
+        if "frame_cycles" in layout and "busy_activity" in layout:
+            fail(f"layout {layout['name']}: the frame average needs the windows of its own workload run, "
+                 f"not given activity tables")
         layout["out"] = os.path.join(args.out, layout["name"])
         layouts.append(layout)
     names = [layout["name"] for layout in layouts]
@@ -91,7 +103,7 @@ def simulate(args, layout, name, window=None):
     # The stitched netlist drives scan_out from its chains, which the bench
     # judges as an output; the run is let go on so that the activity covers
     # the whole workload.
-    command += ["--plusarg", "+test=workload", "--plusarg", f"+period_ns={args.period_ns}",
+    command += ["--plusarg", "+test=workload", "--plusarg", f"+period_ns={layout.get('period_ns', args.period_ns)}",
                 "--plusarg", "+max_errors=100000000"]
     vcd = None
     if window:
@@ -294,6 +306,7 @@ def run_activity(args, layout, windows, pool):
 
 def run_power(args, layout, tables):
     environment = dict(os.environ, POWER_DEF=layout["def"], POWER_SPEF=layout.get("spef", ""),
+                       SDC_FILE=layout.get("sdc", os.environ.get("SDC_FILE", "")),
                        POWER_WIRES="estimate-placement" if args.estimate_placement else "extracted",
                        POWER_LIBS=" ".join(args.power_library), POWER_OUT=layout["out"],
                        POWER_ACTIVITY_BUSY=tables["busy"], POWER_ACTIVITY_IDLE=tables["idle"])
@@ -345,7 +358,18 @@ def run_classes(args, layout, power):
         raise LayoutFailure(f"no power breakdown by class (status {status})")
 
 
-def verdict(args, layout, power):
+def frame_average(args, layout, power, windows):
+    """Standard-cell power over a whole frame: the busy window once, idle for the rest."""
+    period = float(layout.get("period_ns", args.period_ns))
+    busy_cycles = round((windows["busy"][1] - windows["busy"][0]) / period)
+    frame = layout["frame_cycles"]
+    if not 0 < busy_cycles < frame:
+        raise LayoutFailure(f"{busy_cycles} busy cycles do not fit a frame of {frame} cycles")
+    average = (power["busy"] * busy_cycles + power["idle"] * (frame - busy_cycles)) / frame
+    return f"frame average {average * 1e3:.3f} mW over {frame:,} cycles of {period:g} ns, {busy_cycles:,} of them busy"
+
+
+def verdict(args, layout, power, windows=None):
     ratio = 100.0 * power["idle"] / power["busy"]
     if args.estimate_placement:
         wires = "wires estimated from placement"
@@ -363,6 +387,10 @@ def verdict(args, layout, power):
             figure += f", {window} at most {limit:.2f} mW"
             if power[window] * 1e3 > limit:
                 over.append(f"{window} {power[window] * 1e3:.3f} mW over {limit:.2f} mW")
+    if "frame_cycles" in layout:
+        figure += f", {frame_average(args, layout, power, windows)}"
+    elif "period_ns" in layout:
+        figure += f", clock {layout['period_ns']:g} ns"
     figure += f" ({os.path.basename(layout['def'])}, {wires}, typical corner)"
     if over:
         figure = f"{'; '.join(over)}; {figure}"
@@ -464,7 +492,10 @@ def main():
         if name in failures:
             print(f"FAIL idle power {name}: {failures[name]}")
             continue
-        failed, figure = verdict(args, layout, results[name])
+        try:
+            failed, figure = verdict(args, layout, results[name], windows.get(name))
+        except LayoutFailure as error:
+            failed, figure = True, str(error)
         if failed:
             failures[name] = figure
             print(f"FAIL idle power {name}: {figure}")
