@@ -10,9 +10,29 @@
 # it. HANDOFF_RELEASE=2.0 hands off the 2.0 layout (build/hap2/final.*) with
 # the 1.2 IHP reference, and HANDOFF_RELEASE=1.2 the 1.2 layout (eco12.*),
 # held to the abstract of 1.1; each writes into its layout's own folder.
+# HANDOFF_RELEASE=3.0 (make handoff-3.0) hands off the 3.0 layout, or the
+# routed layout that HANDOFF3_LAYOUT_DIR names, with the 3.0 IHP reference,
+# every view and port budget at the 3.0 clock (10.17 ns).
 HANDOFF_RELEASE ?= 2.1
 IHP_HANDOFF_SOURCE ?= build/hap12_ihp
-ifeq ($(HANDOFF_RELEASE),2.1)
+HANDOFF3_LAYOUT_DIR ?= build/hap3_layout
+HANDOFF3_IHP_SOURCE ?= build/hap3_ihp
+HANDOFF_SDC_func = constraints/hap_func.sdc
+HANDOFF_SDC_shift = constraints/hap_shift.sdc
+WRAPPER_SDC_func = constraints/hap_wrap_func.sdc
+WRAPPER_SDC_shift = constraints/hap_wrap_shift.sdc
+ifeq ($(HANDOFF_RELEASE),3.0)
+HANDOFF_LAYOUT_DIR = $(HANDOFF3_LAYOUT_DIR)
+HANDOFF_STAGE = final
+HANDOFF_BASE_RELEASE = 1.2
+HANDOFF_BASE_STAGE = eco12
+HANDOFF_BASE_OPTIONS = --antenna-may-change
+IHP_HANDOFF_SOURCE = $(HANDOFF3_IHP_SOURCE)
+HANDOFF_SDC_func = constraints/hap3_func.sdc
+HANDOFF_SDC_shift = constraints/hap3_shift.sdc
+WRAPPER_SDC_func = $(HANDOFF_LAYOUT_DIR)/handoff/work/hap3_wrap_func.sdc
+WRAPPER_SDC_shift = $(HANDOFF_LAYOUT_DIR)/handoff/work/hap3_wrap_shift.sdc
+else ifeq ($(HANDOFF_RELEASE),2.1)
 HANDOFF_LAYOUT_DIR = build/hap21_layout
 HANDOFF_STAGE = final
 HANDOFF_BASE_RELEASE = 1.2
@@ -32,7 +52,7 @@ HANDOFF_BASE_RELEASE = 1.1
 HANDOFF_BASE_STAGE = eco
 HANDOFF_BASE_OPTIONS =
 else
-$(error HANDOFF_RELEASE is 2.1, 2.0 or 1.2, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 3.0, 2.1, 2.0 or 1.2, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_DIR = $(HANDOFF_LAYOUT_DIR)/handoff
 HANDOFF_ODB = $(HANDOFF_LAYOUT_DIR)/$(HANDOFF_STAGE).odb
@@ -42,6 +62,7 @@ HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_LIBS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/hap_%.lib)
 HANDOFF_SPEFS = $(HANDOFF_DIR)/hap_slow.spef $(HANDOFF_DIR)/hap_typ.spef $(HANDOFF_DIR)/hap_fast.spef
 HANDOFF_SDCS = $(HANDOFF_DIR)/hap_func.sdc $(HANDOFF_DIR)/hap_shift.sdc
+HANDOFF_SDC_SOURCES = $(sort $(HANDOFF_SDC_func) $(HANDOFF_SDC_shift) constraints/hap_func.sdc constraints/hap_shift.sdc)
 HANDOFF_VIEWS = $(HANDOFF_DIR)/hap.gds $(HANDOFF_DIR)/hap.lef $(HANDOFF_LIBS) $(HANDOFF_DIR)/hap.v \
 	$(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 HANDOFF_RUN = CORNERS= LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) LAYOUT_STAGE=$(HANDOFF_STAGE) $(PNR) -threads 1 -no_splash -exit
@@ -84,7 +105,10 @@ corner_of = $(subst .,,$(suffix $(1)))
 # The views are compared with flat timing in a wrapper by rules of their own.
 include flow/view_compare.mk
 
-.PHONY: handoff
+.PHONY: handoff handoff-3.0
+
+handoff-3.0:
+	$(MAKE) --no-print-directory handoff HANDOFF_RELEASE=3.0
 
 handoff: $(HANDOFF_VIEWS) $(IHP_HANDOFF_VIEWS) $(READBACK) $(IHP_READBACK) $(VIEW_COMPARE_DIR)/view_compare.rpt \
 		$(HANDOFF_BASE_LEF) \
@@ -157,22 +181,23 @@ $(HANDOFF_DIR)/hap_typ.spef: $(HANDOFF_ODB) flow/setup.tcl flow/extract.tcl
 # reference and kit cell resolved, on the final netlist with the wires of
 # every hand-off corner loaded together. The reference has no clock tree, so
 # its budgets count from the clock edge.
-$(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc: constraints/%.sdc $(HANDOFF_DIR)/hap.v $(HANDOFF_SPEFS) $(SRAM_LIB) \
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/hap_%.sdc: $(HANDOFF_SDC_SOURCES) $(HANDOFF_DIR)/hap.v $(HANDOFF_SPEFS) $(SRAM_LIB) \
 		flow/handoff_sdc.tcl $(SDC_HELPER)
 	mkdir -p $(HANDOFF_DIR)/logs
 	DESIGN_NAME=$(DESIGN_NAME) NETLIST=$(HANDOFF_DIR)/hap.v CLOCK_TREE=1 SDC_CORNERS="$(HANDOFF_CORNERS)" \
 		$(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(call corner_libs,$(corner))" SPEF_$(corner)=$(SPEF_$(corner))) \
-		SDC_IN=$< SDC_OUT=$@ sta -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_$*.log 2>&1 \
-		|| { tail -5 $(HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
-	grep '^handoff_sdc:' $(HANDOFF_DIR)/logs/sdc_$*.log
+		SDC_IN=$(HANDOFF_SDC_$*) SDC_OUT=$@ sta -no_splash -exit flow/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/sdc_hap_$*.log 2>&1 \
+		|| { tail -5 $(HANDOFF_DIR)/logs/sdc_hap_$*.log; exit 1; }
+	grep '^handoff_sdc:' $(HANDOFF_DIR)/logs/sdc_hap_$*.log
 
-$(IHP_HANDOFF_SDCS): $(IHP_HANDOFF_DIR)/%.sdc: constraints/%.sdc $(IHP_HANDOFF_DIR)/hap.v flow/handoff_sdc.tcl $(SDC_HELPER)
+$(IHP_HANDOFF_SDCS): $(IHP_HANDOFF_DIR)/hap_%.sdc: $(HANDOFF_SDC_SOURCES) $(IHP_HANDOFF_DIR)/hap.v flow/handoff_sdc.tcl \
+		$(SDC_HELPER)
 	mkdir -p $(IHP_HANDOFF_DIR)/logs
 	DESIGN_NAME=$(DESIGN_NAME) NETLIST=$(IHP_HANDOFF_DIR)/hap.v CLOCK_TREE=0 SDC_CORNERS="$(IHP_CORNERS)" \
 		$(foreach corner,$(IHP_CORNERS),LIBS_$(corner)="$(IHP_LIBS_$(corner))") \
-		SDC_IN=$< SDC_OUT=$@ sta -no_splash -exit flow/handoff_sdc.tcl > $(IHP_HANDOFF_DIR)/logs/sdc_$*.log 2>&1 \
-		|| { tail -5 $(IHP_HANDOFF_DIR)/logs/sdc_$*.log; exit 1; }
-	grep '^handoff_sdc:' $(IHP_HANDOFF_DIR)/logs/sdc_$*.log
+		SDC_IN=$(HANDOFF_SDC_$*) SDC_OUT=$@ sta -no_splash -exit flow/handoff_sdc.tcl > $(IHP_HANDOFF_DIR)/logs/sdc_hap_$*.log 2>&1 \
+		|| { tail -5 $(IHP_HANDOFF_DIR)/logs/sdc_hap_$*.log; exit 1; }
+	grep '^handoff_sdc:' $(IHP_HANDOFF_DIR)/logs/sdc_hap_$*.log
 
 # READ-BACK
 # A work file is named MODE.CORNER.committed.slacks or .handoff.slacks. The
@@ -183,9 +208,9 @@ IHP_SESSION = DESIGN_NAME=$(DESIGN_NAME) CORNER=$(call corner_of,$*) NETLIST=$(I
 	CLOCK_TREE=0 ASYNC_INPUTS="$(ASYNC_INPUTS)" PORT_SLACKS=$@
 
 $(HANDOFF_DIR)/work/%.committed.slacks: $(HANDOFF_DIR)/hap.v $(HANDOFF_SPEFS) $(SRAM_LIB) \
-		constraints/hap_func.sdc constraints/hap_shift.sdc $(SDC_HELPER) flow/read_port_slacks.tcl
+		$(HANDOFF_SDC_SOURCES) $(SDC_HELPER) flow/read_port_slacks.tcl
 	mkdir -p $(@D) $(HANDOFF_DIR)/logs
-	$(SKY130_SESSION) SDC=constraints/hap_$(call mode_of,$*).sdc \
+	$(SKY130_SESSION) SDC=$(HANDOFF_SDC_$(call mode_of,$*)) \
 		$(READ_SLACKS) > $(HANDOFF_DIR)/logs/slacks_$*.committed.log 2>&1 \
 		|| { tail -5 $(HANDOFF_DIR)/logs/slacks_$*.committed.log; exit 1; }
 
@@ -194,10 +219,10 @@ $(HANDOFF_DIR)/work/%.handoff.slacks: $(HANDOFF_DIR)/work/%.committed.slacks $(H
 		$(READ_SLACKS) > $(HANDOFF_DIR)/logs/slacks_$*.handoff.log 2>&1 \
 		|| { tail -5 $(HANDOFF_DIR)/logs/slacks_$*.handoff.log; exit 1; }
 
-$(IHP_HANDOFF_DIR)/work/%.committed.slacks: $(IHP_HANDOFF_DIR)/hap.v constraints/hap_func.sdc constraints/hap_shift.sdc \
+$(IHP_HANDOFF_DIR)/work/%.committed.slacks: $(IHP_HANDOFF_DIR)/hap.v $(HANDOFF_SDC_SOURCES) \
 		$(SDC_HELPER) flow/read_port_slacks.tcl
 	mkdir -p $(@D) $(IHP_HANDOFF_DIR)/logs
-	$(IHP_SESSION) SDC=constraints/hap_$(call mode_of,$*).sdc \
+	$(IHP_SESSION) SDC=$(HANDOFF_SDC_$(call mode_of,$*)) \
 		$(READ_SLACKS) > $(IHP_HANDOFF_DIR)/logs/slacks_$*.committed.log 2>&1 \
 		|| { tail -5 $(IHP_HANDOFF_DIR)/logs/slacks_$*.committed.log; exit 1; }
 

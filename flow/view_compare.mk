@@ -5,7 +5,7 @@
 # constraints, and every port's setup and hold slack must agree.
 VIEW_COMPARE_DIR = $(HANDOFF_DIR)/compare
 WRAPPER_NETLIST = flow/hap_wrap.v
-WRAPPER_SDCS = constraints/hap_wrap_func.sdc constraints/hap_wrap_shift.sdc
+WRAPPER_SDCS = $(WRAPPER_SDC_func) $(WRAPPER_SDC_shift)
 VIEW_SHIFT_CORNERS = $(filter ss_% ff_%,$(HANDOFF_CORNERS))
 
 # The bound covers the view's own error. Its clk_core clock-to-output arcs
@@ -22,7 +22,7 @@ VIEW_COMPARE_FUNC = $(foreach side,view flat,$(HANDOFF_CORNERS:%=$(VIEW_COMPARE_
 VIEW_COMPARE_SHIFT = $(VIEW_SHIFT_CORNERS:%=$(VIEW_COMPARE_DIR)/shift.%.flat.slacks)
 WRAPPER_SESSION = DESIGN_NAME=$(DESIGN_NAME) WRAPPER=$(WRAPPER_NETLIST) WRAPPER_NAME=hap_wrap BLOCK_INSTANCE=u_hap \
 	CORNER=$(call corner_of,$*) MODE=$(call mode_of,$*) LIBS="$(call corner_libs,$(call corner_of,$*))" \
-	SDC=constraints/hap_wrap_$(call mode_of,$*).sdc ASYNC_INPUTS="$(ASYNC_INPUTS)" PORT_SLACKS=$@
+	SDC=$(WRAPPER_SDC_$(call mode_of,$*)) ASYNC_INPUTS="$(ASYNC_INPUTS)" PORT_SLACKS=$@
 WRAPPER_SLACKS = sta -threads 1 -no_splash -exit flow/wrap_port_slacks.tcl
 .SECONDARY: $(VIEW_COMPARE_SPEFS)
 
@@ -53,3 +53,12 @@ $(VIEW_COMPARE_DIR)/%.flat.slacks: $(HANDOFF_DIR)/hap.v $(VIEW_COMPARE_SPEFS) $(
 $(VIEW_COMPARE_DIR)/%.spef: $(HANDOFF_SPEFS) flow/scope_spef.py
 	mkdir -p $(@D)
 	$(PYTHON) flow/scope_spef.py $(or $(SPEF_$*),$(error no SPEF for the corner $*)) --instance u_hap --output $@
+
+# The wrapper constraints of 3.0 are those of 2.1 at the 3.0 clock: the core
+# period, half of it at the test ports, and the crossing and reset bounds of
+# one core period. A line that was not rewritten stops the rule.
+$(HANDOFF_DIR)/work/hap3_wrap_%.sdc: constraints/hap_wrap_%.sdc
+	mkdir -p $(@D)
+	sed -e 's/ -period 12\.82 / -period 10.17 /' -e 's/ -max 6\.41 / -max 5.085 /' \
+		-e 's/^set_max_delay 12\.8 /set_max_delay 10.17 /' $< > $@
+	! grep -nE '12\.8|6\.41' $@
