@@ -89,6 +89,9 @@ include tb21/lockstep.mk
 -include flow/hap3_plan.mk
 include eco/patch3.mk
 
+# The constraints of 3.0 read by sign-off before routing.
+include signoff/hap3.mk
+
 # RELEASE 2.0
 # The layout's stages write their netlist and DEF beside the database.
 .PHONY: equiv-2.0
