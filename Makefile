@@ -92,6 +92,10 @@ include eco/patch3.mk
 # The constraints of 3.0 read by sign-off before routing.
 include signoff/hap3.mk
 
+# The 3.0 RTL beside the 2.1 RTL in one simulation, every port compared at
+# every edge, and the planted changes that it must catch.
+include tb3/lockstep.mk
+
 # RELEASE 2.0
 # The layout's stages write their netlist and DEF beside the database.
 .PHONY: equiv-2.0
