@@ -99,6 +99,9 @@ include tb3/lockstep.mk
 # The 2.1 gate proofs and their bad copies on the 3.0 RTL.
 include formal/proofs3.mk
 
+# The duty of the 3.0 clock gates between frames.
+include checks/duty3.mk
+
 # RELEASE 2.0
 # The layout's stages write their netlist and DEF beside the database.
 .PHONY: equiv-2.0
