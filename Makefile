@@ -102,6 +102,9 @@ include formal/proofs3.mk
 # The duty of the 3.0 clock gates between frames.
 include checks/duty3.mk
 
+# The IHP reference of 3.0: its timing and its match with the sky130 netlist.
+include checks/reference3.mk
+
 # RELEASE 2.0
 # The layout's stages write their netlist and DEF beside the database.
 .PHONY: equiv-2.0
