@@ -96,6 +96,9 @@ include signoff/hap3.mk
 # every edge, and the planted changes that it must catch.
 include tb3/lockstep.mk
 
+# The locked bench on the 3.0 RTL.
+include tb3/bench.mk
+
 # The 2.1 gate proofs and their bad copies on the 3.0 RTL.
 include formal/proofs3.mk
 
