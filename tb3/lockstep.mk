@@ -26,9 +26,11 @@ lockstep-3.0: build/hap3/src.done $(CHECK_SRAM_MODEL)
 # BAD CANDIDATES
 # Each row of the table plants one change in a copy of 3.0 (an enable term
 # dropped, the receiver's ready taken out of the output load, a lane product
-# kept to 22 bits), and some run must then see a port differ. A change that
-# every run passes fails the target. Each stops at its first catching run
-# unless LOCKSTEP3_ALL_RUNS=1.
+# kept to 22 or 23 bits), and some run must then see a port differ. A change
+# that every run passes fails the target. Each stops at its first catching
+# run unless LOCKSTEP3_ALL_RUNS=1. The 23-bit product is wrong only for
+# -32,768 times -128, which no port of the locked workload run shows, so only
+# the locked saturation run and the regs and random runs catch it.
 lockstep-3.0-bad: build/hap3/src.done $(CHECK_SRAM_MODEL)
 	$(call lockstep_copy,hap21,$(PATCHED21_SKY130_LIST),$(LOCKSTEP3_DIR)/hap21)
 	@names=$$(grep -v '^#' $(LOCKSTEP3_MUTANTS) | cut -f1); \
