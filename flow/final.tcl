@@ -1,5 +1,10 @@
 source flow/setup.tcl
-read_db $::env(LAYOUT_DIR)/route.odb
+# A layout with an ECO after routing names its own routed database.
+if {[info exists ::env(ROUTED_DB)]} {
+    read_db $::env(ROUTED_DB)
+} else {
+    read_db $::env(LAYOUT_DIR)/route.odb
+}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

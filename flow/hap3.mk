@@ -65,11 +65,41 @@ $(HAP3_DIR)/route.key: $(HAP3_DIR)/groute.odb FORCE
 $(HAP3_DIR)/route.odb: $(HAP3_DIR)/route.key
 	$(HAP3_RUN) -log $(HAP3_DIR)/logs/route.log flow/detail_route.tcl
 
-$(HAP3_DIR)/final.key: $(HAP3_DIR)/route.odb FORCE
-	$(call content_key,$@,$(LAYOUT_VERSION) $(CORNERS) $(DECAP_CELLS),$(HAP3_DIR)/route.odb $(HAP3_SDC_FILES) flow/setup.tcl flow/final.tcl flow/stage_report.tcl flow/clock_report.tcl)
+# CLOCK GATE ECO
+# Sign-off bounds the clock slew at the registers at tt, which the flow does
+# not time. The routed layout is extracted with typical wires, every clock
+# gate whose registers see more than the limit takes its next drive strength,
+# and the router redraws the nets of those gates alone.
+HAP3_CLOCK_SLEW_LIMIT = 0.140
+HAP3_CLOCK_SLEW_BOUND = 0.150
+
+$(HAP3_DIR)/route_typ.spef: $(HAP3_DIR)/route.odb flow/setup.tcl flow/extract.tcl
+	EXTRACT_RULES=$(RC_RULES).nom.calibre EXTRACT_SPEF=$@ CORNERS= LAYOUT_DIR=$(HAP3_DIR) \
+		LAYOUT_STAGE=route $(PNR) -threads 1 -no_splash -exit -log $(HAP3_DIR)/logs/route_typ.log flow/extract.tcl
+
+$(HAP3_DIR)/route.v: $(HAP3_DIR)/route.odb flow/stage_netlist.tcl
+	LAYOUT_DIR=$(HAP3_DIR) LAYOUT_STAGE=route $(PNR) -threads 1 -no_splash -exit \
+		-log $(HAP3_DIR)/logs/route_netlist.log flow/stage_netlist.tcl
+
+$(HAP3_DIR)/reports/eco3_targets.tsv: $(HAP3_DIR)/route_typ.spef $(HAP3_DIR)/route.v $(HAP3_SDC_FILES) flow/eco3_targets.tcl
+	DESIGN_NAME=$(DESIGN_NAME) NETLIST=$(HAP3_DIR)/route.v LIBS="$(call corner_libs,tt_025C_1v80)" \
+		SPEF=$(HAP3_DIR)/route_typ.spef SDC=$(HAP3_SDC) CLOCK_SLEW_LIMIT=$(HAP3_CLOCK_SLEW_LIMIT) CLOCK_SLEW_BOUND=$(HAP3_CLOCK_SLEW_BOUND) TARGET_TABLE=$@ \
+		sta -threads 1 -no_splash -exit flow/eco3_targets.tcl > $(HAP3_DIR)/logs/eco3_targets.log 2>&1 \
+		|| { tail -5 $(HAP3_DIR)/logs/eco3_targets.log; exit 1; }
+	grep '^eco3_targets:' $(HAP3_DIR)/logs/eco3_targets.log | tail -1
+
+$(HAP3_DIR)/route_eco.key: $(HAP3_DIR)/reports/eco3_targets.tsv FORCE
+	$(call content_key,$@,$(LAYOUT_VERSION) $(CORNERS),$(HAP3_DIR)/route.odb $(HAP3_DIR)/reports/eco3_targets.tsv $(HAP3_SDC_FILES) flow/setup.tcl flow/eco3.tcl)
+
+$(HAP3_DIR)/route_eco.odb: $(HAP3_DIR)/route_eco.key
+	TARGET_TABLE=$(HAP3_DIR)/reports/eco3_targets.tsv $(HAP3_RUN) -log $(HAP3_DIR)/logs/eco3.log flow/eco3.tcl
+	grep '^eco3:' $(HAP3_DIR)/logs/eco3.log
+
+$(HAP3_DIR)/final.key: $(HAP3_DIR)/route_eco.odb FORCE
+	$(call content_key,$@,$(LAYOUT_VERSION) $(CORNERS) $(DECAP_CELLS),$(HAP3_DIR)/route_eco.odb $(HAP3_SDC_FILES) flow/setup.tcl flow/final.tcl flow/stage_report.tcl flow/clock_report.tcl)
 
 $(HAP3_DIR)/final.odb: $(HAP3_DIR)/final.key
-	FILL_CELLS="$(DECAP_CELLS) $(FILL_CELLS)" $(HAP3_RUN) -log $(HAP3_DIR)/logs/final.log flow/final.tcl
+	ROUTED_DB=$(HAP3_DIR)/route_eco.odb FILL_CELLS="$(DECAP_CELLS) $(FILL_CELLS)" $(HAP3_RUN) -log $(HAP3_DIR)/logs/final.log flow/final.tcl
 
 $(HAP3_DIR)/placed.v $(HAP3_DIR)/placed.def: $(HAP3_DIR)/placed.odb ;
 $(HAP3_DIR)/spares.def: $(HAP3_DIR)/spares.odb ;
