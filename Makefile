@@ -90,6 +90,25 @@ include tb21/lockstep.mk
 include eco/patch3.mk
 -include flow/hap3.mk
 
+# The constraints of 3.0 read by sign-off before routing.
+include signoff/hap3.mk
+
+# The 3.0 RTL beside the 2.1 RTL in one simulation, every port compared at
+# every edge, and the planted changes that it must catch.
+include tb3/lockstep.mk
+
+# The locked bench on the 3.0 RTL.
+include tb3/bench.mk
+
+# The 2.1 gate proofs and their bad copies on the 3.0 RTL.
+include formal/proofs3.mk
+
+# The duty of the 3.0 clock gates between frames.
+include checks/duty3.mk
+
+# The IHP reference of 3.0: its timing and its match with the sky130 netlist.
+include checks/reference3.mk
+
 # The clock, spare and decap reports of the 3.0 layout, beside 2.1.
 include flow/hap3_reports.mk
 

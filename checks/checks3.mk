@@ -4,49 +4,6 @@
 # 3.0 one unless another routed layout is given.
 LAYOUT3_DIR ?= $(HAP3_DIR)
 CHECK3_LAYOUT ?= $(LAYOUT3_DIR)
-CORE_PERIOD_3_0 = 10.17
-
-# IHP REFERENCE
-# Timed with the 3.0 functional constraints alone, as the 2.1 reference is
-# with its own.
-.PHONY: timing-ihp-3.0 check-reference-3.0
-
-timing-ihp-3.0: build/hap3_ihp/timing.rpt
-	@cat $<
-
-build/hap3_ihp/timing.rpt: build/hap3_ihp/synth.v constraints/hap3_func.sdc $(IHP_TIMING_SDC) /opt/signoff/sdc.tcl \
-		flow/time_reference.tcl
-	NETLIST=$< SDC_FILE=constraints/hap3_func.sdc SLOW_LIBS="$(IHP_LIBS)" FAST_LIBS="$(IHP_FAST_LIBS)" \
-		sta -no_splash -exit flow/time_reference.tcl > $@.tmp || { cat $@.tmp; exit 1; }
-	mv $@.tmp $@
-
-REFERENCE3_SKY130 ?= build/hap3/synth.v
-REFERENCE3_IHP ?= build/hap3_ihp/synth.v
-
-check-reference-3.0: CHECK_PLUSARGS = --plusarg +cases=build/hap3/src/tests/cases
-
-check-reference-3.0: build/hap3/src.done $(CHECK_SRAM_MODEL)
-	$(call reference_match,$(CHECKS_DIR)/reference_3_0,$(REFERENCE3_SKY130),$(REFERENCE3_IHP),build/hap3/src/tb/hap_tb.sv)
-
-# GATES ON THE 3.0 RTL
-# The duty check and the bench of the gated clocks between frames, as for
-# 2.1, at the 3.0 clock. Their bad inputs stay those of 2.1.
-.PHONY: check-gate-duty-3.0 check-gates-idle-3.0
-
-GATE_DUTY_3_0 = $(PYTHON) checks/gate_duty.py --bench $(PATCHED3_DIR)/tb/hap_tb.sv --probe checks/gate_duty_probe.sv \
-	--plusarg +cases=$(PATCHED3_DIR)/tests/cases --period-ns $(CORE_PERIOD_3_0) --simulate "$(CHECK_SIMULATE)" \
-	$(foreach model,$(CHECK_SKY130_MODELS),--library $(model)) $(CHECK_SKY130_DEFINES)
-
-check-gate-duty-3.0: build/hap3/src.done $(CHECK_SRAM_MODEL)
-	$(GATE_DUTY_3_0) --list $(PATCHED3_SKY130_LIST) --out $(CHECKS_DIR)/gate_duty_3_0/rtl
-
-check-gates-idle-3.0: build/hap3/src.done $(CHECK_SRAM_MODEL)
-	mkdir -p $(GATES_IDLE_DIR)/3_0
-	$(GATES_IDLE) --log $(GATES_IDLE_DIR)/3_0/sky130.log --list $(PATCHED3_SKY130_LIST) $(GATES_IDLE_SKY130)
-	$(call gates_idle_passed,$(GATES_IDLE_DIR)/3_0/sky130.log)
-	$(GATES_IDLE) --log $(GATES_IDLE_DIR)/3_0/ihp.log --list $(PATCHED3_IHP_LIST) $(GATES_IDLE_IHP)
-	$(call gates_idle_passed,$(GATES_IDLE_DIR)/3_0/ihp.log)
-	@echo "PASS gates idle: every gated clock of 3.0 still between frames and open in shift, both kits"
 
 # SHIFT HOLD
 # Every scan input of the layout must hold at ff in shift mode, the hops
@@ -91,7 +48,7 @@ POWER3_SPEF ?= $(POWER3_DIR)/final_slow.spef
 POWER3_CHAINS ?= $(POWER3_DIR)/reports/scan_chains.tsv
 POWER3_BENCH ?= build/hap3/src/tb/hap_tb.sv
 POWER3_IDLE_LIMIT_MW ?= 2.52
-POWER3_CLOCK = period_ns=$(CORE_PERIOD_3_0) sdc=constraints/hap3_func.sdc
+POWER3_CLOCK = period_ns=$(CORE_PERIOD3_NS) sdc=$(HAP3_SDC)
 POWER21_CLOCK = period_ns=12.82 sdc=constraints/hap_func.sdc
 POWER3_OUT = $(CHECKS_DIR)/idle_power_3_0
 
@@ -146,7 +103,7 @@ PROJECT_CHECKS_3_0 = CHECKS_DIR=$(CHECKS_DIR)/hap3 CHECK_BENCH=build/hap3/src/tb
 project-checks-3.0: build/hap3/src.done
 	status=0; rm -f $(CHECKS3_OPEN); mkdir -p $(dir $(CHECKS3_OPEN)); \
 	for target in check-four-state check-reference-3.0 check-scan check-utilization \
-			check-gate-duty-3.0 check-gate-duty-2.1-bad check-gates-idle-3.0 check-gates-idle-2.1-bad; do \
+			check-gate-duty-3.0 check-gate-duty-3.0-bad check-gates-idle-3.0 check-gates-idle-3.0-bad; do \
 		$(MAKE) --no-print-directory $$target $(PROJECT_CHECKS_3_0) || status=1; \
 	done; \
 	for target in check-shift-hold-3.0 check-shift-hold-3.0-bad clock-figures-3.0; do \
