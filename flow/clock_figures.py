@@ -207,8 +207,9 @@ def measure(name, netlist, libraries, chain_table, arrival_tables, shift_table, 
 
 
 # GATE AND READ CHECKS
-# Enable setup at ss and hold at ss and ff of every named gate that the
-# layout holds, and the half-cycle read path of every macro at ss.
+# Enable setup at ss (and at ff with --setup-ff) and hold at ss and ff of
+# every named gate that the layout holds, and the half-cycle read path of
+# every macro at ss.
 GATE_CHECKS = (("gate_setup", "ss", "enable setup at ss"), ("gate_hold", "ss", "enable hold at ss"),
                ("gate_hold", "ff", "enable hold at ff"))
 
@@ -379,9 +380,13 @@ def main():
                         help="a layout's gate and read checks at ss and ff, which add the figures by branch")
     parser.add_argument("--gate", action="append", default=[],
                         help="a clock gate whose registers, latency and enable slack are listed, with --checks")
+    parser.add_argument("--setup-ff", action="store_true", help="list the enable setup at ff beside the one at ss")
     parser.add_argument("--hops", type=int, default=5)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    if args.setup_ff:
+        global GATE_CHECKS
+        GATE_CHECKS = GATE_CHECKS[:1] + (("gate_setup", "ff", "enable setup at ff"),) + GATE_CHECKS[1:]
     checks = {name: {"ss": ss, "ff": ff} for name, ss, ff in args.checks or []}
     names = [layout[0] for layout in args.layout]
     if checks and (set(checks) != set(names) or len(args.checks) != len(names)):

@@ -71,7 +71,7 @@ $(CLOCK_FIGURES_3_0): $(call clock_tables,2_1) $(call clock_checks,2_1) $(clock_
 	$(PYTHON) flow/clock_figures.py --liberty $(TYPICAL_LIB) --liberty $(SRAM_LIB) \
 		--layout $(call clock_layout,2_1) --checks 2.1 $(call clock_checks,2_1) \
 		--layout 3.0 $(CLOCK_NETLIST_3_0) $(CLOCK_CHAINS_3_0) $(clock_tables_3_0) --checks 3.0 $(clock_checks_3_0) \
-		$(foreach gate,$(CLOCK_FIGURE_GATES_3_0),--gate $(gate)) --report $@.tmp
+		$(foreach gate,$(CLOCK_FIGURE_GATES_3_0),--gate $(gate)) --setup-ff --report $@.tmp
 	echo "layouts: 2.1 $(HAP21_DIR) at 12.82 ns (constraints/hap_func.sdc), 3.0 $(LAYOUT3_DIR) at 10.17 ns ($(CLOCK_SDC_3_0_func))" >> $@.tmp
 	mv $@.tmp $@
 
