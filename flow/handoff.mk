@@ -11,8 +11,9 @@
 # the 1.2 IHP reference, and HANDOFF_RELEASE=1.2 the 1.2 layout (eco12.*),
 # held to the abstract of 1.1; each writes into its layout's own folder.
 # HANDOFF_RELEASE=3.0 (make handoff-3.0) hands off the 3.0 layout, or the
-# routed layout that HANDOFF3_LAYOUT_DIR names, with the 3.0 IHP reference,
-# every view and port budget at the 3.0 clock (10.17 ns).
+# routed layout that HANDOFF3_LAYOUT_DIR names (a copy, never another
+# release's folder), with the 3.0 IHP reference, every view and port budget
+# at the 3.0 clock (10.17 ns).
 HANDOFF_RELEASE ?= 2.1
 IHP_HANDOFF_SOURCE ?= build/hap12_ihp
 HANDOFF3_LAYOUT_DIR ?= build/hap3_layout

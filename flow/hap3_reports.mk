@@ -2,7 +2,9 @@
 # The clock figures and the spare and decap reports of 2.1, made on the 3.0
 # layout and set beside 2.1. LAYOUT3_DIR names the layout, so that the
 # recipes can be run on another routed layout, such as a copy of 2.1, before
-# the 3.0 one exists. Every table of 3.0 goes into that layout's own folder.
+# the 3.0 one exists. Every table of 3.0 goes into that layout's own folder,
+# so it must not be build/hap21_layout itself, whose reports have rules of
+# their own.
 LAYOUT3_DIR ?= $(HAP3_DIR)
 REPORTS3_DIR = $(LAYOUT3_DIR)/reports
 LAYOUT3_ODB = $(LAYOUT3_DIR)/final.odb
