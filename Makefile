@@ -103,6 +103,9 @@ include tb3/bench.mk
 # The 2.1 gate proofs and their bad copies on the 3.0 RTL.
 include formal/proofs3.mk
 
+# Each module changed in 3.0 proved against its 2.1 form.
+include formal/miter3.mk
+
 # The duty of the 3.0 clock gates between frames.
 include checks/duty3.mk
 
