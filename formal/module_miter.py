@@ -303,15 +303,15 @@ timeout {timeout}
 smtbmc {solver}
 
 [script]
-read_rtlil miter.il
+read_json miter.json
 read_verilog -formal top.v
 hierarchy -top formal_top
 proc
 flatten
-opt_clean
+opt -fast
 
 [files]
-{work}/miter.il
+{work}/miter.json
 {work}/top.v
 """
 
@@ -320,22 +320,137 @@ def escaped(name):
     return name if re.fullmatch(r"[A-Za-z_]\w*", name) else f"\\{name} "
 
 
-def prove_miter(work, released, depth, timeout, solver, clock, reset):
+def binary(value, width=32):
+    return format(value, f"0{width}b")
+
+
+def plain_registers(work, side):
+    """The form with every register a plain $dff, so that its next state is
+    its D input."""
+    script = f"read_rtlil {work}/{side}.il; dffunmap; opt_clean; write_json {work}/{side}_plain.json"
+    if run(["yosys", "-q", "-p", script], f"{work}/{side}_plain.log") != 0:
+        raise Failure(f"yosys could not map the registers of {work}/{side}.il")
+    with open(f"{work}/{side}_plain.json") as handle:
+        module = json.load(handle)["modules"][side]
+    place = {}
+    for net, entry in sorted(module["netnames"].items()):
+        if not entry.get("hide_name") and not net.startswith("$"):
+            for index, bit in enumerate(entry["bits"]):
+                place.setdefault(bit, (net, index))
+    # a register with an asynchronous reset drives its net through the
+    # reset multiplexer that async2sync put after it
+    for name, cell in module["cells"].items():
+        if cell["type"] == "$mux" and "async2sync" in name:
+            for port in ("A", "B"):
+                for before, after in zip(cell["connections"][port], cell["connections"]["Y"]):
+                    if isinstance(before, int) and before not in place and after in place:
+                        place[before] = place[after]
+    found = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] in REGISTER_TYPES:
+            if cell["type"] != "$dff":
+                raise Failure(f"register {name} of type {cell['type']} after dffunmap")
+            bits = [place.get(bit) for bit in cell["connections"]["Q"]]
+            nets = {entry[0] for entry in bits if entry}
+            if None in bits or len(nets) != 1:
+                continue
+            indices = [entry[1] for entry in bits]
+            if indices == list(range(indices[0], indices[0] + len(indices))):
+                where = f"{indices[-1]}:{indices[0]}" if len(indices) > 1 else f"{indices[0]}"
+            else:
+                where = ",".join(str(index) for index in indices)
+            found[f"{nets.pop()}[{where}]"] = name
+    return module, found
+
+
+def build_miter(released, changed, released_registers, changed_registers, merged, path):
+    """Both forms on the same inputs. Each register in MERGED is taken from
+    the released form in both, and its two next states are asserted equal,
+    so that logic fed by merged registers is shared and the induction step
+    starts from matched states. Every output is asserted equal in every
+    cycle. A merge is only a candidate: its assertion is checked with the
+    outputs, and one that fails is dropped and the proof run again."""
+    top = max([bit for form in (released, changed) for entry in form["netnames"].values()
+               for bit in entry["bits"] if isinstance(bit, int)] + [1])
+    table = {}
+    for name, port in changed["ports"].items():
+        if port["direction"] == "input":
+            table.update(zip(port["bits"], released["ports"][name]["bits"]))
+    dropped = set()
+    for name in merged:
+        cell = changed["cells"][changed_registers[name]]
+        table.update(zip(cell["connections"]["Q"], released["cells"][released_registers[name]]["connections"]["Q"]))
+        dropped.add(changed_registers[name])
+
+    def mapped(bits):
+        return [table.get(bit, bit + top) if isinstance(bit, int) else bit for bit in bits]
+
+    cells, netnames = {}, {}
+    for name, cell in released["cells"].items():
+        cells[f"released.{name}"] = cell
+    for name, cell in changed["cells"].items():
+        if name not in dropped:
+            cells[f"changed.{name}"] = dict(cell, connections={port: mapped(bits) for port, bits in
+                                                               cell["connections"].items()})
+    for net, entry in released["netnames"].items():
+        netnames[f"released_{net}"] = entry
+    for net, entry in changed["netnames"].items():
+        netnames[f"changed_{net}"] = dict(entry, bits=mapped(entry["bits"]))
+
+    checks = []
+    next_bit = [2 * top + 2]
+
+    def check(kind, name, left, right):
+        same = [next_bit[0]]
+        next_bit[0] += 1
+        number = len(checks)
+        checks.append((kind, name))
+        cells[f"check_{kind}_{number}_eq"] = {
+            "type": "$eq",
+            "parameters": {"A_SIGNED": binary(0), "B_SIGNED": binary(0), "A_WIDTH": binary(len(left)),
+                           "B_WIDTH": binary(len(right)), "Y_WIDTH": binary(1)},
+            "port_directions": {"A": "input", "B": "input", "Y": "output"},
+            "connections": {"A": left, "B": right, "Y": same},
+        }
+        cells[f"check_{kind}_{number}"] = {
+            "type": "$assert", "parameters": {},
+            "port_directions": {"A": "input", "EN": "input"},
+            "connections": {"A": same, "EN": ["1"]},
+        }
+
+    for name, port in released["ports"].items():
+        if port["direction"] == "output":
+            check("output", name, port["bits"], mapped(changed["ports"][name]["bits"]))
+    for name in sorted(merged):
+        check("same", name, released["cells"][released_registers[name]]["connections"]["D"],
+              mapped(changed["cells"][changed_registers[name]]["connections"]["D"]))
+
+    ports = {name: port for name, port in released["ports"].items() if port["direction"] == "input"}
+    with open(path + ".checks", "w") as handle:
+        handle.writelines(f"check_{kind}_{number} {name}\n" for number, (kind, name) in enumerate(checks))
+    with open(path, "w") as handle:
+        json.dump({"modules": {"miter": {"attributes": {}, "ports": ports, "cells": cells,
+                                         "netnames": netnames}}}, handle)
+    return checks
+
+
+def failed_checks(log, checks, stage):
+    found = set()
+    for match in re.finditer(r"^.*?engine_0\.(\w+): .*Assert failed in \S+: \S*check_(output|same)_(\d+)", log, re.M):
+        if match.group(1) == stage:
+            found.add(checks[int(match.group(3))])
+    return found
+
+
+def prove_miter(work, released_form, depth, timeout, solver, clock, reset):
     """Both forms side by side on the same inputs from the same reset state,
     every output compared in every cycle, proved by k-induction."""
-    script = (
-        f"read_rtlil {work}/released.il; read_rtlil {work}/changed.il; "
-        f"miter -equiv -flatten -make_assert released changed miter; hierarchy -top miter; "
-        f"opt -fast; write_rtlil {work}/miter.il"
-    )
-    if run(["yosys", "-q", "-p", script], f"{work}/miter.log") != 0:
-        return "ERROR", [f"no miter (see {work}/miter.log)"]
-
-    inputs = [(name, len(port["bits"])) for name, port in released["ports"].items() if port["direction"] == "input"]
+    inputs = [(name, len(port["bits"])) for name, port in released_form["ports"].items()
+              if port["direction"] == "input"]
     if clock not in dict(inputs):
         return "ERROR", [f"no clock input {clock}"]
     ports = ",\n".join(f"  input [{width - 1}:0] {escaped(name)}" for name, width in inputs)
-    connections = ",\n".join(f"    .{escaped('in_' + name)}({escaped(name)})" for name, _ in inputs)
+    connections = ",\n".join(f"    .{escaped(name)}({escaped(name)})" for name, _ in inputs)
     held = ""
     if reset in dict(inputs):
         level = "!" if reset.endswith("_n") else ""
@@ -343,30 +458,55 @@ def prove_miter(work, released, depth, timeout, solver, clock, reset):
     with open(f"{work}/top.v", "w") as handle:
         handle.write(TOP_WRAPPER.format(ports=ports, clock=escaped(clock), reset=held,
                                         connections=connections))
-    with open(f"{work}/miter.sby", "w") as handle:
-        handle.write(SBY.format(depth=depth, timeout=timeout, solver=solver, work=os.path.abspath(work)))
 
-    if run(["sby", "-f", "-d", f"{work}/miter", f"{work}/miter.sby"], f"{work}/sby.log", timeout + 60) is None:
-        return "TIMEOUT", []
-    try:
-        with open(f"{work}/miter/status") as handle:
-            result = handle.read().split()[0]
-    except (OSError, IndexError):
-        result = "ERROR"
-    with open(f"{work}/sby.log") as handle:
-        log = handle.read()
-    notes = []
-    if result == "FAIL":
-        step = re.search(r"failed assertion .* at\s+step (\d+)", log)
-        trace = f"{work}/miter/engine_0/trace"
-        if step and os.path.exists(trace + ".yw") and "basecase" in log:
-            notes = counterexample(trace, int(step.group(1)), released, clock)
-        else:
-            result = "UNKNOWN"
-            notes = ["the proof failed without a trace from reset"]
-    elif result == "UNKNOWN":
-        notes = [f"the induction step did not close at depth {depth}"]
-    return result, notes
+    released, released_registers = plain_registers(work, "released")
+    changed, changed_registers = plain_registers(work, "changed")
+    merged = {name for name in set(released_registers) & set(changed_registers)
+              if len(released["cells"][released_registers[name]]["connections"]["Q"])
+              == len(changed["cells"][changed_registers[name]]["connections"]["Q"])}
+    notes = [f"{len(merged)} registers matched by name"]
+    deadline = time.time() + timeout
+    if os.path.exists(f"{work}/dropped.txt"):
+        os.remove(f"{work}/dropped.txt")
+    for round_number in range(1, 100):
+        checks = build_miter(released, changed, released_registers, changed_registers, merged,
+                             f"{work}/miter.json")
+        with open(f"{work}/miter.sby", "w") as handle:
+            handle.write(SBY.format(depth=depth, timeout=max(1, int(deadline - time.time())),
+                                    solver=solver, work=os.path.abspath(work)))
+        log_path = f"{work}/sby_{round_number}.log"
+        if run(["sby", "-f", "-d", f"{work}/miter", f"{work}/miter.sby"], log_path,
+               max(1, deadline - time.time()) + 60) is None:
+            return "TIMEOUT", notes
+        try:
+            with open(f"{work}/miter/status") as handle:
+                result = handle.read().split()[0]
+        except (OSError, IndexError):
+            return "ERROR", notes + [f"see {log_path}"]
+        with open(log_path) as handle:
+            log = handle.read()
+        if result in ("PASS", "TIMEOUT", "ERROR"):
+            return result, notes + [f"{round_number} rounds, {len(merged)} matches kept"]
+
+        # a failing output with every merge holding so far is a real difference
+        stage = "basecase" if result == "FAIL" else "induction"
+        failed = failed_checks(log, checks, stage)
+        outputs = {name for kind, name in failed if kind == "output"}
+        refuted = {name for kind, name in failed if kind == "same"}
+        if result == "FAIL" and outputs:
+            step = re.search(r"failed assertion .* at\s+step (\d+)", log)
+            trace = f"{work}/miter/engine_0/trace"
+            notes.append(f"{round_number} rounds, {len(merged)} matches kept")
+            if step and os.path.exists(trace + ".yw"):
+                return "FAIL", notes + counterexample(trace, int(step.group(1)), released_form, clock)
+            return "FAIL", notes + ["outputs differ: " + ", ".join(sorted(outputs))]
+        if not refuted:
+            return "UNKNOWN", notes + [f"the induction step did not close at depth {depth} "
+                                       f"({', '.join(sorted(outputs)) or 'no check named'})"]
+        with open(f"{work}/dropped.txt", "a") as handle:
+            handle.writelines(f"round {round_number} {stage}: {name}\n" for name in sorted(refuted))
+        merged -= refuted
+    return "UNKNOWN", notes + ["matches still failing after 99 rounds"]
 
 
 # COUNTEREXAMPLE
@@ -440,9 +580,9 @@ def counterexample(trace, step, released, clock):
     outputs = [name for name, port in released["ports"].items() if port["direction"] == "output"]
     for name in outputs:
         values = {}
-        for side, scope in zip(SIDES, ("gold", "gate")):
-            series = changes.get(f"formal_top.m.{scope}.{name}")
-            values[side] = value_at(series, time_point) if series else None
+        for side in SIDES:
+            series = [entries for key, entries in changes.items() if key.endswith(f"{side}_{name}")]
+            values[side] = value_at(series[0], time_point) if series else None
         if values["released"] is not None and values["released"] != values["changed"]:
             lines.append(f"output {name}: released {show(values['released'])}, changed {show(values['changed'] or '')}")
     return lines
