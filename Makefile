@@ -130,9 +130,9 @@ equiv-2.0: $(EQUIV20_PASS)
 
 # CI
 # ci runs every CI step in parallel lanes and sums them up. ci-flow is the
-# same flow in one sequence: the 2.1 layout through placement and its spare
+# same flow in one sequence: the 3.0 layout through placement and its spare
 # cells, the floorplan check on the placed DEF, the proof of the placed
-# netlist against the 2.1 RTL, and the early sign-off runs of 2.1 and of the
+# netlist against the 3.0 RTL, and the early sign-off runs of 3.0 and of the
 # IHP references. These names stand here rather than in the layouts' make
 # includes, because those are part of the layouts' keys. The 1.0 names that
 # flow/layout.mk still sets (CI_LAYOUT, CI_NETLIST, CI_EARLY) are no longer
@@ -145,7 +145,11 @@ CI21_NETLIST = $(HAP21_DIR)/placed.v
 CI21_EARLY = $(HAP21_DIR)/spares.def
 EARLY21_INPUT ?= $(CI21_EARLY)
 
-.PHONY: check-floorplan-2.0 early-2.0 check-floorplan-2.1 early-2.1 equiv-2.1-layout
+CI3_LAYOUT = check-floorplan-3.0 spares-3.0
+CI3_NETLIST = $(HAP3_DIR)/placed.v
+CI3_EARLY = $(HAP3_DIR)/spares.def
+
+.PHONY: check-floorplan-2.0 early-2.0 check-floorplan-2.1 early-2.1 equiv-2.1-layout check-floorplan-3.0 equiv-3.0-layout
 
 check-floorplan-2.0: $(HAP2_DIR)/placed.def
 	$(PYTHON) flow/check_floorplan.py $< --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
@@ -161,11 +165,16 @@ early-2.1: $(EARLY21_INPUT)
 
 equiv-2.1-layout: $(EQUIV21L_PASS)
 
-ci-flow: synth-ihp synth-ihp-2.1 $(CI21_LAYOUT)
-	$(MAKE) equiv-2.1-layout EQUIV21L_NETLIST=$(CI21_NETLIST)
-	$(MAKE) early-2.1 EARLY21_INPUT=$(CI21_EARLY)
+check-floorplan-3.0: $(HAP3_DIR)/placed.def
+	$(PYTHON) flow/check_floorplan.py $< --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+equiv-3.0-layout: $(EQUIV3L_PASS)
+
+ci-flow: synth-ihp synth-ihp-3.0 $(CI3_LAYOUT)
+	$(MAKE) equiv-3.0-layout EQUIV3L_NETLIST=$(CI3_NETLIST)
+	$(MAKE) early-3.0 EARLY3_INPUT=$(CI3_EARLY)
 	$(MAKE) early-ihp
-	signoff run signoff/hap21_ihp.toml --early build/hap21_ihp/synth.v
+	$(MAKE) early-ihp-3.0
 
 # RELEASE CHECKSUMS
 # The released layouts (1.0, 1.1, 1.2, 2.0 and 2.1) are frozen, so every
@@ -180,55 +189,70 @@ check-releases:
 
 # SIGN-OFF
 # Every level from the committed files to GDS: the 1.0 layout, the 1.1 ECO
-# on it, the 1.2 metal-only ECO on 1.1, the 2.0 layout of the 1.2 netlist,
-# each held to its release checksum, and the 2.1 layout. Then the proofs of
-# the 1.2, 2.0 and 2.1 netlists, the property proofs of the 2.1 clock gates
-# and the lockstep bench of 1.2 against 2.1, the sign-off command on the 2.1
-# layout and the 2.1 IHP reference, and the project's own checks on 2.1.
+# on it, the 1.2 metal-only ECO on 1.1, the 2.0 layout of the 1.2 netlist and
+# the 2.1 layout, each held to its release checksum, and the 3.0 layout. Then
+# the proofs of the 3.0 netlists, the property proofs of the clock gates on
+# the 3.0 RTL, the proof of each module that 3.0 changes, the lockstep bench
+# of 2.1 against 3.0, the IHP 3.0 reference, the sign-off command on the 3.0
+# layout and the project's own checks on 3.0. The earlier releases were
+# signed off at their release runs and rebuild to the same bytes, so their
+# proofs and sign-off runs are not repeated here.
 # Each check runs even when an earlier one fails, and the target fails if
 # any did. A project check whose miss is listed in tb/pending is open, not
 # failed: the target then ends with "signoff: open:" and the listed rows, as
-# the sign-off command ends OPEN on its own rows. It runs outside CI.
-# The 1.0, 1.1, 1.2 and 2.0 configurations are run by hand (signoff run
-# signoff/hap.toml, signoff/hap_eco.toml, signoff/hap12.toml,
-# signoff/hap2.toml).
+# the sign-off command ends OPEN on its own rows. Every step's time goes to
+# build/signoff_steps.tsv, so that a slower run can be traced. It runs
+# outside CI.
 #
 #   step                  netlist               DEF                    SPEF                         GDS
-#   equiv 1.2             eco12.v               -                      -                            -
-#   equiv 2.0             hap2/final.v          -                      -                            -
-#   equiv 2.1             hap21/synth.v, hap21_layout/final.v          -                            -
-#   signoff/hap21.toml    hap21/synth.v (ref.)  hap21_layout/final.def its own extraction           hap21_layout/final.gds
-#   project checks 2.1    hap21_layout/final.v  hap21_layout/final.def final_slow.spef (power)      -
-#   make handoff          hap2/final.v          hap2/final.odb         hap2/final_slow, final_fast  hap2/final.gds
+#   equiv 3.0             hap3/synth.v, hap3_layout/final.v            -                            -
+#   signoff/hap3.toml     hap3/synth.v (ref.)   hap3_layout/final.def  its own extraction           hap3_layout/final.gds
+#   project checks 3.0    hap3_layout/final.v   hap3_layout/final.def  final_slow.spef (power)      -
 #
-# The idle power check of the project checks also measures the 1.2 layout
-# (eco12.v, eco12.def, eco12_slow.spef) and the 2.0 layout beside 2.1.
+# The idle power check of the project checks also measures the 2.1 layout
+# beside 3.0, each at its own clock.
 #
 # The sign-off runs go one at a time. Run side by side, with other work on the
 # machine, the gate-level workload simulation of each ran past its 20-minute
 # limit.
+SIGNOFF_STEPS = build/signoff_steps.tsv
+
 signoff:
-	$(MAKE) synth synth-ihp final eco synth-1.2 synth-ihp-1.2 eco12 final-2.0 gds-2.0 \
-		synth-2.1 synth-ihp-2.1 final-2.1 gds-2.1
+	@mkdir -p $(dir $(SIGNOFF_STEPS)); printf 'step\tresult\tseconds\n' > $(SIGNOFF_STEPS)
 	@failed=""; \
-	$(MAKE) check-releases || failed="$$failed releases"; \
-	$(MAKE) equiv-1.2 EQUIV12_NETLIST=build/hap/eco12.v || failed="$$failed equiv-1.2"; \
-	$(MAKE) equiv-2.0 EQUIV20_NETLIST=build/hap2/final.v || failed="$$failed equiv-2.0"; \
-	$(MAKE) equiv-2.1 || failed="$$failed equiv-2.1"; \
-	$(MAKE) $(EQUIV21L_PASS) EQUIV21L_NETLIST=$(HAP21_DIR)/final.v || failed="$$failed equiv-2.1-layout"; \
-	$(MAKE) equiv-ihp-2.1 || failed="$$failed equiv-ihp-2.1"; \
-	$(MAKE) proofs-2.1 || failed="$$failed proofs-2.1"; \
-	$(MAKE) proofs-2.1-bad || failed="$$failed proofs-2.1-bad"; \
-	$(MAKE) proofs-2.1-redundant || failed="$$failed proofs-2.1-redundant"; \
-	$(MAKE) lockstep-2.1 || failed="$$failed lockstep-2.1"; \
-	$(MAKE) timing-ihp-2.1 || failed="$$failed timing-ihp-2.1"; \
-	signoff run signoff/hap21.toml || failed="$$failed hap21"; \
-	signoff run signoff/hap21_ihp.toml --only lock,design,bench,size,coverage,mutants || failed="$$failed hap21_ihp"; \
-	signoff run signoff/hap21_ihp.toml --early build/hap21_ihp/synth.v || failed="$$failed hap21_ihp-early"; \
-	$(MAKE) project-checks-2.1 || failed="$$failed project-checks-2.1"; \
+	step() { \
+		local name=$$1 start=$$(date +%s) result=pass; shift; \
+		echo "signoff: step $$name"; \
+		"$$@" || { result=fail; failed="$$failed $$name"; }; \
+		printf '%s\t%s\t%s\n' "$$name" "$$result" "$$(( $$(date +%s) - start ))" >> $(SIGNOFF_STEPS); \
+		echo "signoff: step $$name, $$result, $$(( $$(date +%s) - start )) s"; \
+	}; \
+	step build-1.0 $(MAKE) synth synth-ihp final; \
+	step build-1.1 $(MAKE) eco; \
+	step build-1.2 $(MAKE) synth-1.2 synth-ihp-1.2 eco12; \
+	step build-2.0 $(MAKE) final-2.0 gds-2.0; \
+	step build-2.1 $(MAKE) synth-2.1 synth-ihp-2.1 final-2.1 gds-2.1; \
+	step build-3.0 $(MAKE) synth-3.0 synth-ihp-3.0 final-3.0 gds-3.0; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	if [ -s $(CHECKS21_OPEN) ]; then \
+	step releases $(MAKE) check-releases; \
+	step equiv-3.0 $(MAKE) equiv-3.0; \
+	step equiv-3.0-layout $(MAKE) $(EQUIV3L_PASS) EQUIV3L_NETLIST=$(HAP3_DIR)/final.v; \
+	step equiv-ihp-3.0 $(MAKE) equiv-ihp-3.0; \
+	step proofs-3.0 $(MAKE) proofs-3.0; \
+	step proofs-3.0-bad $(MAKE) proofs-3.0-bad; \
+	step proofs-3.0-redundant $(MAKE) proofs-3.0-redundant; \
+	step proofs-3.0-modules $(MAKE) proofs-3.0-modules; \
+	step proofs-3.0-modules-bad $(MAKE) proofs-3.0-modules-bad; \
+	step lockstep-3.0 $(MAKE) lockstep-3.0; \
+	step timing-ihp-3.0 $(MAKE) timing-ihp-3.0; \
+	step hap3 signoff run signoff/hap3.toml; \
+	step hap3_ihp signoff run signoff/hap3_ihp.toml --only lock,design,bench,size,coverage,mutants; \
+	step hap3_ihp-early signoff run signoff/hap3_ihp.toml --early build/hap3_ihp/synth.v; \
+	step project-checks-3.0 $(MAKE) project-checks-3.0; \
+	cat $(SIGNOFF_STEPS); \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -s $(CHECKS3_OPEN) ]; then \
 		echo "signoff: open: every step passed but these items, listed in tb/pending:"; \
-		cat $(CHECKS21_OPEN); exit 0; \
+		cat $(CHECKS3_OPEN); exit 0; \
 	fi; \
 	echo "signoff: every step passed"
