@@ -8,8 +8,9 @@ layout and compares the timing views with flat timing, was reviewed in the
 same way (DR-17 to DR-21), and so was the plan of the 1.2 ECO, which adds
 the receiver clip flag on the spare cells of 1.1 (DR-22 to DR-26), and the
 plan of 2.0, a new layout of 1.2 with less power between frames (DR-27 to
-DR-31), and the plan of 2.1, which puts module clock gates ahead of the free
-modules (GATE-1 to GATE-5). Each
+DR-31), the plan of 2.1, which puts module clock gates ahead of the free
+modules (GATE-1 to GATE-5), and the plan of 3.0, which runs the 2.1 design at
+98.304 MHz (SPEED-1 to SPEED-6). Each
 finding below was shown with a failing case. The fix is in the specification
 (the plan and the interface) or, for the ECOs, in their flow, and the last
 column names the test or run that covers it.
@@ -410,6 +411,62 @@ column names the test or run that covers it.
        running on 2.1 with its figure and open row.
      - ``make spares-report-2.1``; ``make check-spares-2.1`` (2.0 rule,
        listed in ``tb/pending``)
+   * - SPEED-1
+     - Placement has ideal clocks, so a gate enable reads about 2 ns better
+       there than on the real tree (``u_cg_in_buf`` about +0.7 ns placed,
+       -1.32 ns after the tree at 10.17 ns), and no tree change can be
+       judged at placement.
+     - high
+     - Each gate's clock pin gets its lead from 2.1-1 as a clock latency at
+       placement and in synthesis. Gate enables, port paths and tree changes
+       are judged at the clock tree stage at ss and ff, and routing starts
+       only when every class reads zero or more there.
+     - ``constraints/hap3_gates.sdc``; layout 3.0-1: +0.331 ns placed,
+       +0.267 / +0.146 ns at the tree stage, ``u_cg_in_buf`` +0.283 ns at
+       sign-off (``runs/hap3_layout.rst``)
+   * - SPEED-2
+     - The fixed core leaves about 4.9% of synthesized cell area before the
+       utilization check fails, and prefix adders in all 20 multipliers
+       would cost 14,000 to 38,000 um2.
+     - medium
+     - An area budget in the plan record, each fix with its area, and
+       utilization as a target. The 2.1 synthesis margin (late derate 1.10)
+       gave 487,929 um2 and failed the check, so 3.0 synthesizes at the
+       sign-off derate and layout repairs the rest.
+     - ``make plan-3.0`` (``runs/hap3_plan.rst``, 472,119 um2 at most);
+       3.0 netlist 466,938 um2, 45.38% in the utilization check
+   * - SPEED-3
+     - Where registers move, the function rested on simulation, and a
+       product kept one bit too narrow is wrong for one operand pair only
+       (the lane's ``mul_high`` needs 24 bits for -32,768 times -128 alone).
+     - medium
+     - A miter proof of each changed module against its 2.1 form, seen
+       failing on a narrowed copy. 3.0 needed no RTL change, so no module
+       differs from 2.1.
+     - ``make proofs-3.0-modules`` and ``proofs-3.0-modules-bad``; the
+       lockstep bench of 2.1 against 3.0 with its planted changes
+   * - SPEED-4
+     - The 2.1 idle check's fixed bars fail at the faster clock (busy about
+       31.9 mW against 27.74 mW) and measure nothing of 3.0 at 12.82 ns.
+     - medium
+     - The 3.0 idle check runs 3.0 at 10.17 ns with its own bars (15% of
+       busy, 2.52 mW) and 2.1 at 12.82 ns in the same run.
+     - ``make check-idle-power-3.0`` and its ``-bad`` target
+   * - SPEED-5
+     - Port paths lose the whole 2.65 ns, so the best on record (+2.904 ns in
+       2.0) becomes about +0.25 ns.
+     - low
+     - A class of the plan record; the specification's budget lines follow
+       the period.
+     - ``make plan-3.0`` (worst port path +1.009 ns on 2.1-1 at 10.17 ns);
+       the specification, section Timing budgets; sign-off slack of 3.0
+   * - SPEED-6
+     - The block's IR share is the specification's 1%, not the
+       requirement's 3%, since the block's drop adds to the chip grid's.
+     - low
+     - The 3.0 limits hold 1% with each SRAM at 6.3 mW, 5 mW scaled by the
+       clock.
+     - sign-off's IR check of 3.0
 
 Mutants that no test can catch
 ------------------------------

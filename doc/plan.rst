@@ -482,7 +482,8 @@ four state memories in 256 cycles after the core reset ends, all in parallel.
 Clocks, resets and test
 -----------------------
 
-``clk_core`` (78 MHz, 12.82 ns) clocks everything but the ring node.
+``clk_core`` (78 MHz, 12.82 ns; 98.304 MHz, 10.17 ns from release 3.0)
+clocks everything but the ring node.
 ``ring_clk`` (12.5 MHz, 80 ns) is asynchronous to it. In shift mode both are
 20 MHz scan clocks.
 
@@ -663,6 +664,21 @@ Timing budgets
   registers at each interface must lie within 2% of the period (256 ps) or
   300 ps of the mean; they are placed next to their pins.
 
+Release 3.0 runs ``clk_core`` at 98.304 MHz (10.17 ns), four times the usual
+24.576 MHz audio master clock, so a frame of eight samples lasts 32,768
+cycles and the 1,390 busy cycles take 14.1 us instead of 17.8 us. The port
+delays, the ring clock, the shift clock and the uncertainties stay in ns, so
+every budget above loses the whole 2.65 ns:
+
+* The SRAM read path has half a cycle of 5.085 ns.
+* A microphone input has 10.17 - 5.8 - 0.4 = 3.97 ns from the pin to its
+  capture register, and the receiver output 10.17 - 5.1 - 0.4 = 4.67 ns from
+  its register to the pin. The ring ports keep 43.6 ns.
+* The held words of the ring window are bounded to one core period,
+  10.17 ns.
+* The interface registers must lie within 2% of the period (203 ps) or
+  300 ps of the mean.
+
 Power grid
 ~~~~~~~~~~
 
@@ -769,3 +785,9 @@ the register block and the memories, laid out anew with the outline, pins,
 macro places and power grid of 1.2. Both streams, every register and the
 ring protocol are as in 1.2, cycle for cycle. Its scan chains are stitched
 again by placement.
+
+Release 3.0 is the 2.1 design at 98.304 MHz (see Timing budgets): the same
+RTL, synthesized and laid out anew for 10.17 ns with the outline, pins, macro
+places and power grid of 1.2. Both streams, every register and the ring
+protocol are as in 2.1, cycle for cycle, so a frame's processing delay is
+1,390 cycles, 14.1 us. Its scan chains are stitched again by placement.

@@ -1,0 +1,119 @@
+Release 3.0: the layout
+=======================
+
+Layout 3.0-1 is the 3.0 netlist (``build/hap3/synth.v``, the 2.1 RTL
+synthesized for 10.17 ns with ``tools/synth3.tcl``) on the 2.1 flow: the
+1.2 outline, pins fixed at the shapes of 1.2, the macro places, fences, grid
+and met5 straps of 2.0, leaf clusters of up to 30 sinks, and the 55 spare
+clusters and decap of 1.1. It follows the plan record of release 3.0 in
+three places:
+
+* Placement times each gate's clock pin with its lead from 2.1-1
+  (``constraints/hap3_place.sdc``), since it has no tree.
+* The input buffer's gate and its OR are no longer fixed beside the clock
+  trunk. The placer put the OR at the west edge beside the microphone pins
+  and the gate 267 um in from it, beside its registers, so the gated branch
+  is short and the enable no longer crosses half the core.
+* A clock gate ECO on the routed database (``flow/eco3.tcl``), described
+  below.
+
+Every stage ran on 8 threads. Floorplan to the clock tree took 30 s, and
+global route to GDS 75 s, then 84 s with the ECO.
+
+Synthesis
+---------
+
+``make synth-3.0`` took 48 s on 8 threads. Its netlist passes the project's
+utilization check at 45.38% against 45% +/- 0.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1
+     - 3.0
+   * - cells (synthesis report)
+     - 40,923
+     - 45,557
+   * - cell area by the utilization check (um2)
+     - 448,899
+     - 466,938
+   * - start utilization
+     - 44.97%
+     - 45.38%
+   * - synthesis estimate
+     - met at 12.82 ns
+     - missed by 0.35 ns at 10.17 ns, latest path ``mic0_valid`` to
+       ``u_cg_in_buf``
+
+No RTL change was needed, so ``eco/patch3.mk`` applies no patch and the 3.0
+sources equal 2.1's.
+
+Flow
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup ss (ns)
+     - Hold ff (ns)
+     - Note
+   * - placement
+     - +0.331
+     - 
+     - ideal clocks with the gates' leads, within 5% of the period
+   * - clock tree, before repair
+     - -0.189
+     - -0.116
+     - 
+   * - clock tree
+     - +0.267
+     - +0.146
+     - every class at or above zero, so routing started
+   * - global route
+     - +0.112
+     - +0.144
+     - 2,893 gcell edges over the adjusted capacity, all with free tracks
+       (2.1: 921)
+   * - final
+     - -0.028
+     - +0.121
+     - the flow's own extraction; no DRC from the router; 608 hold buffers
+       (2.1: 562)
+
+At the clock tree stage the worst enable was ``u_cg_in_buf``'s, which the
+plan had at -1.279 ns. Its clock pin now leads the registers' mean by 1.455
+ns at ss against 2.052 ns in 2.1-1, and the enable path is short.
+
+Clock gate ECO
+--------------
+
+Sign-off's clock check on 3.0-1 before the ECO
+(``signoff run --only slack,electrical,clocks``) failed on the clock slew
+at the registers at tt:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 225 s
+           fail slew/func/tt_025C_1v80: 150.64 ps (at most 150), u_chain.u_bf.w_new[4]$_DFFE_PP_/CLK; 8 of 10300 pins over
+   figures: period_ns=10.17 setup_slack_ns=0.28294 hold_slack_ns=0.1114
+
+The eight pins hang straight off ``clockgate$_363``, an ``sdlclkp_2`` that
+synthesis inferred for ``u_chain.u_bf.w_new``. The flow times ss and ff
+only, so it never saw the typical slew. The ECO extracts the routed layout
+with typical wires, takes every clock gate whose registers see more than
+140 ps at tt to its next drive strength, and lets the router redraw the
+nets of those gates alone, before fill. It resized 17 gates (16 from
+``sdlclkp_2`` to ``sdlclkp_4`` and one from ``sdlclkp_1`` to ``sdlclkp_2``);
+eleven ``sdlclkp_4`` gates between 140 and 150 ps at the flow's typical
+wires were left as they are, since none is over sign-off's bound. The
+router reported no DRC and no antenna fault, and 2.1 still rebuilt to its
+checksums with the changed final stage.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 126 s
+   PASS  slack        42 of 42 items passed, 126 s
+   PASS  clocks       16 of 16 items passed, 208 s
+   figures: period_ns=10.17 setup_slack_ns=0.28318 hold_slack_ns=0.11138
