@@ -466,6 +466,7 @@ def prove_miter(work, released_form, depth, timeout, solver, clock, reset):
               == len(changed["cells"][changed_registers[name]]["connections"]["Q"])}
     notes = [f"{len(merged)} registers matched by name"]
     deadline = time.time() + timeout
+    first_difference = []
     if os.path.exists(f"{work}/dropped.txt"):
         os.remove(f"{work}/dropped.txt")
     for round_number in range(1, 100):
@@ -477,7 +478,7 @@ def prove_miter(work, released_form, depth, timeout, solver, clock, reset):
         log_path = f"{work}/sby_{round_number}.log"
         if run(["sby", "-f", "-d", f"{work}/miter", f"{work}/miter.sby"], log_path,
                max(1, deadline - time.time()) + 60) is None:
-            return "TIMEOUT", notes
+            return "TIMEOUT", notes + first_difference
         try:
             with open(f"{work}/miter/status") as handle:
                 result = handle.read().split()[0]
@@ -486,7 +487,8 @@ def prove_miter(work, released_form, depth, timeout, solver, clock, reset):
         with open(log_path) as handle:
             log = handle.read()
         if result in ("PASS", "TIMEOUT", "ERROR"):
-            return result, notes + [f"{round_number} rounds, {len(merged)} matches kept"]
+            notes.append(f"{round_number} rounds, {len(merged)} matches kept")
+            return result, notes + (first_difference if result != "PASS" else [])
 
         # a failing output with every merge holding so far is a real difference
         stage = "basecase" if result == "FAIL" else "induction"
@@ -502,11 +504,17 @@ def prove_miter(work, released_form, depth, timeout, solver, clock, reset):
             return "FAIL", notes + ["outputs differ: " + ", ".join(sorted(outputs))]
         if not refuted:
             return "UNKNOWN", notes + [f"the induction step did not close at depth {depth} "
-                                       f"({', '.join(sorted(outputs)) or 'no check named'})"]
+                                       f"({', '.join(sorted(outputs)) or 'no check named'})"] + first_difference
+        step = re.search(r"failed assertion .* at\s+step (\d+)", log)
+        trace = f"{work}/miter/engine_0/trace"
+        if stage == "basecase" and not first_difference and step and os.path.exists(trace + ".yw"):
+            lines = counterexample(trace, int(step.group(1)), released_form, clock)
+            first_difference = [f"first register difference from reset, at step {step.group(1)}: "
+                                + ", ".join(sorted(refuted))] + lines[1:]
         with open(f"{work}/dropped.txt", "a") as handle:
             handle.writelines(f"round {round_number} {stage}: {name}\n" for name in sorted(refuted))
         merged -= refuted
-    return "UNKNOWN", notes + ["matches still failing after 99 rounds"]
+    return "UNKNOWN", notes + ["matches still failing after 99 rounds"] + first_difference
 
 
 # COUNTEREXAMPLE
@@ -673,7 +681,7 @@ def main():
             modules = {name: modules[name] for name in args.module}
         if not modules:
             with open(args.table, "w") as handle:
-                handle.write(f"no module of {changed_dir} differs from {args.released}\n")
+                handle.write(f"no module of 3.0 differs from 2.1 ({changed_dir} against {args.released})\n")
                 handle.write("files compared: " + " ".join(files) + "\n")
             print(f"no module of 3.0 differs from 2.1 ({len(differing)} files differ, "
                   f"{time.time() - start:.1f} s)")
