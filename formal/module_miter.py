@@ -495,21 +495,18 @@ def prove_miter(work, released_form, depth, timeout, solver, clock, reset):
         failed = failed_checks(log, checks, stage)
         outputs = {name for kind, name in failed if kind == "output"}
         refuted = {name for kind, name in failed if kind == "same"}
+        trace = f"{work}/miter/engine_0/trace"
         if result == "FAIL" and outputs:
-            step = re.search(r"failed assertion .* at\s+step (\d+)", log)
-            trace = f"{work}/miter/engine_0/trace"
             notes.append(f"{round_number} rounds, {len(merged)} matches kept")
-            if step and os.path.exists(trace + ".yw"):
-                return "FAIL", notes + counterexample(trace, int(step.group(1)), released_form, clock)
+            if os.path.exists(trace + ".yw"):
+                return "FAIL", notes + counterexample(trace, released_form, clock)
             return "FAIL", notes + ["outputs differ: " + ", ".join(sorted(outputs))]
         if not refuted:
             return "UNKNOWN", notes + [f"the induction step did not close at depth {depth} "
                                        f"({', '.join(sorted(outputs)) or 'no check named'})"] + first_difference
-        step = re.search(r"failed assertion .* at\s+step (\d+)", log)
-        trace = f"{work}/miter/engine_0/trace"
-        if stage == "basecase" and not first_difference and step and os.path.exists(trace + ".yw"):
-            lines = counterexample(trace, int(step.group(1)), released_form, clock)
-            first_difference = [f"first register difference from reset, at step {step.group(1)}: "
+        if stage == "basecase" and not first_difference and os.path.exists(trace + ".yw"):
+            lines = counterexample(trace, released_form, clock)
+            first_difference = [lines[0].replace("outputs differ", "next states of matched registers first differ") + ": "
                                 + ", ".join(sorted(refuted))] + lines[1:]
         with open(f"{work}/dropped.txt", "a") as handle:
             handle.writelines(f"round {round_number} {stage}: {name}\n" for name in sorted(refuted))
@@ -567,10 +564,12 @@ def show(bits):
     return text
 
 
-def counterexample(trace, step, released, clock):
-    """Inputs of each step and the outputs that differ at the failing step."""
+def counterexample(trace, released, clock):
+    """Inputs of each step and the outputs that differ at the failing step,
+    the last of the trace."""
     with open(trace + ".yw") as handle:
         witness = json.load(handle)
+    step = len(witness["steps"]) - 1
     lines = [f"counterexample from reset, outputs differ at step {step}"]
     for number, entry in enumerate(witness["steps"]):
         bits, offset, values = entry["bits"], 0, []
