@@ -35,10 +35,10 @@ proofs-3.0-modules: build/hap21/src.done build/hap3/src.done
 # On the whole lane the miter finds the first register that differs in
 # seconds (the next state of m1_rr_high, five cycles after reset), but the
 # difference needs over 35 more cycles to reach a port, through the error or
-# the tap update, and the solver did not get there in 4 minutes. The miter
-# is therefore cut to the complex multiplier, from the operand multiplexers
-# (ma, mb) to the products (m2_*), which holds mul_high and both of its
-# register stages.
+# the tap update, and the solver did not get there in 15 minutes at depth 21
+# or 50. The miter is therefore cut to the complex multiplier, from the
+# operand multiplexers (ma, mb) to the products (m2_*), which holds mul_high
+# and both of its register stages.
 MITER3_NARROW = --edit hap_fbc_lane.sv 'logic signed [23:0] mul_high' 'logic signed [22:0] mul_high'
 MITER3_LANE_PART = --cut-input ma --cut-input mb \
 	--cut-output m2_rr --cut-output m2_ii --cut-output m2_ri --cut-output m2_ir
