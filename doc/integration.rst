@@ -16,8 +16,10 @@ It is made in the metal layers on 18 of 1.1's spare cells, so every cell
 keeps its place and the abstract is the same as 1.1's. Release 2.0 is a new
 layout of the 1.2 netlist, and release 2.1 a new layout of the 1.2 design
 with module clock gates ahead of the free modules, with the same function
-and cycle behaviour at every port. The hand-off views below are written
-from the 2.1 layout, or from 2.0 or 1.2 on request.
+and cycle behaviour at every port. Release 3.0 is the 2.1 design laid out
+anew for ``clk_core`` at 98.304 MHz (10.17 ns), with the same function,
+cycles, pins and abstract. The hand-off views below are written from the
+3.0 layout, or from 2.1, 2.0 or 1.2 on request.
 
 Pins and floorplan
 ------------------
@@ -194,6 +196,27 @@ clock-figures-2.1`` on layout 2.1-1 (extracted wires, no derates):
      - 1.903 / 1.998 / 2.034
      - 1.254 / 1.316 / 1.336
 
+The 3.0 tree has the same gates and branches, and the chip drives it at
+98.304 MHz. Its port registers sit within 192 ps of the registers' mean at
+ss, and the chip must balance its own tree to these figures, from ``make
+clock-figures-3.0`` on layout 3.0-1 (extracted wires, no derates):
+
+.. list-table:: Insertion delay of 3.0, min / mean / max (ns)
+   :header-rows: 1
+
+   * - Clock pins
+     - ss, 1.60 V, 100 C
+     - tt, 1.80 V, 25 C
+     - ff, 1.95 V, -40 C
+   * - ``clk_core``, 10,151 registers
+     - 3.735 / 3.958 / 4.203
+     - 2.014 / 2.144 / 2.269
+     - 1.331 / 1.421 / 1.499
+   * - ``clk_core``, 58 port registers
+     - 3.766 / 3.876 / 3.956
+     - 2.053 / 2.098 / 2.127
+     - 1.362 / 1.389 / 1.405
+
 Microphone sources
 ------------------
 
@@ -326,7 +349,7 @@ of 2.1 is open, since ``scan_en`` drives each gate's test enable.
    * - functional
      - 0
      - 0
-     - 12.82 ns and 80 ns
+     - 12.82 ns (10.17 ns from 3.0) and 80 ns
      - through the synchronizers
    * - shift
      - 1

@@ -5,16 +5,16 @@
 # the typical view is timed with its own extraction at the nominal rules.
 
 # release
-# Every view is taken from the 2.1 layout (build/hap21_layout/final.*), and
-# its abstract must equal the one of 1.2, with the 2.1 IHP reference beside
-# it. HANDOFF_RELEASE=2.0 hands off the 2.0 layout (build/hap2/final.*) with
-# the 1.2 IHP reference, and HANDOFF_RELEASE=1.2 the 1.2 layout (eco12.*),
-# held to the abstract of 1.1; each writes into its layout's own folder.
-# HANDOFF_RELEASE=3.0 (make handoff-3.0) hands off the 3.0 layout, or the
+# Every view is taken from the 3.0 layout (build/hap3_layout/final.*), or the
 # routed layout that HANDOFF3_LAYOUT_DIR names (a copy, never another
-# release's folder), with the 3.0 IHP reference, every view and port budget
-# at the 3.0 clock (10.17 ns).
-HANDOFF_RELEASE ?= 2.1
+# release's folder), with the 3.0 IHP reference beside it, every view and
+# port budget at the 3.0 clock (10.17 ns), and its abstract must equal the
+# one of 1.2. HANDOFF_RELEASE=2.1 hands off the 2.1 layout
+# (build/hap21_layout/final.*) with the 2.1 IHP reference, HANDOFF_RELEASE=2.0
+# the 2.0 layout (build/hap2/final.*) with the 1.2 IHP reference, and
+# HANDOFF_RELEASE=1.2 the 1.2 layout (eco12.*), held to the abstract of 1.1;
+# each writes into its layout's own folder.
+HANDOFF_RELEASE ?= 3.0
 IHP_HANDOFF_SOURCE ?= build/hap12_ihp
 HANDOFF3_LAYOUT_DIR ?= build/hap3_layout
 HANDOFF3_IHP_SOURCE ?= build/hap3_ihp
