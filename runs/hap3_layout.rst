@@ -117,3 +117,98 @@ checksums with the changed final stage.
    PASS  slack        42 of 42 items passed, 126 s
    PASS  clocks       16 of 16 items passed, 208 s
    figures: period_ns=10.17 setup_slack_ns=0.28318 hold_slack_ns=0.11138
+
+Sign-off
+--------
+
+``signoff run signoff/hap3.toml --record`` gave SIGNOFF PASS hap3 in
+35.3 min (29 passed; frozen, rebuilt, levels, faults and record not
+applicable), with other work on the machine, and wrote the 3.0 row of
+``runs/signoff.csv``. A run without ``--record`` just before it (38.3 min)
+passed every item but the record, which had no 3.0 row yet.
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   figures: synth_cells=45549 power_mw=88.024 period_ns=10.17 setup_slack_ns=0.28318 hold_slack_ns=0.11138
+   SIGNOFF PASS hap3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1-1 (12.82 ns)
+     - 3.0-1 (10.17 ns)
+   * - setup at ss / hold at ff, sign-off (ns)
+     - +1.319 / +0.110
+     - +0.283 / +0.111
+   * - port registers against the mean, ss / tt / ff (ps)
+     - 131 / 82 / 62
+     - 192 / 91 / 59
+   * - port skew at the port registers, sign-off (ps)
+     - 
+     - 206
+   * - mean latency of the port registers at ss (ns)
+     - 3.707
+     - 3.876
+   * - skew at ss / tt / ff, clock report (ns)
+     - 0.451 / 0.217 / 0.145
+     - 0.467 / 0.255 / 0.168
+   * - clock slew at the registers at tt, worst (ps)
+     - 122.2
+     - 145.8
+   * - worst enable setup at ss, ``u_cg_in_buf`` (ns)
+     - +1.328
+     - +0.232
+   * - workload power, sign-off (mW)
+     - 68.72
+     - 88.02
+   * - static IR drop, worst rail, against 3% (2.1) and 1% (3.0)
+     - 0.21% (3.69 mV)
+     - 0.26% (4.7 mV)
+   * - mutants caught, all and control
+     - 86.7%, 90%
+     - 86.7%, 90%, the same six survivors
+   * - synthesized cells (sign-off count)
+     - 40,915
+     - 45,549
+
+The SRAM half-cycle read path has +3.161 ns at ss in the clock report,
+against +4.527 ns in 2.1. Shift hold at ff is +0.121 ns at worst, on a hop
+between two gated branches (2.1: +0.127 ns).
+
+Project checks
+--------------
+
+``make project-checks-3.0`` on layout 3.0-1 (3 min 58 s) passed every item
+but two. The IHP reference check had no 3.0 IHP netlist in that build, so
+it could not run and failed; ``make check-reference-3.0`` on its own gives
+256 of 256 receiver samples equal. The 2.0 spare rule fails on 46 of 55
+clusters (2.1: 49), now listed in ``tb/pending``.
+
+.. code-block:: text
+
+   PASS scan: 8 of 8 chains shift 256 bits through exactly their length (10300 flip-flops)
+   PASS utilization: placed 50.2% of the core, 45.4% at the start against 45%, aspect 1.50:1
+   PASS gate duty: every module gate open at most 1% of the idle window; worst module gate u_cg_in_buf open 14 of 24582 idle cycles (0.057%)
+   PASS shift hold at ff: 10300 scan inputs, 0 below 0, worst 0.121 ns at u_fbank.fbst_wdata[4]$_DFFE_PP_/SCD
+   PASS idle power 2.1: idle 0.537 mW against busy 25.335 mW, 2.1% against 15%, frame average 1.870 mW over 26,000 cycles of 12.82 ns
+   PASS idle power 3.0: idle 0.766 mW against busy 33.484 mW, 2.3% against 15%, idle at most 2.52 mW, frame average 2.162 mW over 32,768 cycles of 10.17 ns
+
+The idle power of 3.0 is 0.229 mW above 2.1's. We did not break the rise
+down by class. The clock runs 26% faster, which alone gives about 0.14 mW,
+and the free clock now also runs to the input buffer's gate at the west
+edge.
+
+Not run on this layout
+----------------------
+
+``make handoff`` (the 3.0 views) ran only on a copy of this layout taken
+before the clock gate ECO (views within 11.7 / 3.5 / 2.1 ps of flat timing,
+abstract equal to 1.2's but for 48 pins' antenna figures); the release run
+gives its figures on the final layout.

@@ -79,6 +79,26 @@ hap21,setup_slack_ns,1.31875
 hap21,synth_cells,40915
 hap21,timed_endpoints,44478
 hap21,wire_length_um,2.68027e+06
+hap3,bench_busy_end_ns,5.12907e+06
+hap3,bench_busy_start_ns,5.11485e+06
+hap3,bench_cycles,1390
+hap3,bench_frame_latency_cycles,1390
+hap3,bench_idle_end_ns,5.37917e+06
+hap3,bench_idle_start_ns,5.12917e+06
+hap3,bench_queued_frame_latency_cycles,2770
+hap3,cell_area_um2,631856
+hap3,core_area_um2,4.3907e+06
+hap3,die_area_um2,4.43605e+06
+hap3,excepted_endpoints,338
+hap3,exceptions,15
+hap3,hold_slack_ns,0.111385
+hap3,max_delays_ns,10.17
+hap3,period_ns,10.17
+hap3,power_mw,88.0244
+hap3,setup_slack_ns,0.28318
+hap3,synth_cells,45549
+hap3,timed_endpoints,44479
+hap3,wire_length_um,2.92308e+06
 hap_eco,bench_busy_end_ns,6.29972e+06
 hap_eco,bench_busy_start_ns,6.28179e+06
 hap_eco,bench_cycles,1390
