@@ -178,6 +178,11 @@ passed every item but the record, which had no 3.0 row yet.
      - 40,915
      - 45,549
 
+Placement stitched the eight chains again: chains 0 to 5 hold 1,450
+flip-flops each, chain 6 holds 1,451 and the ``ring_clk`` chain 7 holds 149
+(``build/hap3_layout/reports/scan_chains.tsv``), and the scan check shifts
+256 bits through each at exactly its length.
+
 The SRAM half-cycle read path has +3.161 ns at ss in the clock report,
 against +4.527 ns in 2.1. Shift hold at ff is +0.121 ns at worst, on a hop
 between two gated branches (2.1: +0.127 ns).

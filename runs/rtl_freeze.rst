@@ -56,3 +56,11 @@ cycle behaviour at every port are those of 1.2. The change is
 folder, so that 1.0 to 2.0 still rebuild to their checksums. Synthesized
 with the 2.1 script, the 2.1 RTL has 40,923 cells (1.2: 40,973) with 669
 clock gates (1.2: 664).
+
+Release 3.0 changes no RTL. The plan of 3.0 timed layout 2.1-1 at 10.17 ns
+and found 1,433 data paths and two gate enables failing, spread over every
+arithmetic unit by about the same amount, which synthesis for the new period
+and the layout's repair closed without a faster adder or a moved register.
+``eco/patch3.mk`` therefore applies no patch, and ``make proofs-3.0-modules``
+finds no module of 3.0 that differs from 2.1. Synthesized with the 3.0
+script, the RTL has 45,557 cells with 669 clock gates.

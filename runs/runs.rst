@@ -270,3 +270,40 @@ macros over the core.
      - 600,194
      - 49.5%
      - `Release run 2.1 <hap_release_2_1.rst>`_
+   * - plan 3.0
+     - 2.1 patch
+     - layout 2.1-1 timed at 10.17 ns, sign-off's slack item and the plan's
+       classes (``make plan-3.0``), 1,435 of 21,702 endpoints failing
+     - -1.331
+     - -992
+     - +0.110
+     - 
+     - 0
+     - 600,194
+     - 49.5%
+     - `Release 3.0: the plan <hap3_plan.rst>`_
+   * - 3.0-1, before the ECO
+     - 2.1 patch
+     - the 2.1 RTL synthesized for 10.17 ns on the 2.1 flow, the input
+       buffer's gate left to the placer; sign-off's slack, electrical and
+       clocks items, clock slew at tt 150.64 ps on 8 pins against 150 ps
+     - +0.283
+     - 0
+     - +0.111
+     - none reported by the flow's global route
+     - 0
+     - 631,815
+     - 50.2%
+     - `Release 3.0: the layout <hap3_layout.rst>`_
+   * - 3.0-1
+     - 2.1 patch
+     - the same with the clock gate ECO on the routed database (17 gates one
+       size up); whole sign-off run of ``hap3`` with --record, SIGNOFF PASS
+     - +0.283
+     - 0
+     - +0.111
+     - none reported by the flow's global route
+     - 0
+     - 631,856
+     - 50.2%
+     - `Release 3.0: the layout <hap3_layout.rst>`_
