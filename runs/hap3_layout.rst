@@ -187,6 +187,11 @@ The SRAM half-cycle read path has +3.161 ns at ss in the clock report,
 against +4.527 ns in 2.1. Shift hold at ff is +0.121 ns at worst, on a hop
 between two gated branches (2.1: +0.127 ns).
 
+The flow placed the 55 spare clusters of 1.1 and decap in every gap of
+three sites or more: 174,954 decap cells, 7.17 nF (2.1: 176,827 cells,
+7.31 nF). A register lies 71.9 um from a spare flip-flop at the median and
+410 um at most (``make spares-report-3.0``).
+
 Project checks
 --------------
 
