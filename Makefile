@@ -177,9 +177,9 @@ ci-flow: synth-ihp synth-ihp-3.0 $(CI3_LAYOUT)
 	$(MAKE) early-ihp-3.0
 
 # RELEASE CHECKSUMS
-# The released layouts (1.0, 1.1, 1.2, 2.0 and 2.1) are frozen, so every
-# rebuild must give exactly the DEF of its release, and for 2.1, whose GDS is
-# written without date records, its GDS as well.
+# The released layouts (1.0, 1.1, 1.2, 2.0, 2.1 and 3.0) are frozen, so every
+# rebuild must give exactly the DEF of its release, and for 2.1 and 3.0,
+# whose GDS is written without date records, their GDS as well.
 RELEASE_SUMS ?= flow/releases.sha256
 
 .PHONY: check-releases

@@ -647,3 +647,12 @@ no views and is timed flat only. The hold slacks of both sides are negative
 (-2.88 ns at ss), because a 0 ns minimum budget counted from the wrapper's
 clock port lies ahead of the block's clock tree. The block's own constraints
 give +0.135 ns.
+
+At the 3.0 clock the same wrapper also gives negative setup slack at ss,
+-2.171 ns at ``rcv_data[10]`` (2.1 at 12.82 ns: +0.501 ns), because the
+insertion delay of about 3.9 ns now exceeds what the 5.1 ns output budget
+leaves of the 10.17 ns period. Counted from the registers' mean arrival, as
+the block's own constraints and sign-off count, every port meets its budget.
+The chip must therefore balance its ``clk_core`` tree to the block's
+insertion delay (section Clocks and resets) for the 3.0 port budgets to
+hold.

@@ -1,11 +1,12 @@
 Release history
 ===============
 
-The block has been released five times. Each release is a commit, and
+The block has been released six times. Each release is a commit, and
 ``make signoff`` still rebuilds the layout of every release to the checksum
 that ``flow/releases.sha256`` holds for it. The RTL is frozen at commit
 9f012e3 (``runs/rtl_freeze.rst``). The RTL of 1.2 and 2.0 is the frozen RTL
 with the 1.2 patch in ``eco/``, and the RTL of 2.1 adds the 2.1 patch.
+Release 3.0 has the RTL of 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -14,6 +15,10 @@ with the 1.2 patch in ``eco/``, and the RTL of 2.1 adds the 2.1 patch.
      - Commit
      - Layout
      - Release run
+   * - 3.0
+     - 009c4e3
+     - layout 3.0-1 (``flow/hap3.mk``)
+     - ``runs/hap_release_3_0.rst``
    * - 2.1
      - 01de5f4
      - layout 2.1-1 (``flow/hap21.mk``)
@@ -35,9 +40,10 @@ with the 1.2 patch in ``eco/``, and the RTL of 2.1 adds the 2.1 patch.
      - route-4
      - ``runs/hap_release_1.rst``
 
-Layout 2.1-1 is the layout of record. Route-4 with the 1.1 ECO (eco-1), the
-1.2 metal-only ECO (eco12-1) and layout 2.0-3 are the layouts of the earlier
-releases, which ``make signoff`` rebuilds to their checksums.
+Layout 3.0-1 is the layout of record. Route-4 with the 1.1 ECO (eco-1), the
+1.2 metal-only ECO (eco12-1), layout 2.0-3 and layout 2.1-1 are the layouts
+of the earlier releases, which ``make signoff`` rebuilds to their
+checksums.
 
 Over these releases we closed the specification and model, the full RTL, the
 testbench (ten runs, bit-exact against the model), synthesis for both kits,
@@ -48,6 +54,31 @@ run, and the 2.1 module clock gates with their proofs, lockstep bench, duty
 check and layout. The closure review of route-4 is in
 ``runs/hap_closure.rst``, the hand-off in ``runs/hap_handoff.rst``, the
 ECOs in ``runs/hap_eco_1_1.rst`` and ``runs/hap_eco_1_2.rst``.
+
+Release 3.0
+-----------
+
+Release 3.0 runs ``clk_core`` at 98.304 MHz (10.17 ns), four times the usual
+24.576 MHz audio master clock, with the function, cycles, outline, pins,
+macro places, power grid and abstract of 2.1, so that the chip can take it
+in place of 2.1 with a faster clock. Its RTL is that of 2.1
+(``eco/patch3.mk`` applies no patch). The plan (``runs/hap3_plan.rst``)
+timed layout 2.1-1 at 10.17 ns and found 1,433 data paths and two gate
+enables failing. Synthesis for the new period (``tools/synth3.tcl``), the
+gates' leads at placement, the input buffer's gate beside its registers and
+a clock gate ECO on the routed database closed them
+(``runs/hap3_layout.rst``). The layout is ``make final-3.0``
+(``flow/hap3.mk``, ``signoff/hap3.toml``).
+
+Release 3.0 is commit 009c4e3. From a clean clone of it with an empty build
+folder, ``make signoff`` (58.2 min), ``make -j2 handoff`` (6.0 min) and
+``signoff run signoff/hap3.toml --release`` (36.0 min) were run one at a
+time (``runs/hap_release_3_0.rst``). The handoff passed, and the release run
+ended SIGNOFF PASS hap3. ``make signoff`` ended "open" on the row
+``spares-report-3.0`` alone, rebuilt 1.0 to 2.1 to their checksums, and
+built 3.0 to the DEF and GDS of layout 3.0-1, which ``flow/releases.sha256``
+now holds (``hap3_layout/final.def`` sha256 f99504ae..., ``final.gds``
+502745f9...). The current targets and results of 3.0 are in the README.
 
 Release 2.1
 -----------

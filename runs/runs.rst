@@ -307,3 +307,16 @@ macros over the core.
      - 631,856
      - 50.2%
      - `Release 3.0: the layout <hap3_layout.rst>`_
+   * - release 3.0
+     - 2.1 patch
+     - whole sign-off run of ``hap3`` with --release at 009c4e3, 3.0-1
+       rebuilt unchanged (and 1.0, 1.1, 1.2, 2.0, 2.1 to their checksums),
+       SIGNOFF PASS
+     - +0.283
+     - 0
+     - +0.111
+     - none reported by the flow's global route
+     - 0
+     - 631,856
+     - 50.2%
+     - `Release run 3.0 <hap_release_3_0.rst>`_
