@@ -443,15 +443,21 @@ column names the test or run that covers it.
      - A miter proof of each changed module against its 2.1 form, seen
        failing on a narrowed copy. 3.0 needed no RTL change, so no module
        differs from 2.1.
-     - ``make proofs-3.0-modules`` and ``proofs-3.0-modules-bad``; the
-       lockstep bench of 2.1 against 3.0 with its planted changes
+     - ``make proofs-3.0-modules`` (no module differs) and
+       ``proofs-3.0-modules-bad`` (a copy with the product's sum moved into
+       the first stage proves; the 23-bit copy fails with both imaginary
+       operands at -32,768, a high byte of -128, on the lane's complex
+       multiplier cut out of the lane); the
+       lockstep bench of 2.1 against 3.0, whose planted 23-bit copy 6 of
+       24 runs catch
    * - SPEED-4
      - The 2.1 idle check's fixed bars fail at the faster clock (busy about
        31.9 mW against 27.74 mW) and measure nothing of 3.0 at 12.82 ns.
      - medium
      - The 3.0 idle check runs 3.0 at 10.17 ns with its own bars (15% of
        busy, 2.52 mW) and 2.1 at 12.82 ns in the same run.
-     - ``make check-idle-power-3.0`` and its ``-bad`` target
+     - ``make check-idle-power-3.0`` (3.0 0.766 mW, 2.3% of 33.484 mW;
+       2.1 0.537 mW at 12.82 ns in the same run) and its ``-bad`` target
    * - SPEED-5
      - Port paths lose the whole 2.65 ns, so the best on record (+2.904 ns in
        2.0) becomes about +0.25 ns.
@@ -459,14 +465,15 @@ column names the test or run that covers it.
      - A class of the plan record; the specification's budget lines follow
        the period.
      - ``make plan-3.0`` (worst port path +1.009 ns on 2.1-1 at 10.17 ns);
-       the specification, section Timing budgets; sign-off slack of 3.0
+       the specification, section Timing budgets; sign-off slack of 3.0-1
+       (every port met, port registers within 192 ps of the mean at ss)
    * - SPEED-6
      - The block's IR share is the specification's 1%, not the
        requirement's 3%, since the block's drop adds to the chip grid's.
      - low
      - The 3.0 limits hold 1% with each SRAM at 6.3 mW, 5 mW scaled by the
        clock.
-     - sign-off's IR check of 3.0
+     - sign-off's IR check of 3.0-1 (0.26%, 4.7 mV)
 
 Mutants that no test can catch
 ------------------------------
