@@ -117,10 +117,11 @@ east ends.
 Clocks and resets
 -----------------
 
-* ``clk_core`` is 78 MHz and ``ring_clk`` 12.5 MHz, asynchronous to each
-  other. In scan shift both are 20 MHz.
+* ``clk_core`` is 78 MHz (12.82 ns) up to 2.1 and 98.304 MHz (10.17 ns) from
+  3.0, and ``ring_clk`` 12.5 MHz or slower, asynchronous to each other. In
+  scan shift both are 20 MHz.
 * Both resets are active low, asserted asynchronously, and must be held for at
-  least 320 ns (four ``ring_clk`` cycles). Each is released inside the block
+  least 320 ns and four ``ring_clk`` cycles. Each is released inside the block
   through a two-stage synchronizer. The bench's ``min_reset`` run holds them
   for exactly that long, alone and together, and passed in the sign-off run
   of route-4.
@@ -230,8 +231,8 @@ show it. The block cannot detect a source that kept running, so the chip
 must restart the sources itself.
 
 After ``rst_core_n`` rises, ``mic0_ready`` and ``mic1_ready`` stay low for
-260 ``clk_core`` cycles (3.3 us): two for the synchronizer and 256 for the
-memory clear. The bench's ``test=min_reset`` run in the sign-off of
+260 ``clk_core`` cycles (2.6 us at 98.304 MHz): two for the synchronizer
+and 256 for the memory clear. The bench's ``test=min_reset`` run in the sign-off of
 route-4 measured 260 cycles, and 258 in test mode, where the synchronizer is
 bypassed. A restarted source
 waits for ``ready`` and loses no sample.
@@ -469,17 +470,18 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views that the chip takes from the block into
-``build/hap2/handoff/``, and those of the IHP reference into
-``build/hap2/handoff/ihp/``. It takes them from the 2.0 layout and builds
-that first if its inputs have changed. ``make handoff HANDOFF_RELEASE=1.2``
-writes the views of 1.2 into ``build/hap/handoff/`` instead. The target
-fails if a view is missing or empty or does not read back, and last if the
-abstract differs from the one of the release before. A metal-only ECO must
-keep every line of it. A new layout may change the pins' antenna figures,
-which follow the wiring inside the block, but not the outline, the pins or
-the obstructions. The pins of 2.0 are fixed at the shapes of 1.2 before
-placement, so the pin table above holds for 2.0 too, and its abstract
-differs from 1.2's only in the antenna figures of 62 pins.
+``build/hap3_layout/handoff/``, and those of the IHP reference into
+``build/hap3_layout/handoff/ihp/``. It takes them from the 3.0 layout and
+builds that first if its inputs have changed. ``HANDOFF_RELEASE=2.1``,
+``2.0`` or ``1.2`` writes the views of that release into its layout's folder
+instead. The target fails if a view is missing or empty or does not read
+back, and last if the abstract differs from 1.2's (from 1.1's for 1.2). A
+metal-only ECO must keep every line of it. A new layout may change the pins'
+antenna figures, which follow the wiring inside the block, but not the
+outline, the pins or the obstructions. The pins of 2.0 and later are fixed at
+the shapes of 1.2 before placement, so the pin table above holds for them
+too, and the abstract of 3.0 differs from 1.2's only in the antenna figures
+of 48 pins.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +522,7 @@ differs from 1.2's only in the antenna figures of 62 pins.
      - Generated from the committed constraints on the layout's netlist and
        parasitics
    * - ``ihp/hap.v``
-     - IHP reference netlist, synthesized at 78 MHz
+     - IHP reference netlist, synthesized at the release's clock
      - Copy of the synthesized netlist
    * - ``ihp/hap_func.sdc``, ``ihp/hap_shift.sdc``
      - The reference's constraints, one file a mode, in plain SDC with IHP

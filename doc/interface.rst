@@ -126,10 +126,12 @@ Microphone streams
 
 A sample is accepted at a rising edge of ``clk_core`` where ``micN_valid`` and
 ``micN_ready`` are both high. The two streams are independent. Each microphone
-has 16 entries in two halves of eight. ``micN_ready`` is high only while that
-microphone has at least two free entries, counting the sample that is still in
-the capture register. A half is taken by a frame when both microphones have
-filled it, and it is free again once the analysis has copied it.
+has 16 entries in two halves of eight. ``micN_ready`` is registered. It is
+high in a cycle when the microphone held at most 14 samples, counting the one
+in the capture register, before the edge that began the cycle, so with
+``valid`` held high a microphone fills all 16 entries. A half is taken by a
+frame when both microphones have filled it, and it is free again once the
+analysis has copied it.
 
 When both halves of a microphone are full, its ``ready`` stays low until a
 frame copies one of them. The other microphone's stream is not held back until
@@ -149,7 +151,8 @@ and ``rcv_ready`` loads the next sample into the output register in the same
 cycle, so with ``rcv_ready`` held high a frame's eight samples leave in eight
 consecutive cycles. ``rcv_valid`` never falls without a transfer, except by a
 core reset. A frame starts only when it can reserve a free half of the output
-buffer, so a receiver that stops for longer than a frame holds back the
+buffer. A half is free again once its last sample has been loaded into the
+output register. A receiver that stops for longer than a frame holds back the
 frames, and then the microphones, and never loses a sample. Ring accesses go on
 meanwhile.
 
@@ -232,19 +235,23 @@ to 6 too. The node holds one access at a time:
 * Every frame while the core is in reset is answered core in reset.
 
 Register accesses complete within a few ``clk_core`` cycles after the request
-reaches the core, so the first repeat is normally answered done. Memory
-accesses wait until the sequencer is idle, which can take up to a frame's
-processing time (about 1,420 cycles, 18 us). During the memory clear after a
-core reset every access is answered busy.
+reaches the core, so a repeat that the master sends after it has seen the
+answer to the accepting frame is answered done, unless a reset comes between.
+Memory accesses wait until the sequencer is idle, which can take up to a
+frame's processing time (about 1,420 cycles, 14.4 us at 98.304 MHz; 2,060
+cycles with one lane). During the memory clear after a core reset every
+access is answered busy. A frame that finds the node free then is accepted
+and performed once the clear is done.
 
 Registers
 ~~~~~~~~~
 
 Registers are 32 bits wide. A write takes effect in the register at once, and
 the datapath uses a shadow copy taken at the start of each frame, so a frame
-never mixes old and new settings. A read returns the register, not its shadow.
-Reads of unused addresses return zero and writes to them are ignored; both are
-answered done.
+never sees a register change in mid-frame. A change that needs several writes
+can be split by a frame start. A read returns the register, not its shadow.
+Reads of unused addresses return zero. Writes to them, to ``ID`` and to
+``FRAMES`` are ignored. All are answered done.
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +341,8 @@ select (0 FBST, 1 COEF, 2 CURVE, 3 BAND, 4 TAPS_A, 5 TAPS_B, 6 DLY_A,
 7 DLY_B). It waits until the sequencer is idle, so it never meets a datapath
 access. A write to a state memory changes the state that the next frame uses.
 COEF and CURVE must be loaded before the first frame for the output to mean
-anything.
+anything, and ``FBC`` written with ``mu_f`` of 9 or more, since its reset
+value adds feedback.
 
 Where requests meet
 -------------------
@@ -357,11 +365,17 @@ Where requests meet
    * - Core reset during a ring access
      - The ring node answers core in reset, drops the access and lowers its
        request. After the core's reset and clear, a repeat of the access is
-       accepted as new. A write may or may not have been performed.
+       accepted as new. A write may or may not have been performed. The node
+       sees a core reset up to four ``ring_clk`` edges after ``rst_core_n``
+       falls. A repeat of a completed read whose byte 3 reaches the node
+       before then is still answered done with the data read before the
+       reset, and an access accepted then is dropped.
    * - Ring reset during a ring access
      - The core completes the access with the values loaded before the reset,
        and the result is dropped. The node accepts the next access only after
-       the core's side is idle.
+       the core's side is idle: about two ``ring_clk`` cycles after the core
+       finishes an access that it had taken, and for a memory access that
+       waits for a frame, after that frame ends.
    * - A clip and a clear of ``rcv_clipped`` in the same ``clk_core`` cycle
      - The flag stays set.
    * - Clear of ``rcv_clipped`` in mid-frame
@@ -392,10 +406,11 @@ Where requests meet
 Resets and their minimum length
 -------------------------------
 
-Both resets are asserted asynchronously and must last at least 320 ns. Each
-is released through a two-stage synchronizer, so the logic behind a port
-leaves reset at the second rising edge of its clock after the reset pin
-rises.
+Both resets are asserted asynchronously. ``ring_clk`` may run at 12.5 MHz or
+slower and may stop between frames. Each reset lasts at least 320 ns and at
+least four ``ring_clk`` cycles. Each is released through a two-stage
+synchronizer, so the logic behind a port leaves reset at the second rising
+edge of its clock after the reset pin rises.
 
 * A ring frame whose first byte arrives within three ``ring_clk`` edges after
   ``rst_ring_n`` rises may be dropped (the synchronizer decides which edge
@@ -408,4 +423,4 @@ rises.
   clear, about 260 cycles. A sample offered in the first cycle after the
   reset ends is not accepted, since ``ready`` is low.
 * In ``test_mode`` the synchronizers are bypassed and the reset pins act
-  directly.
+  directly. Apart from the reset bypass, ``test_mode`` changes no function.

@@ -6,8 +6,9 @@ at 24 kHz, splits each into 32 complex subbands, forms one beam from the two
 microphones, removes the acoustic feedback from the receiver, applies a
 noise-reduction gain and a multiband compressor, and resynthesizes one 16-bit
 receiver stream. Audio is processed in frames of eight samples per microphone.
-A frame lasts 333.3 us, which is 26,000 cycles of ``clk_core`` at 78 MHz, and
-the block is busy for about 1,420 of them.
+A frame lasts 333.3 us, which is 26,000 cycles of ``clk_core`` at 78 MHz
+(32,768 at 98.304 MHz from release 3.0), and the block is busy for about
+1,420 of them.
 
 The same RTL is built for two kits. The sky130 build (``sky130_fd_sc_hd``,
 eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros) is closed flat to GDS. The
@@ -17,8 +18,8 @@ wrapper differ between the kits.
 
 The bit-exact reference model in ``model/`` follows this document. Where the
 two disagree, this document is right and the model is corrected. The
-document describes release 1.2, and its change record says what 1.0 and 1.1
-lack.
+document describes releases 1.0 to 3.0, and its change record says what
+each adds.
 
 Data flow
 ---------
@@ -278,7 +279,7 @@ Then::
 
 Tap ``w_k`` of band ``b`` is word ``16 * (b div 2) + k - 1`` of bank ``b mod 2``
 (TAPS_A or TAPS_B). ``Pu'`` is written to BAND word 6. The accumulator cannot
-overflow 40 bits. ``Pu`` stays below ``2^31``, since it is exactly the sum of
+overflow 40 bits. ``Pu`` is at most ``2^31``, since it is exactly the sum of
 the 16 ``pw`` terms.
 
 Note that the canceller has no decorrelation stage. Its reference is the
@@ -484,8 +485,8 @@ Clocks, resets and test
 
 ``clk_core`` (78 MHz, 12.82 ns; 98.304 MHz, 10.17 ns from release 3.0)
 clocks everything but the ring node.
-``ring_clk`` (12.5 MHz, 80 ns) is asynchronous to it. In shift mode both are
-20 MHz scan clocks.
+``ring_clk`` (12.5 MHz or slower, and it may stop between frames) is
+asynchronous to it. In shift mode both are 20 MHz scan clocks.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -554,8 +555,8 @@ Resets
 
 ``rst_core_n`` and ``rst_ring_n`` are active low, asserted asynchronously and
 released through a two-stage synchronizer in their own domain. Each must be
-held low for at least 320 ns (four ``ring_clk`` cycles), which also covers
-every ``clk_core`` synchronizer and pipeline.
+held low for at least 320 ns and at least four ``ring_clk`` cycles, which
+also covers every ``clk_core`` synchronizer and pipeline.
 
 A core reset alone:
 
